@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by
+engineers who had no part in it. They worked concrete cases through it and
+reported faults they could show. A second review of the plan added cases
+R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. Runs named
+``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Window 0's pass reads every sample buffer while window 1's beats,
+       accepted into the free half, write the same single-port SRAMs: about
+       128 accesses collide. The same happens with slow input in steady
+       state.
+     - serious
+     - Loading waits for the half's release and for no pass, so
+       ``s_axis_tready`` is low during a pass. Steady state still fits: 585 +
+       155 cycles against 1,024.
+     - ``test=workload`` (back-to-back windows), ``test=backpressure`` (gappy
+       input)
+   * - DR-2
+     - A thermal asperity at sample 0 of window k+1 with a guard of 4 must flag
+       samples 1,020 to 1,023 of window k, whose pass has long ended.
+     - serious
+     - The guard is at most 15 samples. The pass is one stream per sector and
+       writes two words behind its reads, so the next pass completes words 126
+       and 127 of the previous window before the combiner reads them. The last
+       window is completed by two flush steps.
+     - ``test=boundary`` against the reference model, which treats the sector
+       as one stream
+   * - DR-3
+     - After a sector's last sample about 45 decisions stayed in the pipeline,
+       so a single sector never completed and back-to-back sectors mixed
+       trellis state.
+     - serious
+     - Fillers with reliability 0 drain the pipeline, the output drops their
+       decisions and sets ``m_axis_tlast`` on the last beat, and a sector
+       start clears all sample history.
+     - ``test=sectors`` (single sector waiting for tlast, then a second sector)
+   * - DR-4
+     - Two-read recovery came out at 72% to 85% of full-load power by the
+       plan's cell shares, against 65%.
+     - serious
+     - Power is budgeted per combined sample, the shared chain is lean (19-bit
+       path metrics, shared antipodal terms, operands held at zero
+       reliability, unused survivor columns not clocked), and both ratios are
+       measured on the synthesized netlist with testbench activity.
+     - power script on ``test=workload``, ``test=tworead`` and ``test=idle``
+       activity; a miss is listed in signoff/pending
+   * - DR-5
+     - Flip-flops behind closed clock gates got no edge during reset, so
+       registers kept old values and a reset during back-pressure left a
+       stale beat on ``m_axis``.
+     - serious
+     - Every clock gate's enable is ORed with its domain's reset and with the
+       sector clears inside ``mrc_clock_gate``.
+     - ``test=core_reset`` (reset with gates closed and a beat on offer,
+       register read-back), four-state reset simulation
+   * - DR-6
+     - With toggles across the register port, a core reset after an odd
+       number of accesses repeated the last one, and a fabric reset alone
+       created a phantom access.
+     - serious
+     - Levels in both directions, the core acts only on a rising request seen
+       while it is up, and the front end lowers and re-raises its request
+       around a core reset.
+     - ``test=core_reset``, ``test=fabric_reset``
+   * - DR-7
+     - At five reads the ten SRAMs in one row need about 227 um against a
+       213 um core width.
+     - serious
+     - If the first synthesis selects five reads, the floorplan is redrawn in
+       two SRAM rows and reviewed before placement.
+     - first-synthesis cell count in runs/, floorplan check in CI
+   * - DR-8
+     - A word read in slot 0 under back-pressure is overwritten on the SRAM
+       outputs by the next load write before it is used.
+     - minor
+     - Every read is captured in the next cycle, the serializer holds two
+       words per SRAM, and the slot-0 read is skipped while neither is free.
+     - ``test=backpressure`` (random ``m_axis_tready`` during loading)
+   * - DR-9
+     - The defect map at the east end faced its pins to the back of weights 1,
+       with no channel.
+     - minor
+     - The defect map is mirrored and has its own channel on its east side.
+     - floorplan check in CI (orientation and channels)
+   * - R2-1
+     - Whitening taps 1, -0.5, 0.25 and an erased sample of true value 60:
+       the two later filter outputs lack 30 and 15 but carry full
+       reliability, so a wrong path wins after every erasure. A model written
+       from the plan makes the same error.
+     - serious
+     - Branch metrics are weighted by the lowest reliability of the three
+       samples in the filter, with the history cleared to 0 at a sector
+       start. Output reliabilities stay per sample.
+     - reference model, ``test=erased`` and ``test=boundary``
+   * - R2-2
+     - A fabric reset clears the held address, data and direction while the
+       core, which still sees the request, captures them, so a wrong register
+       can be written.
+     - serious
+     - Held address, data, direction and core read data have no reset and
+       change only when a new access is captured.
+     - ``test=fabric_reset`` with a request in flight
+   * - R2-3
+     - A four-cycle core reset seen late by the front end lets it raise,
+       drop and raise a request again, so the core executes it twice.
+     - serious
+     - The core stays down and ignores requests until the front end has
+       confirmed, through a synchronizer, that it saw the reset with its
+       request low.
+     - ``test=core_reset`` (short reset with a request raised at the same
+       time)
+   * - R2-4
+     - Start and abort had no defined boundary on the streams: beats of the
+       next sector arriving before START were lost or merged, and abort
+       withdrew an offered output beat.
+     - serious
+     - No beat is accepted between a sector's last window and the next START,
+       START is refused while busy, beats are dropped after ABORT until START,
+       and an offered beat is kept until accepted before a closing beat with
+       ``m_axis_tlast``.
+     - ``test=stream_errors``, ``test=sectors``
+   * - R2-5
+     - By the plan's unit sizes, two-read recovery needs 74% of full-load
+       power even with favourable assumptions.
+     - serious
+     - The detector is kept lean as in DR-4, and the ratio is measured on the
+       synthesized netlist before RTL freeze.
+     - power script, as DR-4

@@ -1,0 +1,379 @@
+Batten-MRC interface
+====================
+
+This is what is seen at the ports and registers of ``batten_mrc``. Cycle
+counts are in cycles of the port's own clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.111 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low, at least four core cycles
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.0 ns
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low, at least four fabric cycles
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - core
+     - north
+     - eight signed 8-bit samples, sample 0 (earliest) in bits 7:0
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - core
+     - north
+     - read index
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - north
+     - marks the 128th beat of a read's window
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - north
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - north
+     - driven by a register
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - core
+     - north
+     - decisions 7:0, erasure flags 15:8, reliabilities 47:16 (4 bits each)
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - north
+     - marks the last beat of a sector
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - north
+     - driven by a register
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - north
+     -
+   * - ``cfg_req``, ``cfg_we``
+     - in
+     - 1
+     - fabric
+     - south
+     - four-phase request, write when 1
+   * - ``cfg_addr``
+     - in
+     - 8
+     - fabric
+     - south
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - fabric
+     - south
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - fabric
+     - south
+     - four-phase acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - fabric
+     - south
+     - read data, valid while ``cfg_ack`` is 1
+   * - ``pt_in``
+     - in
+     - 288
+     - fabric
+     - west
+     - host-to-media buffer bus
+   * - ``pt_out``
+     - out
+     - 288
+     - fabric
+     - east
+     - ``pt_in`` two fabric cycles later, same bit order
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     -
+     - south
+     - chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
+
+Sample input
+------------
+
+A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both 1
+at a rising edge of ``core_clk``. Beat *b* of read *r*'s window holds samples
+8b to 8b+7 of that window. The stream rules are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``tuser`` of N_READS or more, or of a read disabled in CONFIG
+     - accepted and dropped, ERR_READ set
+   * - beat for a read that already has 128 beats in the loading window
+     - accepted and dropped, ERR_OVERRUN set
+   * - ``tlast`` on a beat other than the 128th of its read's window, or
+       missing on the 128th
+     - the beat is stored by its count, ERR_LAST set
+   * - sector idle (before START, after its last window is loaded, or after
+       reset)
+     - ``s_axis_tready`` is 0
+   * - after ABORT, until the next START
+     - ``s_axis_tready`` is 1 and every beat is dropped, so that the buffer
+       manager can stop without a stale beat entering the next sector
+
+``s_axis_tready`` is 0 in the cycle before each slot 0 of the SRAM frame,
+during a pass, while no half is free for loading, and during a core reset.
+
+Decision output
+---------------
+
+A beat is transferred when ``m_axis_tvalid`` and ``m_axis_tready`` are both 1.
+Once ``m_axis_tvalid`` is 1, the beat is held unchanged until it is
+accepted, also across ABORT. Only a core reset withdraws it. Decision *i* of a
+beat is 1 for a bit of value +1. A sector gives exactly WINDOWS x 128 beats,
+and the last one carries ``m_axis_tlast``.
+
+On ABORT, the beat on offer is kept until accepted and the rest of the output
+buffer is discarded. If the sector had sent at least one beat and not its
+last, one closing beat follows with decisions 0, every erasure flag 1,
+reliabilities 0 and ``m_axis_tlast`` 1.
+
+Register port
+-------------
+
+Each access is a four-phase handshake on levels in the ``fabric_clk``
+domain:
+
+1. The requester sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``. They must stay stable until ``cfg_ack`` is 1.
+2. The block performs the access in the core domain and raises ``cfg_ack``.
+   For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is 1.
+3. The requester lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. A new request may then be raised.
+
+An access takes about twelve fabric cycles. Accesses are executed in order,
+one at a time.
+
+Registers
+---------
+
+Addresses count 32-bit registers. Unmapped addresses read 0 and ignore
+writes. Configuration registers (CONFIG to DET_TARGET1) can be written only
+while STATUS.BUSY is 0. A write to them while BUSY is 1 is ignored and sets
+ERR_CONFIG. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4D5243nn
+     - nn = N_READS
+   * - 0x01
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 START, bit 1 ABORT; reads 0
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 BUSY (RO), bit 1 DISCARD (RO), bit 8 DONE, bit 9 ABORTED, bit 16
+       ERR_READ, bit 17 ERR_LAST, bit 18 ERR_OVERRUN, bit 19 ERR_START, bit 20
+       ERR_CONFIG
+   * - 0x03
+     - CONFIG
+     - RW
+     - see fields
+     - bits N_READS-1:0 READ_EN (all ones), bits 13:8 WINDOWS (36), bits
+       17:16 DEPTH_SEL (3)
+   * - 0x04
+     - SCAN
+     - RW
+     - see fields
+     - bits 10:0 TA_THR (512), bits 27:16 DROP_THR (128), bits 31:28 GUARD (4)
+   * - 0x05
+     - WEIGHT
+     - RW
+     - see fields
+     - bits 2:0 WSHIFT (2), bits 11:8 REL_SHIFT (5)
+   * - 0x06
+     - ADAPT
+     - RW
+     - see fields
+     - bits 9:0 ERR_THR (24), bits 15:12 STEP_UP (4), bits 19:16 STEP_DOWN (4),
+       bits 27:24 SCALE_INIT (8)
+   * - 0x07
+     - WHITEN
+     - RW
+     - see fields
+     - bits 7:0 c0 (64), bits 15:8 c1 (0), bits 23:16 c2 (0)
+   * - 0x08
+     - PR_TARGET
+     - RW
+     - see fields
+     - bits 7:0 p0 (32), bits 15:8 p1 (32), bits 23:16 p2 (0)
+   * - 0x09
+     - DET_TARGET0
+     - RW
+     - see fields
+     - bits 5:0 h0 (8), bits 13:8 h1 (16), bits 21:16 h2 (8), bits 29:24 h3 (0)
+   * - 0x0A
+     - DET_TARGET1
+     - RW
+     - see fields
+     - bits 5:0 h4 (0)
+   * - 0x10 + r
+     - SCALE_r
+     - RO
+     - 0
+     - bits 9:0 accumulator of read r (r below N_READS)
+
+DEPTH_SEL selects a survivor depth of 16, 20, 24 or 32. STATUS bits 8 and up
+are sticky and cleared by writing 1.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write to CONTROL
+     - State
+     - Outcome
+   * - START
+     - idle or discarding
+     - a sector starts with the configuration as it stands; BUSY is 1, the
+       input accepts window 0
+   * - START
+     - BUSY
+     - ignored, ERR_START set
+   * - START
+     - any, with WINDOWS = 0 or no read enabled
+     - ignored, ERR_START set
+   * - ABORT
+     - BUSY
+     - the sector stops, the pipeline and SRAM state are cleared, the output
+       closes as described above, DISCARD is 1, ABORTED is set and BUSY falls
+       when the closing beat, if any, is accepted
+   * - ABORT
+     - idle or discarding
+     - no effect
+   * - START and ABORT together
+     - any
+     - taken as ABORT alone
+
+BUSY falls and DONE is set when the sector's last beat is accepted.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a status event and a W1C write of the same bit in one cycle
+     - the bit is set
+   * - a configuration write while a sector runs
+     - ignored, ERR_CONFIG set; the sector keeps its configuration
+   * - START while the last window's beats are still arriving for the
+       previous sector
+     - refused, since BUSY is 1
+   * - two error kinds in one beat
+     - both bits set
+   * - SCALE_r read during a sector
+     - the accumulator's value at the access; the order against the
+       adaptation is free
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - core reset, port idle
+     - every core register takes its reset value, the sector stops,
+       ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the second cycle of
+       the reset on, a beat on offer is withdrawn
+   * - core reset with a register request pending and not yet executed
+     - ``cfg_ack`` stays 0; the request is executed once after the reset ends
+   * - core reset after the core executed a request that is not yet
+       acknowledged
+     - the reset clears the effect; the request is executed again after the
+       reset, so that it takes effect once
+   * - core reset while ``cfg_ack`` is 1
+     - the handshake completes normally with the read data already returned
+   * - fabric reset, port idle
+     - ``cfg_ack`` is 0, the pass-through keeps running without reset and its
+       output is unknown for two fabric cycles
+   * - fabric reset with a request in flight
+     - the access is executed once or not at all, never partially; the
+       requester sees ``cfg_ack`` 0 and must issue it again
+   * - first cycle after a core reset ends
+     - ``s_axis_tready`` is 0; a register request is executed once the
+       handshake with the front end has completed
+   * - first cycle after a fabric reset ends
+     - a request raised then is executed once
