@@ -272,7 +272,7 @@ ERR_CONFIG. Reserved bits read 0.
      - PR_TARGET
      - RW
      - see fields
-     - bits 7:0 p0 (32), bits 15:8 p1 (32), bits 23:16 p2 (0)
+     - bits 7:0 p0 (8), bits 15:8 p1 (16), bits 23:16 p2 (8)
    * - 0x09
      - DET_TARGET0
      - RW

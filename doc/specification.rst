@@ -263,6 +263,11 @@ With s_r[n] the scale of read *r* applied to sample *n* (1 to 15):
   rounded to nearest with ties away from zero; rel[n] = min(15, max(1,
   Q >> REL_SHIFT)); erasure flag 0
 
+P/Q is a weighted mean of 8-bit samples, so its rounded value always lies in
+-128 to 127 and the saturation to 8 bits never changes it. The divider
+therefore needs eight quotient bits and a rounding bit, and no saturation
+logic.
+
 A sample whose enabled reads are all erased has Q = 0 and is an erasure.
 
 Whitening filter
@@ -294,15 +299,15 @@ The weight g[n] = min(rel[n], rel[n-1], rel[n-2]) is the lowest reliability of
 the three samples in the whitening filter, with the reliability history 0 at
 a sector start. An erased sample thus gives no weight to the two filter
 outputs that still contain it, and the first two samples of a sector have
-zero metrics. Branch-metric and add-compare-select operands are held while
-g[n] is 0.
+zero metrics. While g[n] is 0 every branch metric is 0 and the operands of
+the metric arithmetic are held, but the add-compare-select step still runs.
 
 Path metrics are 19-bit unsigned values added and compared modulo 2^19, and
 are 0 at a sector start. For each new state s', the two predecessors p0 =
 floor(s'/2) and p1 = floor(s'/2) + 8 give candidates PM[p] + metric. The
-candidate of p0 wins unless (cand0 - cand1) mod 2^19 is 2^18 or more, read as
-a negative difference, in which case p1 wins. A tie goes to p0. The metric
-spread stays below 4 x 38,730, well inside 2^18.
+smaller candidate wins: p1 wins when (cand0 - cand1) mod 2^19 lies between 1
+and 2^18 - 1, and p0 wins otherwise, ties included. The metric spread stays
+below 4 x 38,730, well inside 2^18.
 
 Each state keeps a 32-bit survivor by register exchange: bit 0 is the state's
 own newest bit, and bit *d* the bit *d* samples older on its path. After
@@ -329,7 +334,9 @@ a[j-2] are known (a = -1 before the sector start):
 * if read *r* is enabled and not erased at *j*: acc_r = min(1023, acc_r +
   STEP_UP) when e_r <= ERR_THR, else acc_r = max(64, acc_r - STEP_DOWN)
 
-Fillers update nothing. The scale applied to sample *n* includes the updates
+Fillers update nothing, and the accumulator of a disabled read keeps its
+start value. A read whose base weight is 0 without a defect flag still
+updates. The scale applied to sample *n* includes the updates
 of every sample j <= n - 24 and of no later sample.
 
 The loop from the registered tentative decision to the add-compare-select of

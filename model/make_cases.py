@@ -1,0 +1,494 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import shutil
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import batten_mrc_model as model
+
+N_READS = 4
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+MASK64 = (1 << 64) - 1
+
+
+class Generator:
+    # splitmix64, so that the cases do not depend on the host's random module
+    def __init__(self, seed):
+        self.state = seed & MASK64
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & MASK64
+        value = self.state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & MASK64
+        return value ^ (value >> 31)
+
+    def bits(self, count):
+        out = []
+        while len(out) < count:
+            word = self.next()
+            out.extend((word >> k) & 1 for k in range(64))
+        return out[:count]
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def normal(self, sigma):
+        # sum of twelve 16-bit uniforms: zero mean, standard deviation 65536
+        total = 0
+        for _ in range(3):
+            word = self.next()
+            total += (word & 0xFFFF) + ((word >> 16) & 0xFFFF) + ((word >> 32) & 0xFFFF) + (word >> 48)
+        return ((total - 12 * 32768) * sigma) >> 16
+
+
+# synthetic read channel, in units of 1/64 sample
+
+def ideal_samples(bits, target):
+    levels = [2 * b - 1 for b in bits]
+    out = []
+    for n in range(len(levels)):
+        a1 = levels[n - 1] if n >= 1 else -1
+        a2 = levels[n - 2] if n >= 2 else -1
+        out.append(target[0] * levels[n] + target[1] * a1 + target[2] * a2)
+    return out
+
+
+# A defect is (kind, first sample, length, amplitude). A thermal asperity adds
+# a decaying offset of the amplitude in samples, and a dropout scales the
+# signal and noise by amplitude/64.
+def read_channel(generator, ideal, gain, sigma, offset, defects):
+    length = len(ideal)
+    values = [gain * ideal[n] + generator.normal(sigma) + offset for n in range(length)]
+    for kind, start, span, amplitude in defects:
+        level = amplitude * 64
+        for n in range(max(0, start), min(length, start + span)):
+            if kind == "ta":
+                values[n] += level
+                level = level * 23 // 24
+            else:
+                values[n] = (values[n] * amplitude) >> 6
+    return [max(-128, min(127, (v + 32) >> 6)) for v in values]
+
+
+def alternating(length, start, span, level, phase):
+    return [(n, level if (n + phase) % 2 == 0 else -level) for n in range(start, min(length, start + span))]
+
+
+# stream order
+
+def interleaved(reads, enabled, windows):
+    beats = []
+    for window in range(windows):
+        for beat in range(model.BEATS_PER_WINDOW):
+            for k in range(len(enabled)):
+                r = enabled[(beat + window + k) % len(enabled)]
+                beats.append(beat_word(reads[r], r, window, beat))
+    return beats
+
+
+def read_by_read(reads, enabled, windows):
+    beats = []
+    for window in range(windows):
+        order = enabled if window % 2 == 0 else enabled[::-1]
+        for r in order:
+            for beat in range(model.BEATS_PER_WINDOW):
+                beats.append(beat_word(reads[r], r, window, beat))
+    return beats
+
+
+def beat_word(samples, read, window, beat):
+    first = window * model.WINDOW + 8 * beat
+    data = 0
+    for i in range(8):
+        data |= (samples[first + i] & 0xFF) << (8 * i)
+    last = 1 if beat == model.BEATS_PER_WINDOW - 1 else 0
+    return (last << 67) | (read << 64) | data
+
+
+# cases
+
+# Each detector target is the partial-response target seen through the
+# whitening filter, so that the detector matches the combined samples.
+TAPS_A = {"p0": 12, "p1": 24, "p2": 12, "c0": 64, "c1": -16, "c2": 16,
+          "h0": 12, "h1": 21, "h2": 9, "h3": 3, "h4": 3}
+TAPS_B = {"p0": 12, "p1": 24, "p2": 12, "c0": 64, "c1": -16, "c2": 0,
+          "h0": 12, "h1": 21, "h2": 6, "h3": -3, "h4": 0}
+TAPS_SHORT = {"p0": 9, "p1": 18, "p2": 9, "c0": 64, "c1": -64, "c2": 0,
+              "h0": 9, "h1": 9, "h2": -9, "h3": -9, "h4": 0}
+TAPS_SHORT2 = {"p0": 16, "p1": 28, "p2": 12, "c0": 32, "c1": 0, "c2": 0,
+               "h0": 8, "h1": 14, "h2": 6, "h3": 0, "h4": 0}
+SCAN_A = {"TA_THR": 900, "DROP_THR": 48}
+ADAPT_A = {"ERR_THR": 10, "STEP_UP": 4, "STEP_DOWN": 8, "SCALE_INIT": 8}
+
+
+CLEARANCE = 32
+
+
+def make_config(base, **fields):
+    config = model.reset_config(N_READS)
+    config.update(base)
+    config.update(fields)
+    return config
+
+
+def workload_sector():
+    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=36, DEPTH_SEL=3, GUARD=6, WSHIFT=1, REL_SHIFT=6)
+    length = config["WINDOWS"] * model.WINDOW
+    generator = Generator(0x5EC7_0001)
+    defects = {r: [] for r in range(N_READS)}
+    fixed = [
+        ("ta", 0, 1020, 70, 110), ("dr", 1, 3 * 1024 - 30, 50, 2), ("ta", 2, 5 * 1024 + 300, 70, 100),
+        ("dr", 3, 7 * 1024, 40, 2), ("ta", 1, 9 * 1024 + 500, 60, 110), ("ta", 2, 9 * 1024 + 510, 60, 110),
+        ("ta", 3, 15 * 1024 - 6, 70, 120), ("dr", 0, 18 * 1024 - 3, 45, 1), ("ta", 1, length - 40, 40, 110),
+    ]
+    for r in range(N_READS):
+        fixed.append(("ta", r, 12 * 1024 + 2, 60, 115))
+        fixed.append(("dr", r, 24 * 1024 - 20, 40, 2))
+    for kind, r, start, span, amplitude in fixed:
+        defects[r].append((kind, start, span, amplitude))
+    for _ in range(24):
+        r = generator.below(N_READS)
+        start = generator.below(length - 100)
+        if generator.below(2):
+            defects[r].append(("ta", start, 40 + generator.below(40), 90 + generator.below(37)))
+        else:
+            defects[r].append(("dr", start, 25 + generator.below(40), generator.below(3)))
+    channels = [(64, 256, 0, defects[0]), (60, 320, 32, defects[1]),
+                (68, 256, -32, defects[2]), (64, 1024, 0, defects[3])]
+    return sector(config, generator, channels, interleaved)
+
+
+def tworead_sector():
+    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, READ_EN=0b0101, WINDOWS=4, DEPTH_SEL=3, GUARD=4,
+                         WSHIFT=1, REL_SHIFT=5)
+    generator = Generator(0x5EC7_0002)
+    channels = [(64, 288, 0, [("ta", 700, 60, 110), ("dr", 2 * 1024 - 12, 40, 2)]),
+                None,
+                (62, 320, 16, [("ta", 1024 + 200, 60, 120), ("ta", 3 * 1024 + 100, 50, 110),
+                               ("dr", 3 * 1024 + 600, 30, 1)]),
+                None]
+    return sector(config, generator, channels, interleaved)
+
+
+def boundary_sector():
+    config = make_config(TAPS_B, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=1, GUARD=15, WSHIFT=2, REL_SHIFT=5)
+    length = config["WINDOWS"] * model.WINDOW
+    generator = Generator(0x5EC7_0003)
+    channels = [(64, 256, 0, [("dr", 2 * 1024 - 2, 40, 1)]),
+                (64, 288, 16, [("ta", 1024, 60, 127)]),
+                (66, 256, 0, [("dr", 1024 - 40, 30, 2), ("ta", 2 * 1024 + 3, 50, 120)]),
+                (62, 320, -16, [("ta", length - 10, 10, 127)])]
+    return sector(config, generator, channels, read_by_read)
+
+
+def erased_sector():
+    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=2, GUARD=3, WSHIFT=0, REL_SHIFT=4)
+    length = config["WINDOWS"] * model.WINDOW
+    generator = Generator(0x5EC7_0004)
+    shared = [("ta", 300, 60, 120), ("dr", 1024 + 500, 50, 1), ("ta", 2 * 1024 + 800, 40, 110)]
+    channels = [(64, 256, 0, shared)] * N_READS
+    overrides = {r: [] for r in range(N_READS)}
+    for r in range(N_READS):
+        # reads in opposition: every residual is huge, no read is flagged
+        overrides[r] += alternating(length, 700, 48, 100, r)
+        overrides[r] += alternating(length, 1024 - 20, 40, 90, r)
+
+        # full-scale burst on every read, which saturates the filter
+        overrides[r] += alternating(length, 2 * 1024 + 200, 24, 120, 0)
+    return sector(config, generator, channels, interleaved, overrides)
+
+
+def short_sectors():
+    first = make_config(TAPS_SHORT, WINDOWS=1)
+    generator = Generator(0x5EC7_0005)
+    channels = [(64, 192, 0, [("ta", 400, 50, 120)]), (64, 192, 0, []),
+                (60, 224, 16, [("dr", 800, 40, 1)]), (66, 192, 0, [])]
+    one = sector(first, generator, channels, interleaved, base=model.reset_config(N_READS))
+    second = make_config(TAPS_SHORT2, WINDOWS=1, DEPTH_SEL=0, TA_THR=1100, DROP_THR=64, GUARD=0,
+                         WSHIFT=3, REL_SHIFT=7, ERR_THR=16, STEP_UP=2, STEP_DOWN=3, SCALE_INIT=0)
+    generator = Generator(0x5EC7_0006)
+    channels = [(64, 256, 0, []), (64, 256, 0, [("ta", 100, 60, 120)]),
+                (64, 256, 0, [("dr", 600, 40, 1)]), (64, 384, 0, [])]
+    two = sector(second, generator, channels, interleaved)
+    return [one, two]
+
+
+def sector(config, generator, channels, order, overrides=None, base=None):
+    length = config["WINDOWS"] * model.WINDOW
+    bits = generator.bits(length)
+    ideal = ideal_samples(bits, (config["p0"], config["p1"], config["p2"]))
+    reads = [None] * N_READS
+    for r, channel in enumerate(channels):
+        if channel is not None:
+            gain, sigma, offset, defects = channel
+            reads[r] = read_channel(generator, ideal, gain, sigma, offset, defects)
+            for n, value in (overrides or {}).get(r, []):
+                reads[r][n] = value
+    enabled = [r for r in range(N_READS) if (config["READ_EN"] >> r) & 1]
+    result = model.run_sector(config, reads, N_READS)
+
+    # decision errors away from defects, overwritten spans and erasures
+    disturbed = list(result.erase[:length])
+    for values in (overrides or {}).values():
+        for n, _ in values:
+            disturbed[n] = 1
+    for r in enabled:
+        for _, start, span, _ in channels[r][3]:
+            for n in range(max(0, start), min(length, start + span)):
+                disturbed[n] = 1
+    wrong = [n for n in range(length) if result.decisions[n] != bits[n]]
+    clear = [n for n in wrong if not any(disturbed[max(0, n - CLEARANCE):n + CLEARANCE + 1])]
+
+    # flags away from the injected defects
+    false_flags = 0
+    for r in enabled:
+        near = [0] * length
+        for _, start, span, _ in channels[r][3]:
+            for n in range(max(0, start - CLEARANCE), min(length, start + span + CLEARANCE)):
+                near[n] = 1
+        false_flags += sum(1 for n in range(length) if (result.ta[r][n] or result.dr[r][n]) and not near[n])
+
+    return {
+        "config": config,
+        "writes": model.register_writes(config, N_READS, base),
+        "beats": order(reads, enabled, config["WINDOWS"]),
+        "result": result,
+        "errors": len(wrong),
+        "clear_errors": len(clear),
+        "false_flags": false_flags,
+    }
+
+
+CASES = {
+    "workload": lambda: [workload_sector()],
+    "tworead": lambda: [tworead_sector()],
+    "boundary": lambda: [boundary_sector()],
+    "erased": lambda: [erased_sector()],
+    "short": short_sectors,
+}
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, sectors):
+    os.makedirs(folder, exist_ok=True)
+    for index, item in enumerate(sectors):
+        suffix = "" if index == 0 else str(index + 1)
+        beats = item["result"].beats
+        write_lines(os.path.join(folder, "config%s.hex" % suffix),
+                    ["%02x%08x" % (address, data) for address, data in item["writes"]])
+        write_lines(os.path.join(folder, "input%s.hex" % suffix), ["%017x" % word for word in item["beats"]])
+        write_lines(os.path.join(folder, "expected%s.hex" % suffix),
+                    ["%013x" % ((tlast << 48) | data) for tlast, data in beats])
+        write_lines(os.path.join(folder, "counts%s.hex" % suffix),
+                    ["%08x" % len(item["writes"]), "%08x" % len(item["beats"]), "%08x" % len(beats)])
+
+
+COVERAGE_ROWS = (
+    ("samples", "real samples"),
+    ("depth", "survivor depth"),
+    ("false_flags", "read-samples flagged away from defects"),
+    ("errors", "decision errors"),
+    ("clear_errors", "decision errors away from defects"),
+    ("rounding_ties", "combiner rounding ties"),
+    ("all_reads_erased", "samples with every enabled read erased"),
+    ("zero_weight_unerased", "weight sum 0 with an unerased read"),
+    ("single_read", "samples with one unerased read"),
+    ("rel_clamp_low", "reliability raised to 1"),
+    ("rel_clamp_high", "reliability limited to 15"),
+    ("z_saturated", "filter outputs saturated (high, low)"),
+    ("guard_across_window", "flags set from the next window"),
+    ("scale_at_min", "read-samples with accumulator 64"),
+    ("scale_at_max", "read-samples with accumulator 1023"),
+    ("acs_ties_weighted", "compare ties with weight above 0"),
+    ("acs_wrap_compare", "compares decided across the wrap"),
+    ("max_pm_spread", "largest path metric spread"),
+)
+
+
+def coverage_value(item, key):
+    coverage = item["result"].coverage
+    if key in ("errors", "clear_errors", "false_flags"):
+        return str(item[key])
+    if key == "single_read":
+        return str(coverage["unerased_count"][1])
+    if key == "z_saturated":
+        return "%d, %d" % (coverage["z_saturated_high"], coverage["z_saturated_low"])
+    return str(coverage[key])
+
+
+def readme(cases):
+    columns = []
+    for name, sectors in cases.items():
+        for index, item in enumerate(sectors):
+            columns.append((name if index == 0 else "%s (2)" % name, item))
+    lines = [
+        "These files are generated by model/make_cases.py and must not be edited.",
+        "",
+        "Test cases",
+        "==========",
+        "",
+        "Every case holds one sector, and ``short`` holds a second one for a back-to-back run.",
+        "The second sector's files carry the suffix 2. Every file is hexadecimal with one value a line.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Line",
+        "   * - ``counts.hex``",
+        "     - register writes, input beats, output beats (three lines)",
+        "   * - ``config.hex``",
+        "     - {address[7:0], data[31:0]}, written before START",
+        "   * - ``input.hex``",
+        "     - {tlast, tuser[2:0], tdata[63:0]}, in stream order",
+        "   * - ``expected.hex``",
+        "     - {tlast, tdata[47:0]}",
+        "",
+        "The second sector's configuration writes every configuration register.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - READ_EN",
+        "     - WINDOWS",
+        "     - DEPTH_SEL",
+        "     - Writes",
+        "     - Input beats",
+        "     - Output beats",
+        "     - Input order",
+        "     - Purpose",
+    ]
+    orders = {"workload": "interleaved", "tworead": "interleaved", "boundary": "one read after another",
+              "erased": "interleaved", "short": "interleaved"}
+    purposes = {"workload": "power workload and throughput", "tworead": "two-read recovery",
+                "boundary": "guard across windows and at the sector end",
+                "erased": "erasures, zero weight sums, filter saturation", "short": "back-to-back sectors"}
+    for name, item in columns:
+        config = item["config"]
+        lines += [
+            "   * - %s" % name,
+            "     - %s" % format(config["READ_EN"], "04b"),
+            "     - %d" % config["WINDOWS"],
+            "     - %d" % config["DEPTH_SEL"],
+            "     - %d" % len(item["writes"]),
+            "     - %d" % len(item["beats"]),
+            "     - %d" % len(item["result"].beats),
+            "     - %s" % orders[name.split()[0]],
+            "     - %s" % purposes[name.split()[0]],
+        ]
+    lines += [
+        "",
+        "Branches of the function reached by each sector, counted by the reference model:",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Item",
+    ]
+    lines += ["     - %s" % name for name, _ in columns]
+    for key, label in COVERAGE_ROWS:
+        lines.append("   * - %s" % label)
+        lines += ["     - %s" % coverage_value(item, key) for _, item in columns]
+    return lines
+
+
+def check_reach(cases):
+    # every branch of the function must be reached somewhere
+    def total(key):
+        return sum(item["result"].coverage[key] for sectors in cases.values() for item in sectors)
+
+    failures = []
+    for key in ("rounding_ties", "all_reads_erased", "zero_weight_unerased", "rel_clamp_low", "rel_clamp_high",
+                "z_saturated_high", "z_saturated_low", "guard_across_window", "scale_at_min", "scale_at_max",
+                "acs_ties_weighted", "acs_wrap_compare", "pm_additions_wrapped"):
+        if total(key) == 0:
+            failures.append(key)
+    depths = {item["result"].depth for sectors in cases.values() for item in sectors}
+    if depths != set(model.DEPTHS):
+        failures.append("depths %s" % sorted(depths))
+    for name, sectors in cases.items():
+        for item in sectors:
+            if item["clear_errors"] > item["result"].length // 1000:
+                failures.append("%s: %d decision errors away from defects" % (name, item["clear_errors"]))
+            if item["result"].coverage["max_pm_spread"] >= model.PM_HALF:
+                failures.append("%s: path metric spread" % name)
+    return failures
+
+
+def generate(folder):
+    cases = {name: build() for name, build in CASES.items()}
+    failures = check_reach(cases)
+    if failures:
+        raise SystemExit("cases do not reach: " + ", ".join(failures))
+    os.makedirs(folder, exist_ok=True)
+    for name, sectors in cases.items():
+        write_case(os.path.join(folder, name), sectors)
+    write_lines(os.path.join(folder, "README.rst"), readme(cases))
+    return cases
+
+
+def compare_trees(reference, fresh):
+    differences = []
+    for directory, _, files in os.walk(fresh):
+        for name in files:
+            path = os.path.relpath(os.path.join(directory, name), fresh)
+            other = os.path.join(reference, path)
+            if not os.path.isfile(other):
+                differences.append("missing: %s" % path)
+            elif not filecmp.cmp(os.path.join(fresh, path), other, shallow=False):
+                differences.append("differs: %s" % path)
+    for directory, _, files in os.walk(reference):
+        for name in files:
+            path = os.path.relpath(os.path.join(directory, name), reference)
+            if not os.path.isfile(os.path.join(fresh, path)):
+                differences.append("not generated: %s" % path)
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="generate the Batten-MRC test cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with --out")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        cases = generate(arguments.out)
+        for name, sectors in cases.items():
+            sizes = ", ".join("%d beats in, %d out" % (len(item["beats"]), len(item["result"].beats))
+                              for item in sectors)
+            print("%-9s %s" % (name, sizes))
+        return 0
+
+    if not os.path.isdir(arguments.out):
+        print("FAIL: %s does not exist" % arguments.out)
+        return 1
+    scratch = tempfile.mkdtemp(prefix="mrc_cases_")
+    try:
+        generate(scratch)
+        differences = compare_trees(arguments.out, scratch)
+    finally:
+        shutil.rmtree(scratch)
+    for line in differences:
+        print(line)
+    if differences:
+        print("FAIL: %d files differ from the generator" % len(differences))
+        return 1
+    print("PASS: test cases match the generator")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

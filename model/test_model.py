@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+import os
+import sys
+import traceback
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import batten_mrc_model as model
+
+L1 = model.WINDOW
+
+
+def single_read_config(**fields):
+    config = model.reset_config(4)
+    config.update(READ_EN=0b0001, WINDOWS=1, GUARD=0, TA_THR=2047, DROP_THR=0)
+    config.update(fields)
+    return config
+
+
+def one_read(samples):
+    return [samples, None, None, None]
+
+
+def test_rounding_ties_away_from_zero():
+    # equal weights: P/Q is the plain average
+    assert model.combine([1, 2], [10, 10], 5)[0] == 2
+    assert model.combine([-1, -2], [10, 10], 5)[0] == -2
+    assert model.combine([0, 1], [7, 7], 5)[0] == 1
+    assert model.combine([0, -1], [7, 7], 5)[0] == -1
+    assert model.combine([2, 3], [1, 1], 5)[0] == 3
+    assert model.combine([-2, -3], [1, 1], 5)[0] == -3
+
+    # no tie: 5/4 and 4/3 round down, 5/3 up
+    assert model.combine([1, 2], [3, 1], 5)[0] == 1
+    assert model.combine([1, 1, 2], [1, 1, 1], 5)[0] == 1
+    assert model.combine([1, 2, 2], [1, 1, 1], 5)[0] == 2
+    assert model.combine([-1, -2, -2], [1, 1, 1], 5)[0] == -2
+
+
+def test_reliability_and_zero_weight():
+    assert model.combine([5, 6], [0, 0], 5) == (0, 0, 1)
+    assert model.combine([5, 6], [15, 16], 5) == (6, 1, 0)
+    assert model.combine([5, 6], [200, 225], 3) == (6, 15, 0)
+    assert model.combine([5, 6], [64, 64], 5) == (6, 4, 0)
+
+
+def test_saturation():
+    # the combiner output is a weighted average, so only the filter can saturate
+    assert model.combine([-128, -128, -128, -128], [225, 225, 225, 225], 5)[0] == -128
+    assert model.combine([127, 127], [1, 225], 5)[0] == 127
+    assert model.whiten((127, 0, 0), 127, 0, 0) == 127
+    assert model.whiten((127, 0, 0), -128, 0, 0) == -128
+    assert model.whiten((64, -16, 16), 120, -120, 120) == 127
+    assert model.whiten((64, -16, 16), -120, 120, -120) == -128
+
+    # rounding by +32 and an arithmetic shift
+    assert model.whiten((1, 0, 0), -32, 0, 0) == 0
+    assert model.whiten((1, 0, 0), -33, 0, 0) == -1
+    assert model.whiten((1, 0, 0), 31, 0, 0) == 0
+    assert model.whiten((32, 0, 0), 1, 0, 0) == 1
+    assert model.whiten((32, 0, 0), -1, 0, 0) == 0
+    assert all(model.whiten((64, 0, 0), y, 0, 0) == y for y in range(-128, 128))
+
+
+def test_mean_and_base_weight():
+    # (61 * 85) >>> 8 = 20 and (-61 * 85) >>> 8 = -21
+    assert model.base_weights([10, 20, 31], [0, 0, 0], 0) == ([5, 15, 4], 3)
+    assert model.base_weights([-10, -20, -31], [0, 0, 0], 0) == ([4, 14, 5], 3)
+    assert model.base_weights([10, 20, 31, 99], [0, 0, 0, 1], 1) == ([10, 15, 10, 0], 3)
+    assert model.base_weights([50, -70], [1, 1], 2) == ([0, 0], 0)
+    assert model.base_weights([-70], [0], 2) == ([15], 1)
+    assert model.base_weights([100, -100, 100, -100], [0, 0, 0, 0], 0) == ([0, 0, 0, 0], 4)
+
+
+def test_scan_warm_up_and_sector_end():
+    samples = [0] * L1
+    samples[3] = 127
+    samples[L1 - 2] = 127
+    ta_raw, dr_raw = model.scan_read(samples, 100, 0)
+    ta = model.widen(ta_raw, 2)
+    expected = set(range(13, 21)) | set(range(L1 - 4, L1))
+    assert {n for n in range(L1) if ta[n]} == expected
+    assert not any(dr_raw)
+
+    # an empty read is a dropout once the sums are full
+    ta_raw, dr_raw = model.scan_read([0] * L1, 100, 1)
+    assert dr_raw[:15] == [0] * 15 and all(dr_raw[15:])
+
+
+def test_guard_across_window_boundary():
+    samples = [0] * (2 * L1)
+    samples[1030] = 127
+    config = single_read_config(WINDOWS=2, TA_THR=100, GUARD=15)
+    result = model.run_sector(config, one_read(samples))
+
+    # raw flags at 1030 to 1045, widened by 15 into window 0
+    erased = {n for n in range(2 * L1) if result.erase[n]}
+    assert erased == set(range(1015, 1061))
+    assert result.rel[1014] > 0 and result.rel[1015] == 0 and result.rel[1060] == 0 and result.rel[1061] > 0
+    assert result.coverage["guard_across_window"] == 9
+
+
+def test_modulo_compare():
+    top = 1 << 19
+    assert not model.p1_wins(top - 5, 3)
+    assert model.p1_wins(3, top - 5)
+    assert not model.p1_wins(7, 7)
+    assert model.p1_wins((1 << 18) - 1, 0)
+    assert not model.p1_wins(1 << 18, 0)
+    assert not model.p1_wins(0, 1 << 18)
+    assert model.p1_wins(0, (1 << 18) + 1)
+
+
+def test_antipodal_branches():
+    h = (12, 21, 9, 3, 3)
+    values = model.branch_values(h)
+    for p in range(16):
+        for b in range(2):
+            assert values[2 * (p ^ 15) + (b ^ 1)] == -values[2 * p + b]
+    assert values[2 * 15 + 1] == sum(h) and values[0] == -sum(h)
+    for g in range(16):
+        for z in range(-128, 128):
+            metrics = model.branch_metrics(values, g, z)
+            for p in range(8, 16):
+                v = values[2 * p + 1]
+                assert metrics[2 * p + 1] == (g * (v * v - 2 * z * v)) >> 5
+                assert metrics[2 * (p ^ 15)] == (g * (v * v + 2 * z * v)) >> 5
+
+
+def test_adaptation_latency():
+    # samples 0 to 14 are unerased and every update adds STEP_UP
+    config = single_read_config(DROP_THR=1, ERR_THR=1023, STEP_UP=4, SCALE_INIT=8)
+    result = model.run_sector(config, one_read([0] * L1), trace=True)
+    used = [row[1][3] for row in result.rows[:L1]]
+    assert used[:24] == [512] * 24
+    assert used[24] == 516
+    assert used[37] == 568 and used[38] == 572
+    assert used[39:] == [572] * (L1 - 39)
+    assert result.accumulator[0] == 572
+
+
+def test_adaptation_limits():
+    # unerased everywhere: errors above ERR_THR step down to 64, below it up to 1023
+    samples = [0] * L1
+    config = single_read_config(TA_THR=2047, ERR_THR=0, STEP_DOWN=15, SCALE_INIT=8, p0=40, p1=0, p2=0)
+    result = model.run_sector(config, one_read(samples))
+    assert result.accumulator[0] == 64
+    config.update(ERR_THR=40, STEP_UP=15, SCALE_INIT=0)
+    result = model.run_sector(config, one_read(samples))
+    assert result.accumulator[0] == 1023
+
+
+def test_clean_channel_detection():
+    bits = [(n * 2654435761 >> 7) & 1 for n in range(L1)]
+    levels = [2 * b - 1 for b in bits]
+    h = (8, 16, 8)
+    ideal = [h[0] * levels[n] + h[1] * (levels[n - 1] if n >= 1 else -1) + h[2] * (levels[n - 2] if n >= 2 else -1)
+             for n in range(L1)]
+    config = model.reset_config(4)
+    config.update(WINDOWS=1, DEPTH_SEL=0, TA_THR=2047, DROP_THR=0, p0=8, p1=16, p2=8, h0=8, h1=16, h2=8, h3=0, h4=0)
+    result = model.run_sector(config, [ideal] * 4)
+    assert result.y == ideal + [0] * 15
+    assert result.decisions == bits
+    assert result.tentative[:L1] == bits
+    assert result.coverage["max_pm_spread"] < model.PM_HALF
+
+
+def test_all_erased_sector():
+    config = single_read_config(DROP_THR=1, GUARD=15, DEPTH_SEL=2)
+    result = model.run_sector(config, one_read([0] * L1))
+    assert result.erase[:L1] == [1] * L1
+    assert result.decisions == [0] * L1
+    assert len(result.beats) == 128
+    assert result.beats[-1] == (1, 0x00FF00)
+    assert all(beat == (0, 0x00FF00) for beat in result.beats[:-1])
+
+
+def test_beat_packing():
+    decisions = [1, 0, 1, 1, 0, 0, 0, 1] * 2
+    erase = [0, 1, 0, 0, 0, 0, 1, 0] * 2
+    rel = [15, 0, 3, 4, 5, 6, 0, 8]
+    beats = model.pack_beats(decisions, erase, rel + rel[::-1])
+    assert beats[0] == (0, 0x8065430F_428D)
+    assert beats[1] == (1, 0xF0345608_428D)
+
+
+def test_register_fields():
+    reset = model.reset_config(4)
+    values = {address: model.register_value(reset, address) for address in model.CONFIG_ADDRESSES}
+    assert values == {0x03: 0x0003240F, 0x04: 0x40800200, 0x05: 0x00000502, 0x06: 0x08044018,
+                      0x07: 0x00000040, 0x08: 0x00081008, 0x09: 0x00081008, 0x0A: 0x00000000}
+    config = dict(reset, c1=-16, h3=-3, p2=-128, GUARD=15)
+    assert model.apply_writes(reset, model.register_writes(config)) == config
+    assert model.register_writes(config, base=reset) == [(0x04, 0xF0800200), (0x07, 0x0000F040),
+                                                        (0x08, 0x00801008), (0x09, 0x3D081008)]
+
+
+def main():
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print("FAIL %s" % name)
+            traceback.print_exc()
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
