@@ -176,7 +176,9 @@ at a rising edge of ``core_clk``. Beat *b* of read *r*'s window holds samples
        manager can stop without a stale beat entering the next sector
 
 ``s_axis_tready`` is 0 in the cycle before each slot 0 of the SRAM frame,
-during a pass, while no half is free for loading, and during a core reset.
+during a pass, while no half is free for loading, for two cycles after START,
+in the cycle after the beat that completes a window, and during a core reset.
+While discarding it is 1 in every cycle.
 
 Decision output
 ---------------
@@ -323,7 +325,11 @@ Commands
      - any
      - taken as ABORT alone
 
-BUSY falls and DONE is set when the sector's last beat is accepted.
+BUSY falls and DONE is set in the cycle after the sector's last beat is
+accepted. ABORTED is set when the ABORT is taken. If the sector's last beat is
+on offer when ABORT arrives, it is kept, no closing beat follows, and only
+ABORTED is set. An ABORT in the same cycle as the acceptance of the last beat
+is ignored and DONE is set.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -356,8 +362,9 @@ Resets
      - Outcome
    * - core reset, port idle
      - every core register takes its reset value, the sector stops,
-       ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the second cycle of
-       the reset on, a beat on offer is withdrawn
+       ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the third rising
+       edge of ``core_clk`` after ``core_rst_n`` falls (the pin is
+       synchronized), and a beat on offer is withdrawn
    * - core reset with a register request pending and not yet executed
      - ``cfg_ack`` stays 0; the request is executed once after the reset ends
    * - core reset after the core executed a request that is not yet
