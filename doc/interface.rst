@@ -164,7 +164,8 @@ at a rising edge of ``core_clk``. Beat *b* of read *r*'s window holds samples
    * - ``tuser`` of N_READS or more, or of a read disabled in CONFIG
      - accepted and dropped, ERR_READ set
    * - beat for a read that already has 128 beats in the loading window
-     - accepted and dropped, ERR_OVERRUN set
+     - accepted and dropped, ERR_OVERRUN set, and ERR_LAST as well if the
+       beat carries ``tlast``
    * - ``tlast`` on a beat other than the 128th of its read's window, or
        missing on the 128th
      - the beat is stored by its count, ERR_LAST set

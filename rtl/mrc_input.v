@@ -115,6 +115,7 @@ module mrc_input #(
   wire known_read   = |(beat_select & read_en);
   wire open_read    = |(beat_select & open);
   wire store        = beat_valid & ~clear & open_read;
+  wire overrun      = beat_valid & known_read & ~open_read;
   wire last_expect  = |(beat_select & at_last);
   wire remaining_1  = (remaining == 10'd1);
   wire remaining_2  = (remaining == 10'd2);
@@ -213,8 +214,8 @@ module mrc_input #(
     end else if (event_enable) begin
       window_done <= complete;
       err_read    <= beat_valid & ~known_read;
-      err_last    <= store & (beat_last ^ last_expect);
-      err_overrun <= beat_valid & known_read & ~open_read;
+      err_last    <= (store & (beat_last ^ last_expect)) | (overrun & beat_last);
+      err_overrun <= overrun;
     end
   end
 

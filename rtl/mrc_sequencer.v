@@ -226,7 +226,7 @@ module mrc_sequencer (
   wire tail_word = (combine_word[6:1] == 6'h3f);
   wire available = running & ~combine_done & (tail_word ? tail_ready[combine_half] : body_ready[combine_half]);
 
-  assign combine_read = slot_zero & buffer_free & available;
+  assign combine_read = slot_zero & buffer_free & available & ~clear;
   assign combine_addr = {combine_half, combine_word};
 
   wire combine_clock;
@@ -256,7 +256,7 @@ module mrc_sequencer (
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst | clear)
       word_valid <= 1'b0;
     else
       word_valid <= combine_read;

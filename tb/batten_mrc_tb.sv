@@ -1,0 +1,1559 @@
+`timescale 1ns / 1ps
+
+module batten_mrc_tb;
+
+  localparam int N_READS = 4;
+  localparam int STREAM_MAX = 65536;
+  localparam int OUTPUT_MAX = 16384;
+  localparam int CONFIG_MAX = 256;
+  localparam int LOG_MAX = 4096;
+  localparam int ERROR_LIMIT = 20;
+
+  // handshake phase limit in fabric cycles
+  localparam int ACCESS_LIMIT = 100;
+
+  // edges that sample a reset low before the outputs behind it must be low:
+  // the third rising edge for s_axis_tready and m_axis_tvalid, since the pin
+  // is synchronized. cfg_ack has no stated cycle and gets the same.
+  localparam int CORE_QUIET_EDGES = 3;
+  localparam int FABRIC_QUIET_EDGES = 3;
+
+  // register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_CONFIG = 8'h03;
+  localparam logic [7:0] ADDR_SCAN = 8'h04;
+  localparam logic [7:0] ADDR_WEIGHT = 8'h05;
+  localparam logic [7:0] ADDR_ADAPT = 8'h06;
+  localparam logic [7:0] ADDR_WHITEN = 8'h07;
+  localparam logic [7:0] ADDR_PR_TARGET = 8'h08;
+  localparam logic [7:0] ADDR_DET_TARGET0 = 8'h09;
+  localparam logic [7:0] ADDR_DET_TARGET1 = 8'h0A;
+  localparam logic [7:0] ADDR_SCALE = 8'h10;
+
+  localparam logic [31:0] CMD_START = 32'h1;
+  localparam logic [31:0] CMD_ABORT = 32'h2;
+
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] DISCARD = 32'h0000_0002;
+  localparam logic [31:0] DONE = 32'h0000_0100;
+  localparam logic [31:0] ABORTED = 32'h0000_0200;
+  localparam logic [31:0] ERR_READ = 32'h0001_0000;
+  localparam logic [31:0] ERR_LAST = 32'h0002_0000;
+  localparam logic [31:0] ERR_OVERRUN = 32'h0004_0000;
+  localparam logic [31:0] ERR_START = 32'h0008_0000;
+  localparam logic [31:0] ERR_CONFIG = 32'h0010_0000;
+  localparam logic [31:0] STICKY = DONE | ABORTED | ERR_READ | ERR_LAST | ERR_OVERRUN | ERR_START | ERR_CONFIG;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D52_4300 | N_READS;
+  localparam logic [31:0] READ_EN_ALL = (32'h1 << N_READS) - 1;
+  localparam logic [31:0] CONFIG_RESET = 32'h0003_2400 | READ_EN_ALL;
+  localparam logic [47:0] CLOSING_BEAT = 48'h0000_0000_FF00;
+
+  // sink and source modes
+  localparam int SINK_QUIET = 0;
+  localparam int SINK_COMPARE = 1;
+  localparam int SINK_COLLECT = 2;
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_LIMIT = 2;
+  localparam int READY_RANDOM = 3;
+
+  string test_name = "";
+  int error_count = 0;
+  bit finished = 1'b0;
+
+  // clocks
+
+  real core_period_ns;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.111;
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // odd phase against core_clk
+  initial begin
+    #0.37;
+    forever #1.0 fabric_clk = ~fabric_clk;
+  end
+
+  // design
+
+  logic [63:0] s_axis_tdata = '0;
+  logic [2:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [47:0] m_axis_tdata;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic [287:0] pt_in = '0;
+  wire [287:0] pt_out;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  batten_mrc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .pt_in(pt_in),
+    .pt_out(pt_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // result reporting
+
+  // the simulator lets the calling process run on after $finish, so later messages are held back
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished) return;
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
+    end
+    if (error_count == ERROR_LIMIT) finish_run();
+  endtask
+
+  task automatic note(input string message);
+    if (!finished) $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+  endtask
+
+  // core bookkeeping
+
+  longint core_cycle = 0;
+  int core_reset_edges = 0;
+  bit armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  // sample source
+
+  logic [67:0] stream_mem [0:STREAM_MAX-1];
+  int stream_count = 0;
+  int stream_next = 0;
+  int source_accepted = 0;
+  bit source_on = 1'b0;
+  bit source_withdraw = 1'b0;
+  bit source_flush = 1'b0;
+  int source_gap_percent = 0;
+  int source_pause_permille = 0;
+  int source_pause_left = 0;
+  int source_gate = -1;
+  longint source_first_cycle = -1;
+  real source_first_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (source_gate >= 0 && source_accepted >= source_gate) begin
+        fail($sformatf("s_axis beat %0d accepted while the sector is idle", source_accepted));
+      end
+      if (source_first_cycle < 0) begin
+        source_first_cycle = core_cycle;
+        source_first_ns = $realtime;
+      end
+      source_accepted++;
+    end
+    if (source_withdraw || source_flush) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (!s_axis_tvalid || s_axis_tready) begin
+      if (source_pause_left > 0) begin
+        source_pause_left--;
+        s_axis_tvalid <= 1'b0;
+      end else if (source_on && stream_next < stream_count && $urandom_range(0, 99) >= source_gap_percent) begin
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= stream_mem[stream_next];
+        s_axis_tvalid <= 1'b1;
+        stream_next++;
+        if ($urandom_range(0, 999) < source_pause_permille) source_pause_left = $urandom_range(50, 400);
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // decision sink
+
+  logic [48:0] expected_mem [0:OUTPUT_MAX-1];
+  int expected_count = 0;
+  logic [48:0] log_mem [0:LOG_MAX-1];
+  int log_count = 0;
+  int sink_mode = SINK_QUIET;
+  int sink_ready_mode = READY_NEVER;
+  int sink_limit = 0;
+  int sink_index = 0;
+  int sink_accepted = 0;
+  int ready_block_left = 0;
+  int ready_percent = 100;
+  longint sink_first_cycle = -1;
+  longint sink_last_cycle = -1;
+  real sink_last_ns = 0.0;
+
+  task automatic report_mismatch(input int index, input logic [48:0] expected, input logic [48:0] actual);
+    string fields = "";
+    for (int i = 0; i < 8; i++) begin
+      if (expected[i] !== actual[i]) fields = {fields, $sformatf(" decision%0d", i)};
+      if (expected[8 + i] !== actual[8 + i]) fields = {fields, $sformatf(" erasure%0d", i)};
+      if (expected[16 + 4 * i +: 4] !== actual[16 + 4 * i +: 4]) fields = {fields, $sformatf(" rel%0d", i)};
+    end
+    if (expected[48] !== actual[48]) fields = {fields, " tlast"};
+    fail($sformatf("output beat %0d (samples %0d to %0d): expected %0d/%012h, got %0d/%012h, differs in%s",
+                   index, 8 * index, 8 * index + 7, expected[48], expected[47:0], actual[48], actual[47:0], fields));
+  endtask
+
+  always @(posedge core_clk) begin
+    if (armed && m_axis_tvalid && m_axis_tready) begin
+      sink_accepted++;
+      if (sink_first_cycle < 0) sink_first_cycle = core_cycle;
+      sink_last_cycle = core_cycle;
+      sink_last_ns = $realtime;
+      case (sink_mode)
+        SINK_COMPARE: begin
+          if (sink_index >= expected_count) begin
+            fail($sformatf("output beat %0d beyond the %0d expected (%0d/%012h)", sink_index, expected_count,
+                           m_axis_tlast, m_axis_tdata));
+          end else if ({m_axis_tlast, m_axis_tdata} !== expected_mem[sink_index]) begin
+            report_mismatch(sink_index, expected_mem[sink_index], {m_axis_tlast, m_axis_tdata});
+          end
+          sink_index++;
+        end
+        SINK_COLLECT: begin
+          if (log_count < LOG_MAX) log_mem[log_count] = {m_axis_tlast, m_axis_tdata};
+          log_count++;
+        end
+        default: begin
+          fail($sformatf("unexpected output beat %0d/%012h", m_axis_tlast, m_axis_tdata));
+        end
+      endcase
+    end
+    case (sink_ready_mode)
+      READY_ALWAYS: m_axis_tready <= 1'b1;
+      READY_LIMIT: m_axis_tready <= (sink_accepted < sink_limit);
+      READY_RANDOM: begin
+        if (ready_block_left == 0) begin
+          ready_block_left = $urandom_range(4, 120);
+          case ($urandom_range(0, 4))
+            0: ready_percent = 0;
+            1: ready_percent = 25;
+            2: ready_percent = 50;
+            3: ready_percent = 85;
+            default: ready_percent = 100;
+          endcase
+        end
+        ready_block_left--;
+        m_axis_tready <= ($urandom_range(0, 99) < ready_percent);
+      end
+      default: m_axis_tready <= 1'b0;
+    endcase
+  end
+
+  // stream monitors
+
+  logic m_prev_offer = 1'b0;
+  logic [48:0] m_prev_beat = '0;
+  int m_offer_cycles = 0;
+  bit slot_check = 1'b0;
+  logic [7:0] ready_phases = '0;
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
+        fail("unknown level on s_axis_tready, m_axis_tvalid or m_axis_tlast");
+      end
+      if (core_reset_edges >= CORE_QUIET_EDGES) begin
+        if (s_axis_tready) fail($sformatf("s_axis_tready high in core reset cycle %0d", core_reset_edges));
+        if (m_axis_tvalid) fail($sformatf("m_axis_tvalid high in core reset cycle %0d", core_reset_edges));
+      end
+      if (m_prev_offer && core_rst_n && core_reset_edges == 0) begin
+        if (!m_axis_tvalid) begin
+          fail("m_axis_tvalid withdrawn before the beat was accepted");
+        end else if ({m_axis_tlast, m_axis_tdata} !== m_prev_beat) begin
+          fail($sformatf("m_axis beat changed while on offer: %0d/%012h to %0d/%012h", m_prev_beat[48],
+                         m_prev_beat[47:0], m_axis_tlast, m_axis_tdata));
+        end
+      end
+
+      // slot 0 of every frame belongs to the combiner, so the input can never be ready in all eight phases
+      if (!core_rst_n || core_reset_edges != 0) begin
+        ready_phases <= '0;
+      end else if (slot_check && s_axis_tready) begin
+        ready_phases[core_cycle[2:0]] <= 1'b1;
+        if ((ready_phases | (8'h1 << core_cycle[2:0])) == 8'hFF) begin
+          fail("s_axis_tready high in every phase of the eight-cycle SRAM frame");
+          ready_phases <= '0;
+        end
+      end
+    end
+    m_prev_offer <= m_axis_tvalid && !m_axis_tready;
+    m_prev_beat <= {m_axis_tlast, m_axis_tdata};
+    m_offer_cycles <= (m_axis_tvalid && !m_axis_tready) ? m_offer_cycles + 1 : 0;
+  end
+
+  // register port monitor
+
+  int fabric_reset_edges = 0;
+  logic cfg_prev_req = 1'b0;
+  logic cfg_prev_ack = 1'b0;
+  logic [31:0] cfg_prev_rdata = '0;
+  int ack_rises = 0;
+  bit access_is_read = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    fabric_reset_edges <= fabric_rst_n ? 0 : fabric_reset_edges + 1;
+    if (armed) begin
+      if ($isunknown(cfg_ack)) fail("unknown level on cfg_ack");
+      if (fabric_reset_edges >= FABRIC_QUIET_EDGES && cfg_ack) fail("cfg_ack high during fabric reset");
+      if (cfg_ack && !cfg_prev_ack) ack_rises++;
+
+      // the requester drops cfg_req with the reset, which the front end sees only after its synchronizer
+      if (fabric_rst_n && fabric_reset_edges == 0) begin
+        if (cfg_ack && !cfg_prev_ack && !cfg_prev_req) fail("cfg_ack rose without cfg_req");
+        if (!cfg_ack && cfg_prev_ack && cfg_prev_req) fail("cfg_ack fell while cfg_req was still high");
+        if (cfg_ack && cfg_prev_ack && access_is_read && cfg_rdata !== cfg_prev_rdata) begin
+          fail("cfg_rdata changed while cfg_ack was high");
+        end
+      end
+    end
+    cfg_prev_req <= cfg_req;
+    cfg_prev_ack <= cfg_ack;
+    cfg_prev_rdata <= cfg_rdata;
+  end
+
+  // pass-through bus
+
+  bit pt_toggle = 1'b1;
+  logic [287:0] pt_history [0:1];
+  int pt_edges = 0;
+
+  always @(posedge fabric_clk) begin
+    logic [287:0] next;
+    if (pt_edges >= 2 && pt_out !== pt_history[1]) fail("pt_out is not pt_in of two fabric cycles earlier");
+    pt_history[1] <= pt_history[0];
+    pt_history[0] <= pt_in;
+    if (pt_edges < 2) pt_edges <= pt_edges + 1;
+    if (pt_toggle) begin
+      for (int i = 0; i < 9; i++) next[32 * i +: 32] = $urandom;
+      pt_in <= next;
+    end
+  end
+
+  // watchdog
+
+  initial begin
+    real limit_ns;
+    #0.01;
+    case (test_name)
+      "workload": limit_ns = 150000.0;
+      default: limit_ns = 60000.0;
+    endcase
+    #(limit_ns);
+    fail($sformatf("watchdog expired after %0.0f ns", limit_ns));
+    finish_run();
+  end
+
+  // register port driver
+
+  task automatic reg_raise_now(input bit write, input logic [7:0] address, input logic [31:0] data);
+    access_is_read = !write;
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+  endtask
+
+  task automatic reg_raise(input bit write, input logic [7:0] address, input logic [31:0] data);
+    @(posedge fabric_clk);
+    reg_raise_now(write, address, data);
+  endtask
+
+  // scramble the fields once acknowledged, so that a late capture shows
+  task automatic reg_drop();
+    cfg_req <= 1'b0;
+    cfg_we <= $urandom_range(0, 1);
+    cfg_addr <= $urandom;
+    cfg_wdata <= $urandom;
+  endtask
+
+  task automatic reg_wait_ack(input int limit, output bit seen, output logic [31:0] data);
+    int waited = 0;
+    seen = 1'b0;
+    while (!seen && waited < limit) begin
+      @(posedge fabric_clk);
+      waited++;
+      if (cfg_ack === 1'b1) begin
+        seen = 1'b1;
+        data = cfg_rdata;
+      end
+    end
+  endtask
+
+  task automatic reg_wait_release(input int limit);
+    int waited = 0;
+    while (cfg_ack !== 1'b0 && waited < limit) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack still high %0d fabric cycles after cfg_req fell", limit));
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    bit seen;
+    read_data = '0;
+    reg_raise(write, address, data);
+    reg_wait_ack(ACCESS_LIMIT, seen, read_data);
+    if (!seen) begin
+      fail($sformatf("no cfg_ack for %s of register 0x%02h", write ? "write" : "read", address));
+      finish_run();
+    end
+    reg_drop();
+    reg_wait_release(ACCESS_LIMIT);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%02h reads %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    reg_expect(ADDR_STATUS, expected, {what, ", STATUS"});
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_STATUS, STICKY);
+  endtask
+
+  // register map
+
+  function automatic logic [31:0] reset_value(input logic [7:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONFIG: return CONFIG_RESET;
+      ADDR_SCAN: return 32'h4080_0200;
+      ADDR_WEIGHT: return 32'h0000_0502;
+      ADDR_ADAPT: return 32'h0804_4018;
+      ADDR_WHITEN: return 32'h0000_0040;
+      ADDR_PR_TARGET: return 32'h0008_1008;
+      ADDR_DET_TARGET0: return 32'h0008_1008;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] writable_bits(input logic [7:0] address);
+    case (address)
+      ADDR_CONFIG: return 32'h0003_3F00 | READ_EN_ALL;
+      ADDR_SCAN: return 32'hFFFF_07FF;
+      ADDR_WEIGHT: return 32'h0000_0F07;
+      ADDR_ADAPT: return 32'h0F0F_F3FF;
+      ADDR_WHITEN: return 32'h00FF_FFFF;
+      ADDR_PR_TARGET: return 32'h00FF_FFFF;
+      ADDR_DET_TARGET0: return 32'h3F3F_3F3F;
+      ADDR_DET_TARGET1: return 32'h0000_003F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic expect_reset_values(input string what);
+    for (int address = 0; address < 32; address++) begin
+      reg_expect(address[7:0], reset_value(address[7:0]), what);
+    end
+    reg_expect(8'h40, 32'h0, what);
+    reg_expect(8'h80, 32'h0, what);
+    reg_expect(8'hFF, 32'h0, what);
+  endtask
+
+  task automatic restore_defaults();
+    for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
+      reg_write(address[7:0], reset_value(address[7:0]));
+    end
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (8) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (8) @(posedge core_clk);
+    armed = 1'b1;
+    repeat (16) @(posedge core_clk);
+  endtask
+
+  // the pin is asynchronous, so both edges are placed mid-cycle to keep the bench free of races
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    core_rst_n <= 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic fabric_reset_assert();
+    @(negedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+  endtask
+
+  // case files
+
+  logic [31:0] case_counts [0:2];
+  logic [39:0] case_config [0:CONFIG_MAX-1];
+  logic [67:0] case_input [0:STREAM_MAX-1];
+  logic [48:0] case_expected [0:OUTPUT_MAX-1];
+  logic [31:0] case2_counts [0:2];
+  logic [39:0] case2_config [0:CONFIG_MAX-1];
+  logic [67:0] case2_input [0:STREAM_MAX-1];
+  logic [48:0] case2_expected [0:OUTPUT_MAX-1];
+  int case_config_count, case_input_count, case_expected_count;
+  int case2_config_count, case2_input_count, case2_expected_count;
+  string case_name = "";
+
+  // the simulator only warns about a missing file, so the last entry that a
+  // count promises is preset to all ones, which no case file holds there
+  task automatic require_entry(input bit missing, input string path);
+    if (missing) begin
+      fail($sformatf("case file %s is missing or shorter than its count", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic check_counts(input string path, input int configs, input int inputs, input int outputs);
+    if (configs < 0 || configs > CONFIG_MAX || inputs <= 0 || inputs > STREAM_MAX || outputs <= 0 || outputs > OUTPUT_MAX) begin
+      fail($sformatf("%s gives unusable counts %0d, %0d, %0d", path, configs, inputs, outputs));
+      finish_run();
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string base = {"tests/cases/", name, "/"};
+    case_name = name;
+    case_counts[0] = 0;
+    case_counts[1] = 0;
+    case_counts[2] = 0;
+    $readmemh({base, "counts.hex"}, case_counts);
+    case_config_count = case_counts[0];
+    case_input_count = case_counts[1];
+    case_expected_count = case_counts[2];
+    check_counts({base, "counts.hex"}, case_config_count, case_input_count, case_expected_count);
+    if (case_config_count > 0) begin
+      case_config[case_config_count - 1] = '1;
+      $readmemh({base, "config.hex"}, case_config, 0, case_config_count - 1);
+      require_entry(case_config[case_config_count - 1] === '1, {base, "config.hex"});
+    end
+    case_input[case_input_count - 1] = '1;
+    $readmemh({base, "input.hex"}, case_input, 0, case_input_count - 1);
+    require_entry(case_input[case_input_count - 1] === '1, {base, "input.hex"});
+    case_expected[case_expected_count - 1] = '1;
+    $readmemh({base, "expected.hex"}, case_expected, 0, case_expected_count - 1);
+    require_entry(case_expected[case_expected_count - 1] === '1, {base, "expected.hex"});
+    check_case_data(name, case_config, case_config_count, case_input, case_input_count, case_expected_count);
+    note($sformatf("case %s: %0d config writes, %0d input beats, %0d output beats", name, case_config_count,
+                   case_input_count, case_expected_count));
+  endtask
+
+  task automatic load_second_sector(input string name);
+    string base = {"tests/cases/", name, "/"};
+    case2_counts[0] = 0;
+    case2_counts[1] = 0;
+    case2_counts[2] = 0;
+    $readmemh({base, "counts2.hex"}, case2_counts);
+    case2_config_count = case2_counts[0];
+    case2_input_count = case2_counts[1];
+    case2_expected_count = case2_counts[2];
+    check_counts({base, "counts2.hex"}, case2_config_count, case2_input_count, case2_expected_count);
+    if (case2_config_count > 0) begin
+      case2_config[case2_config_count - 1] = '1;
+      $readmemh({base, "config2.hex"}, case2_config, 0, case2_config_count - 1);
+      require_entry(case2_config[case2_config_count - 1] === '1, {base, "config2.hex"});
+    end
+    case2_input[case2_input_count - 1] = '1;
+    $readmemh({base, "input2.hex"}, case2_input, 0, case2_input_count - 1);
+    require_entry(case2_input[case2_input_count - 1] === '1, {base, "input2.hex"});
+    case2_expected[case2_expected_count - 1] = '1;
+    $readmemh({base, "expected2.hex"}, case2_expected, 0, case2_expected_count - 1);
+    require_entry(case2_expected[case2_expected_count - 1] === '1, {base, "expected2.hex"});
+    check_case_data({name, " second sector"}, case2_config, case2_config_count, case2_input, case2_input_count,
+                    case2_expected_count);
+    note($sformatf("case %s second sector: %0d config writes, %0d input beats, %0d output beats", name,
+                   case2_config_count, case2_input_count, case2_expected_count));
+  endtask
+
+  // configuration from a case, with the register defaults for what it leaves out
+  function automatic logic [31:0] case_register(input logic [39:0] config_list [0:CONFIG_MAX-1], input int count,
+                                                input logic [7:0] address);
+    logic [31:0] value = reset_value(address);
+    for (int i = 0; i < count; i++) begin
+      if (config_list[i][39:32] == address) value = config_list[i][31:0];
+    end
+    return value;
+  endfunction
+
+  // a case must match its own configuration: beat counts, tlast placement and output length
+  task automatic check_case_data(input string name, input logic [39:0] config_list [0:CONFIG_MAX-1],
+                                 input int config_count, input logic [67:0] input_list [0:STREAM_MAX-1],
+                                 input int input_count, input int output_count);
+    logic [31:0] config_value = case_register(config_list, config_count, ADDR_CONFIG);
+    int windows = config_value[13:8];
+    int read_enable = config_value[N_READS-1:0];
+    int beats [0:7];
+    int enabled = 0;
+    for (int r = 0; r < 8; r++) beats[r] = 0;
+    for (int r = 0; r < N_READS; r++) if (read_enable[r]) enabled++;
+    for (int i = 0; i < input_count; i++) begin
+      int read = input_list[i][66:64];
+      if (read >= N_READS || !read_enable[read]) begin
+        fail($sformatf("case %s: input beat %0d names read %0d, which is not enabled", name, i, read));
+      end else begin
+        beats[read]++;
+        if (input_list[i][67] !== (beats[read] % 128 == 0)) begin
+          fail($sformatf("case %s: input beat %0d has tlast %0d at beat %0d of its read", name, i,
+                         input_list[i][67], beats[read]));
+        end
+      end
+    end
+    if (input_count != windows * 128 * enabled) begin
+      fail($sformatf("case %s: %0d input beats for %0d windows of %0d reads", name, input_count, windows, enabled));
+    end
+    if (output_count != windows * 128) begin
+      fail($sformatf("case %s: %0d output beats for %0d windows", name, output_count, windows));
+    end
+  endtask
+
+  task automatic apply_case_config(input int sector);
+    int count = sector == 2 ? case2_config_count : case_config_count;
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] entry = sector == 2 ? case2_config[i] : case_config[i];
+      if (entry[39:32] != ADDR_CONTROL) reg_write(entry[39:32], entry[31:0]);
+    end
+  endtask
+
+  // stream and expectation set-up
+
+  // a beat left on offer is withdrawn, so that it cannot open the next sector
+  task automatic stream_reset();
+    source_on = 1'b0;
+    @(negedge core_clk);
+    source_flush = 1'b1;
+    @(negedge core_clk);
+    source_flush = 1'b0;
+    stream_count = 0;
+    stream_next = 0;
+    source_accepted = 0;
+    source_first_cycle = -1;
+  endtask
+
+  task automatic stream_push(input logic [67:0] beat);
+    if (stream_count >= STREAM_MAX) begin
+      fail("stream buffer overflow in the bench");
+      finish_run();
+    end
+    stream_mem[stream_count] = beat;
+    stream_count++;
+  endtask
+
+  task automatic stream_add_case(input int sector);
+    int count = sector == 2 ? case2_input_count : case_input_count;
+    for (int i = 0; i < count; i++) stream_push(sector == 2 ? case2_input[i] : case_input[i]);
+  endtask
+
+  function automatic logic [67:0] random_beat(input bit last, input int read);
+    logic [63:0] data = {$urandom, $urandom};
+    return {last, read[2:0], data};
+  endfunction
+
+  task automatic stream_add_junk(input int count);
+    for (int i = 0; i < count; i++) stream_push(random_beat(1'b0, $urandom_range(0, N_READS - 1)));
+  endtask
+
+  task automatic expected_reset();
+    expected_count = 0;
+    sink_index = 0;
+  endtask
+
+  task automatic expected_add_case(input int sector);
+    int count = sector == 2 ? case2_expected_count : case_expected_count;
+    for (int i = 0; i < count; i++) begin
+      expected_mem[expected_count] = sector == 2 ? case2_expected[i] : case_expected[i];
+      expected_count++;
+    end
+  endtask
+
+  task automatic sink_set(input int mode, input int ready_mode);
+    sink_mode = mode;
+    sink_ready_mode = ready_mode;
+  endtask
+
+  task automatic sink_restart(input int mode, input int ready_mode);
+    sink_index = 0;
+    sink_accepted = 0;
+    sink_first_cycle = -1;
+    sink_last_cycle = -1;
+    log_count = 0;
+    sink_set(mode, ready_mode);
+  endtask
+
+  // waiting
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_inputs(input int count, input int limit, input string what);
+    int waited = 0;
+    while (source_accepted < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (source_accepted < count) begin
+      fail($sformatf("%s: %0d of %0d input beats accepted after %0d cycles", what, source_accepted, count, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_outputs(input int count, input int limit, input string what);
+    int waited = 0;
+    while (sink_accepted < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sink_accepted < count) begin
+      fail($sformatf("%s: %0d of %0d output beats after %0d cycles", what, sink_accepted, count, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_offer(input int cycles, input int limit, input string what);
+    int waited = 0;
+    while (m_offer_cycles < cycles && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (m_offer_cycles < cycles) begin
+      fail($sformatf("%s: no m_axis beat held on offer within %0d cycles", what, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_ready(input bit level, input int limit, input string what);
+    int waited = 0;
+    while (s_axis_tready !== level && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (s_axis_tready !== level) fail($sformatf("%s: s_axis_tready not %0d within %0d cycles", what, level, limit));
+  endtask
+
+  // cycle budget for a sector: load, pass, combine and drain with margin
+  function automatic int sector_limit(input int inputs, input int outputs, input int slowdown);
+    return slowdown * (2 * inputs + 10 * outputs) + 20000;
+  endfunction
+
+  // sector runs
+
+  // from idle the input is offered before START, so that an early acceptance is caught
+  task automatic case_sector_begin(input string label, input int ready_mode, input int gap_percent,
+                                   input int pause_permille);
+    logic [31:0] status;
+    bit discarding;
+    stream_reset();
+    stream_add_case(1);
+    expected_reset();
+    expected_add_case(1);
+    apply_case_config(1);
+    clear_status();
+    reg_read(ADDR_STATUS, status);
+    if ((status & ~DISCARD) != 0) fail($sformatf("%s: STATUS %08h before START", label, status));
+    discarding = status[1];
+    sink_restart(SINK_COMPARE, ready_mode);
+    source_gap_percent = gap_percent;
+    source_pause_permille = pause_permille;
+    if (!discarding) begin
+      source_gate = 0;
+      source_on = 1'b1;
+      wait_core(32);
+      source_gate = -1;
+    end
+    reg_write(ADDR_CONTROL, CMD_START);
+    source_gate = case_input_count;
+    source_on = 1'b1;
+    slot_check = 1'b1;
+  endtask
+
+  task automatic case_sector_end(input string label, input int slowdown);
+    int limit = sector_limit(case_input_count, case_expected_count, slowdown);
+    wait_inputs(case_input_count, limit, label);
+    wait_outputs(case_expected_count, limit, label);
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(64);
+    expect_status(DONE, {label, " after the last beat"});
+    source_gate = -1;
+    source_gap_percent = 0;
+    source_pause_permille = 0;
+  endtask
+
+  task automatic case_sector(input string label, input int ready_mode, input int gap_percent, input int pause_permille,
+                             input int slowdown);
+    case_sector_begin(label, ready_mode, gap_percent, pause_permille);
+    case_sector_end(label, slowdown);
+  endtask
+
+  task automatic print_figures();
+    $display("FIGURE sector_cycles %0d", sink_last_cycle - source_first_cycle);
+    $display("FIGURE stream_cycles %0d", sink_last_cycle - sink_first_cycle);
+    $display("FIGURE sector_start_ns %0d", $rtoi(source_first_ns));
+    $display("FIGURE sector_end_ns %0d", $rtoi(sink_last_ns) + 1);
+  endtask
+
+  // adaptation loop
+  //
+  // one enabled read with no defect flags has base weight 15 on every sample.
+  // With p0 = p1 = p2 = 0 the ideal sample is 0, and with ERR_THR = 0 and
+  // STEP_UP = 0 samples of value 0 leave the accumulator at 512 (scale 8). The
+  // first nonzero sample, at ADAPT_FIRST, takes it to 511 (scale 7). REL_SHIFT = 4
+  // turns Q = 15 * scale into reliability 7 before the change and 6 after it,
+  // so the first sample whose reliability drops is the first that uses the
+  // update, and the ports show the distance in samples.
+  //
+  // the tentative decision for sample j is bit 8 of the survivor after the
+  // add-compare-select of sample j + 8 and is registered one advance later.
+  // While the pipeline advances every cycle, consecutive samples are one cycle
+  // apart, so the loop from that register to the add-compare-select of the
+  // first sample with the new weight takes (distance - 8 - 1) cycles.
+  localparam int ADAPT_FIRST = 200;
+  localparam int ADAPT_DISTANCE = 24;
+
+  task automatic adaptation_loop();
+    int first_changed = -1;
+    int rel_before;
+    int distance;
+    stream_reset();
+    for (int beat = 0; beat < 128; beat++) begin
+      logic [63:0] data = '0;
+      for (int i = 0; i < 8; i++) data[8 * i +: 8] = (8 * beat + i >= ADAPT_FIRST) ? 8'd20 : 8'd0;
+      stream_push({beat == 127, 3'd0, data});
+    end
+    reg_write(ADDR_CONFIG, 32'h0003_0101);
+    reg_write(ADDR_SCAN, 32'h0000_07FF);
+    reg_write(ADDR_WEIGHT, 32'h0000_0400);
+    reg_write(ADDR_ADAPT, 32'h0801_0000);
+    reg_write(ADDR_PR_TARGET, 32'h0000_0000);
+    clear_status();
+    sink_restart(SINK_COLLECT, READY_ALWAYS);
+    source_on = 1'b1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    wait_inputs(128, 20000, "adaptation sector");
+    wait_outputs(128, 20000, "adaptation sector");
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(64);
+    expect_status(DONE, "adaptation sector");
+    if (log_mem[127][48] !== 1'b1) fail("adaptation sector: no tlast on beat 127");
+    rel_before = log_mem[0][19:16];
+    for (int n = 0; n < 1024 && first_changed < 0; n++) begin
+      logic [48:0] beat = log_mem[n / 8];
+      if (beat[8 + n % 8] !== 1'b0) fail($sformatf("adaptation sector: sample %0d flagged as an erasure", n));
+      if (beat[16 + 4 * (n % 8) +: 4] != rel_before) first_changed = n;
+    end
+    if (rel_before != 7) fail($sformatf("adaptation sector: reliability %0d at scale 8, expected 7", rel_before));
+    if (first_changed < 0) begin
+      fail("adaptation sector: the reliability never changed");
+      return;
+    end
+    distance = first_changed - ADAPT_FIRST;
+    note($sformatf("first reliability change at sample %0d, %0d samples after the first update", first_changed,
+                   distance));
+    if (log_mem[first_changed / 8][16 + 4 * (first_changed % 8) +: 4] != 6) begin
+      fail("adaptation sector: reliability after the first update is not 6");
+    end
+    if (distance != ADAPT_DISTANCE) begin
+      fail($sformatf("adaptation sector: scale update used %0d samples later, expected %0d", distance,
+                     ADAPT_DISTANCE));
+    end
+    $display("FIGURE adapt_loop_cycles %0d", distance - 8 - 1);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    load_case("workload");
+    case_sector("workload", READY_ALWAYS, 0, 0, 1);
+    print_figures();
+    adaptation_loop();
+  endtask
+
+  task automatic test_case(input string name);
+    load_case(name);
+    case_sector(name, READY_ALWAYS, 0, 0, 1);
+    print_figures();
+  endtask
+
+  // configuration written in mid-sector must be refused, and the sector keeps its own
+  task automatic test_backpressure();
+    logic [31:0] kept [0:15];
+    load_case("tworead");
+    for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
+      kept[address] = case_register(case_config, case_config_count, address[7:0]);
+    end
+    case_sector_begin("backpressure", READY_RANDOM, 45, 4);
+    wait_outputs(16, sector_limit(case_input_count, 16, 4), "backpressure");
+    for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
+      reg_write(address[7:0], ~kept[address]);
+    end
+    expect_status(BUSY | ERR_CONFIG, "configuration written in mid-sector");
+    for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
+      reg_expect(address[7:0], kept[address], "configuration written in mid-sector");
+    end
+    for (int r = 0; r < N_READS; r++) begin
+      logic [31:0] unused;
+      reg_read(ADDR_SCALE + r, unused);
+    end
+    reg_write(ADDR_STATUS, ERR_CONFIG);
+    case_sector_end("backpressure", 4);
+  endtask
+
+  task automatic test_sectors();
+    int first_outputs;
+    load_case("short");
+    load_second_sector("short");
+    stream_reset();
+    stream_add_case(1);
+    stream_add_case(2);
+    expected_reset();
+    expected_add_case(1);
+    expected_add_case(2);
+    apply_case_config(1);
+    clear_status();
+    sink_restart(SINK_COMPARE, READY_ALWAYS);
+    source_gate = 0;
+    source_on = 1'b1;
+    wait_core(16);
+    source_gate = -1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    source_gate = case_input_count;
+    slot_check = 1'b1;
+    wait_inputs(case_input_count, sector_limit(case_input_count, case_expected_count, 1), "first sector");
+    first_outputs = case_expected_count;
+    wait_outputs(first_outputs, sector_limit(case_input_count, case_expected_count, 1), "first sector");
+    if (s_axis_tvalid !== 1'b1) fail("second sector's first beat not on offer at the end of the first");
+    apply_case_config(2);
+    source_gate = -1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    wait_inputs(case_input_count + case2_input_count, sector_limit(case2_input_count, case2_expected_count, 1),
+                "second sector");
+    wait_outputs(first_outputs + case2_expected_count, sector_limit(case2_input_count, case2_expected_count, 1),
+                 "second sector");
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(64);
+    expect_status(DONE, "after two sectors");
+  endtask
+
+  // long idle after set-up, with the pass-through held, for idle activity
+  localparam int IDLE_CYCLES = 10000;
+
+  task automatic test_idle();
+    logic [47:0] quiet_tdata;
+    logic [31:0] quiet_rdata;
+    logic [287:0] quiet_pt;
+    real idle_start_ns;
+    load_case("short");
+    apply_case_config(1);
+    clear_status();
+    sink_restart(SINK_QUIET, READY_ALWAYS);
+    pt_toggle = 1'b0;
+    wait_core(16);
+    quiet_tdata = m_axis_tdata;
+    quiet_rdata = cfg_rdata;
+    quiet_pt = pt_out;
+    idle_start_ns = $realtime;
+    for (int cycle = 0; cycle < IDLE_CYCLES; cycle++) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0 || cfg_ack !== 1'b0) begin
+        fail("control output active while idle");
+        break;
+      end
+      if (m_axis_tdata !== quiet_tdata || cfg_rdata !== quiet_rdata || pt_out !== quiet_pt) begin
+        fail("data output toggled while idle");
+        break;
+      end
+    end
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start_ns));
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+    pt_toggle = 1'b1;
+    case_sector("short after idle", READY_ALWAYS, 0, 0, 1);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int cleared = 0;
+    int kept = 0;
+
+    // reset values, read-back and reserved bits
+    expect_reset_values("after reset");
+    for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
+      logic [7:0] a = address[7:0];
+      reg_write(a, 32'hFFFF_FFFF);
+      reg_expect(a, writable_bits(a), "all ones written");
+      reg_write(a, 32'hA5A5_A5A5);
+      reg_expect(a, 32'hA5A5_A5A5 & writable_bits(a), "A5 pattern written");
+      reg_write(a, 32'h5A5A_5A5A);
+      reg_expect(a, 32'h5A5A_5A5A & writable_bits(a), "5A pattern written");
+      reg_write(a, 32'h0000_0000);
+      reg_expect(a, 32'h0, "zero written");
+    end
+    restore_defaults();
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int address = 8'h0B; address < 8'h10; address++) reg_write(address[7:0], 32'hFFFF_FFFF);
+    for (int address = 8'h10; address < 8'h20; address++) reg_write(address[7:0], 32'hFFFF_FFFF);
+    reg_write(8'h80, 32'hFFFF_FFFF);
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFC);
+    expect_reset_values("read-only and unmapped writes");
+
+    // refused starts
+    reg_write(ADDR_CONFIG, CONFIG_RESET & ~32'h0000_3F00);
+    reg_write(ADDR_CONTROL, CMD_START);
+    expect_status(ERR_START, "START with WINDOWS = 0");
+    reg_write(ADDR_STATUS, ~ERR_START);
+    expect_status(ERR_START, "W1C of other bits");
+    reg_write(ADDR_STATUS, ERR_START);
+    expect_status(32'h0, "W1C of ERR_START");
+    reg_write(ADDR_CONFIG, CONFIG_RESET & ~READ_EN_ALL);
+    reg_write(ADDR_CONTROL, CMD_START);
+    expect_status(ERR_START, "START with no read enabled");
+    clear_status();
+    reg_write(ADDR_CONFIG, CONFIG_RESET);
+    reg_write(ADDR_CONTROL, CMD_START | CMD_ABORT);
+    expect_status(32'h0, "START and ABORT while idle");
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    expect_status(32'h0, "ABORT while idle");
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready high while idle");
+
+    // a sector without input
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    expect_status(BUSY, "after START");
+    wait_ready(1'b1, 64, "window 0 after START");
+    for (int r = 0; r < N_READS; r++) reg_expect(ADDR_SCALE + r, 32'd512, "SCALE at the sector start");
+    reg_write(ADDR_CONFIG, 32'h0000_0101);
+    reg_write(ADDR_ADAPT, 32'h0000_0000);
+    expect_status(BUSY | ERR_CONFIG, "configuration write while busy");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, "configuration write while busy");
+    reg_expect(ADDR_ADAPT, reset_value(ADDR_ADAPT), "configuration write while busy");
+    reg_write(ADDR_STATUS, ERR_CONFIG);
+    reg_write(ADDR_CONTROL, CMD_START);
+    expect_status(BUSY | ERR_START, "START while busy");
+    reg_write(ADDR_STATUS, ERR_START);
+    expect_status(BUSY, "W1C while busy");
+
+    // status set and W1C around the write: an error event placed well before
+    // the request must be cleared, one placed after the acknowledge must stay
+    for (int offset = -24; offset <= 40; offset += 4) begin
+      longint event_cycle;
+      logic [31:0] status;
+      bit seen;
+      longint raise_cycle, ack_cycle;
+      fork
+        begin
+          wait_core(offset + 24);
+          stream_reset();
+          stream_push(random_beat(1'b0, 5));
+          source_on = 1'b1;
+          while (source_accepted == 0) @(posedge core_clk);
+          event_cycle = core_cycle;
+          source_on = 1'b0;
+        end
+        begin
+          wait_core(24);
+          reg_raise(1'b1, ADDR_STATUS, ERR_READ);
+          raise_cycle = core_cycle;
+          reg_wait_ack(ACCESS_LIMIT, seen, status);
+          ack_cycle = core_cycle;
+          if (!seen) fail("no cfg_ack for the W1C write");
+          reg_drop();
+          reg_wait_release(ACCESS_LIMIT);
+        end
+      join
+      reg_read(ADDR_STATUS, status);
+      if (event_cycle < raise_cycle - 2 && status[16]) fail("ERR_READ survived a W1C issued after its event");
+      if (event_cycle > ack_cycle + 2 && !status[16]) fail("ERR_READ lost for an event after the W1C");
+      if (status[16]) kept++;
+      else cleared++;
+      reg_write(ADDR_STATUS, ERR_READ);
+    end
+    note($sformatf("W1C sweep: ERR_READ cleared %0d times, kept %0d times", cleared, kept));
+    expect_status(BUSY, "after the W1C sweep");
+
+    // abort without output, discard, then START from discarding
+    slot_check = 1'b0;
+    reg_write(ADDR_CONTROL, CMD_START | CMD_ABORT);
+    expect_status(DISCARD | ABORTED, "START and ABORT while busy");
+    wait_ready(1'b1, 16, "discard after ABORT");
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b1) begin
+        fail("s_axis_tready low while discarding");
+        break;
+      end
+    end
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    expect_status(DISCARD | ABORTED, "ABORT while discarding");
+    reg_write(ADDR_STATUS, ABORTED);
+    expect_status(DISCARD, "W1C of ABORTED");
+    reg_write(ADDR_CONTROL, CMD_START | CMD_ABORT);
+    expect_status(DISCARD, "START and ABORT while discarding");
+    reg_write(ADDR_ADAPT, 32'h0004_4018);
+    expect_status(DISCARD, "configuration write while discarding");
+    reg_expect(ADDR_ADAPT, 32'h0004_4018, "configuration write while discarding");
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    expect_status(BUSY, "START from discarding");
+    for (int r = 0; r < N_READS; r++) reg_expect(ADDR_SCALE + r, 32'd64, "SCALE with SCALE_INIT = 0");
+    slot_check = 1'b0;
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    expect_status(DISCARD | ABORTED, "ABORT while busy");
+  endtask
+
+  // load a sector and stall its output, so that beats are on offer on both
+  // streams and the pipeline's clock gates are closed
+  task automatic stalled_sector(input string label);
+    stream_reset();
+    stream_add_case(1);
+    stream_add_junk(64);
+    expected_reset();
+    expected_add_case(1);
+    apply_case_config(1);
+    clear_status();
+    sink_restart(SINK_COMPARE, READY_LIMIT);
+    sink_limit = 4;
+    source_withdraw = 1'b0;
+    source_on = 1'b1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    wait_outputs(4, sector_limit(case_input_count, 16, 1), label);
+    wait_offer(64, 4000, label);
+    if (s_axis_tvalid !== 1'b1) fail({label, ": no s_axis beat on offer"});
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit seen;
+    load_case("short");
+
+    // reset with the port idle
+    stalled_sector("core reset, port idle");
+    sink_set(SINK_QUIET, READY_NEVER);
+    slot_check = 1'b0;
+    core_reset_assert();
+    wait_core(4);
+    source_gate = source_accepted;
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(8);
+    if (s_axis_tvalid !== 1'b1) fail("no s_axis beat on offer during core reset");
+    core_reset_release();
+    fork
+      begin
+        for (int cycle = 0; cycle < 200; cycle++) begin
+          @(posedge core_clk);
+          if (s_axis_tready !== 1'b0) begin
+            fail($sformatf("s_axis_tready high %0d cycles after core reset with no START", cycle));
+            break;
+          end
+        end
+      end
+      reg_expect(ADDR_CONFIG, CONFIG_RESET, "first access after core reset");
+    join
+    expect_reset_values("after core reset");
+    source_withdraw = 1'b1;
+    wait_core(2);
+    source_gate = -1;
+
+    // request raised during the reset
+    stalled_sector("core reset, request pending");
+    sink_set(SINK_QUIET, READY_NEVER);
+    source_withdraw = 1'b1;
+    slot_check = 1'b0;
+    core_reset_assert();
+    reg_raise(1'b1, ADDR_CONTROL, CMD_START);
+    wait_core(4);
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      @(posedge core_clk);
+      if (cfg_ack !== 1'b0) fail("cfg_ack high for a request pending during core reset");
+    end
+    core_reset_release();
+    reg_wait_ack(4 * ACCESS_LIMIT, seen, value);
+    if (!seen) begin
+      fail("request pending during core reset never acknowledged");
+      finish_run();
+    end
+    reg_drop();
+    reg_wait_release(ACCESS_LIMIT);
+    expect_status(BUSY, "START pending during core reset");
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    expect_status(DISCARD | ABORTED, "ABORT after the pending START");
+
+    // reset at every point of a START handshake
+    for (int delay = 0; delay < 14; delay++) begin
+      int rises_before;
+      bit acked_before = 1'b0;
+      longint reset_ns, ack_ns;
+      core_reset_assert();
+      wait_core(8);
+      core_reset_release();
+      wait_core(8);
+      rises_before = ack_rises;
+      reg_raise(1'b1, ADDR_CONTROL, CMD_START);
+      repeat (delay) begin
+        @(posedge fabric_clk);
+        if (cfg_ack === 1'b1) acked_before = 1'b1;
+      end
+      core_reset_assert();
+      reset_ns = $rtoi($realtime);
+      wait_core(8);
+      core_reset_release();
+      if (!acked_before) begin
+        reg_wait_ack(4 * ACCESS_LIMIT, seen, value);
+        if (!seen) begin
+          fail($sformatf("START reset after %0d fabric cycles never acknowledged", delay));
+          finish_run();
+        end
+      end
+      ack_ns = $rtoi($realtime);
+      reg_drop();
+      reg_wait_release(4 * ACCESS_LIMIT);
+      if (ack_rises != rises_before + 1) fail($sformatf("%0d acknowledges for one request", ack_rises - rises_before));
+      reg_read(ADDR_STATUS, value);
+      if (value[19]) fail($sformatf("START reset after %0d fabric cycles executed twice", delay));
+      if (acked_before && value != 32'h0) begin
+        fail($sformatf("START acknowledged before core reset survived it: STATUS %08h", value));
+      end
+      if (!acked_before && ack_ns > reset_ns + 40 && value != BUSY) begin
+        fail($sformatf("START pending during core reset not executed: STATUS %08h", value));
+      end
+      if (value != 32'h0 && value != BUSY) fail($sformatf("STATUS %08h after START and core reset", value));
+    end
+
+    // a clean sector after it all
+    core_reset_assert();
+    wait_core(8);
+    core_reset_release();
+    wait_core(8);
+    source_withdraw = 1'b0;
+    expect_reset_values("before the last sector");
+    case_sector("short after core reset", READY_ALWAYS, 0, 0, 1);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] config_value;
+    bit seen;
+    load_case("short");
+    config_value = case_register(case_config, case_config_count, ADDR_CONFIG);
+    apply_case_config(1);
+
+    // idle port, then a START raised in the first cycle after the reset
+    for (int delay = 0; delay < 10; delay++) begin
+      fabric_reset_assert();
+      repeat (6) @(posedge fabric_clk);
+      if (cfg_ack !== 1'b0) fail("cfg_ack high during fabric reset");
+      fabric_rst_n <= 1'b1;
+      reg_raise_now(1'b1, ADDR_CONTROL, CMD_START);
+      reg_wait_ack(ACCESS_LIMIT, seen, value);
+      if (!seen) begin
+        fail("no cfg_ack for a START raised in the first cycle after fabric reset");
+        finish_run();
+      end
+      reg_drop();
+      reg_wait_release(ACCESS_LIMIT);
+      expect_status(BUSY, "START in the first cycle after fabric reset");
+
+      // a request cut by fabric reset is executed once or not at all
+      reg_write(ADDR_CONTROL, CMD_ABORT);
+      expect_status(DISCARD | ABORTED, "ABORT after fabric reset");
+      reg_raise(1'b1, ADDR_CONTROL, CMD_START);
+      repeat (delay) @(posedge fabric_clk);
+      fabric_reset_assert();
+      cfg_req <= 1'b0;
+      repeat (5) @(posedge fabric_clk);
+      fabric_rst_n <= 1'b1;
+      @(posedge fabric_clk);
+      reg_read(ADDR_STATUS, value);
+      if (value != (DISCARD | ABORTED) && value != (BUSY | ABORTED)) begin
+        fail($sformatf("STATUS %08h after a START cut by fabric reset after %0d cycles", value, delay));
+      end
+      if (value[0]) reg_write(ADDR_CONTROL, CMD_ABORT);
+      clear_status();
+    end
+
+    // fabric reset in mid-traffic with a request in flight
+    case_sector_begin("short across fabric resets", READY_RANDOM, 10, 0);
+    wait_outputs(2, sector_limit(case_input_count, 16, 3), "short across fabric resets");
+    for (int delay = 0; delay < 16; delay += 3) begin
+      if (sink_accepted + 48 >= case_expected_count) break;
+      reg_raise(1'b1, ADDR_CONFIG, ~config_value);
+      repeat (delay) @(posedge fabric_clk);
+      fabric_reset_assert();
+      cfg_req <= 1'b0;
+      repeat (4) @(posedge fabric_clk);
+      fabric_rst_n <= 1'b1;
+      reg_read(ADDR_CONFIG, value);
+      if (value !== config_value) fail($sformatf("CONFIG %08h after a write cut by fabric reset", value));
+      reg_read(ADDR_STATUS, value);
+      if ((value & ~(BUSY | ERR_CONFIG)) != 0 || !value[0]) begin
+        fail($sformatf("STATUS %08h in mid-sector after fabric reset", value));
+      end
+      reg_write(ADDR_STATUS, ERR_CONFIG);
+    end
+    case_sector_end("short across fabric resets", 3);
+  endtask
+
+  // bench-made beats for the protocol checks
+  task automatic offer_beats(input int count, input bit last_on_final, input int read, input string what);
+    stream_reset();
+    for (int i = 0; i < count; i++) stream_push(random_beat(last_on_final && i == count - 1, read));
+    source_on = 1'b1;
+    wait_inputs(count, 4000, what);
+    source_on = 1'b0;
+    wait_core(4);
+  endtask
+
+  task automatic expect_error(input logic [31:0] bits, input string what);
+    expect_status(BUSY | bits, what);
+    if (bits != 0) begin
+      reg_write(ADDR_STATUS, bits);
+      expect_status(BUSY, {what, ", cleared"});
+    end
+  endtask
+
+  task automatic test_stream_errors();
+    logic [47:0] offered;
+    logic [31:0] config_value;
+    int read_enable;
+    int beats [0:7];
+    int enabled = 0;
+    bit overrun_done = 1'b0;
+    bit missing_done = 1'b0;
+    bit disabled_done = 1'b0;
+    load_case("short");
+
+    // error kinds one at a time, in a one-window sector with read 3 disabled
+    reg_write(ADDR_CONFIG, 32'h0003_0107);
+    clear_status();
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    expect_status(BUSY, "error sector started");
+    offer_beats(1, 1'b0, 4, "read index 4");
+    expect_error(ERR_READ, "read index 4");
+    offer_beats(1, 1'b0, 7, "read index 7");
+    expect_error(ERR_READ, "read index 7");
+    offer_beats(1, 1'b0, 3, "disabled read");
+    expect_error(ERR_READ, "disabled read");
+    offer_beats(1, 1'b1, 0, "tlast on beat 1");
+    expect_error(ERR_LAST, "tlast on beat 1");
+    offer_beats(126, 1'b0, 0, "beats 2 to 127");
+    expect_error(32'h0, "beats 2 to 127");
+    offer_beats(1, 1'b0, 0, "no tlast on beat 128");
+    expect_error(ERR_LAST, "no tlast on beat 128");
+    offer_beats(1, 1'b0, 0, "beat 129");
+    expect_error(ERR_OVERRUN, "beat 129");
+    offer_beats(1, 1'b1, 0, "beat 130 with tlast");
+    expect_error(ERR_OVERRUN | ERR_LAST, "beat 130 with tlast");
+    stream_reset();
+    for (int i = 0; i < 256; i++) stream_push(random_beat(i >= 254, 1 + i % 2));
+    sink_restart(SINK_COLLECT, READY_LIMIT);
+    sink_limit = 3;
+    source_on = 1'b1;
+    wait_inputs(256, 8000, "reads 1 and 2");
+    source_on = 1'b0;
+    expect_error(32'h0, "reads 1 and 2");
+
+    // abort with a beat on offer
+    wait_outputs(3, 8000, "error sector output");
+    wait_offer(32, 4000, "error sector output");
+    offered = m_axis_tdata;
+    slot_check = 1'b0;
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    wait_core(16);
+    reg_read(ADDR_STATUS, config_value);
+    if ((config_value & (BUSY | DONE | ERR_READ | ERR_LAST | ERR_OVERRUN | ERR_START | ERR_CONFIG)) != BUSY) begin
+      fail($sformatf("STATUS %08h while the closing beat waits, expected BUSY", config_value));
+    end
+    sink_limit = 1000;
+    wait_core(200);
+    if (log_count != 5) begin
+      fail($sformatf("%0d output beats around ABORT, expected 3, the offered one and the closing one", log_count));
+    end else begin
+      if (log_mem[3] !== {1'b0, offered}) fail($sformatf("beat on offer at ABORT changed to %013h", log_mem[3]));
+      if (log_mem[4] !== {1'b1, CLOSING_BEAT}) fail($sformatf("closing beat %013h", log_mem[4]));
+    end
+    expect_status(DISCARD | ABORTED, "after the closing beat");
+    sink_set(SINK_QUIET, READY_ALWAYS);
+
+    // discarding: every beat accepted and dropped
+    stream_reset();
+    stream_add_junk(40);
+    source_on = 1'b1;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b1) begin
+        fail("s_axis_tready low while discarding");
+        break;
+      end
+    end
+    wait_inputs(40, 200, "discarding");
+    source_on = 1'b0;
+    wait_core(64);
+    reg_read(ADDR_STATUS, config_value);
+    if ((config_value & (BUSY | DISCARD | DONE | ABORTED)) != (DISCARD | ABORTED)) begin
+      fail($sformatf("STATUS %08h after beats while discarding", config_value));
+    end
+
+    // a clean sector from discarding
+    case_sector("short after ABORT", READY_ALWAYS, 0, 0, 1);
+
+    // the same sector with bad beats woven in; the output must not change
+    config_value = case_register(case_config, case_config_count, ADDR_CONFIG);
+    read_enable = config_value[N_READS-1:0];
+    for (int r = 0; r < 8; r++) beats[r] = 0;
+    for (int r = 0; r < N_READS; r++) if (read_enable[r]) enabled++;
+    stream_reset();
+    for (int i = 0; i < case_input_count; i++) begin
+      logic [67:0] beat = case_input[i];
+      int read = beat[66:64];
+      int window = beats[read] / 128;
+      if (i == 5 && !beat[67]) beat[67] = 1'b1;
+      if (!missing_done && beat[67] && i != 5) begin
+        beat[67] = 1'b0;
+        missing_done = 1'b1;
+      end
+      stream_push(beat);
+      beats[read]++;
+      if (i == 3) begin
+        stream_push(random_beat(1'b0, N_READS));
+        stream_push(random_beat(1'b0, 7));
+      end
+      if (i == 9 && !disabled_done) begin
+        for (int r = 0; r < N_READS; r++) begin
+          if (!read_enable[r] && !disabled_done) begin
+            stream_push(random_beat(1'b0, r));
+            disabled_done = 1'b1;
+          end
+        end
+      end
+      if (!overrun_done && beats[read] % 128 == 0 && enabled > 1) begin
+        bit window_open = 1'b0;
+        for (int r = 0; r < N_READS; r++) begin
+          if (read_enable[r] && beats[r] < 128 * (window + 1)) window_open = 1'b1;
+        end
+        if (window_open) begin
+          stream_push(random_beat(1'b0, read));
+          overrun_done = 1'b1;
+        end
+      end
+    end
+    if (!overrun_done) fail("short case gives no place for an overrun beat");
+    expected_reset();
+    expected_add_case(1);
+    clear_status();
+    sink_restart(SINK_COMPARE, READY_ALWAYS);
+    source_on = 1'b1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    wait_inputs(stream_count, sector_limit(stream_count, case_expected_count, 1), "short with bad beats");
+    wait_outputs(case_expected_count, sector_limit(stream_count, case_expected_count, 1), "short with bad beats");
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(64);
+    expect_status(DONE | ERR_READ | ERR_LAST | ERR_OVERRUN, "short with bad beats");
+  endtask
+
+  // run selection
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    power_on_reset();
+    note("reset done");
+    case (test_name)
+      "workload": test_workload();
+      "tworead": test_case("tworead");
+      "idle": test_idle();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backpressure": test_backpressure();
+      "boundary": test_case("boundary");
+      "sectors": test_sectors();
+      "erased": test_case("erased");
+      "stream_errors": test_stream_errors();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_core(16);
+    finish_run();
+  end
+
+endmodule
