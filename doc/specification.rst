@@ -305,8 +305,9 @@ the metric arithmetic are held, but the add-compare-select step still runs.
 Path metrics are 19-bit unsigned values added and compared modulo 2^19, and
 are 0 at a sector start. For each new state s', the two predecessors p0 =
 floor(s'/2) and p1 = floor(s'/2) + 8 give candidates PM[p] + metric. The
-smaller candidate wins: p1 wins when (cand0 - cand1) mod 2^19 lies between 1
-and 2^18 - 1, and p0 wins otherwise, ties included. The metric spread stays
+smaller candidate wins: p1 wins when (cand1 - cand0) mod 2^19 is 2^18 or
+more, the sign bit of the 19-bit difference, and p0 wins otherwise, ties
+included. The metric spread stays
 below 4 x 38,730, well inside 2^18.
 
 Each state keeps a 32-bit survivor by register exchange: bit 0 is the state's

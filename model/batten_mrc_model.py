@@ -203,9 +203,9 @@ def branch_metrics(values, g, z):
 
 
 def p1_wins(cand0, cand1):
-    # minimum wins, tie to p0; the difference is read as 19-bit two's complement
-    difference = (cand0 - cand1) & PM_MASK
-    return 0 < difference < PM_HALF
+    # minimum wins, tie to p0: p1 wins when cand1 - cand0 is negative as a 19-bit value
+    difference = (cand1 - cand0) & PM_MASK
+    return difference >= PM_HALF
 
 
 class Result:

@@ -106,8 +106,9 @@ def test_modulo_compare():
     assert model.p1_wins(3, top - 5)
     assert not model.p1_wins(7, 7)
     assert model.p1_wins((1 << 18) - 1, 0)
-    assert not model.p1_wins(1 << 18, 0)
-    assert not model.p1_wins(0, 1 << 18)
+    # a difference of exactly half the range reads as negative either way
+    assert model.p1_wins(1 << 18, 0)
+    assert model.p1_wins(0, 1 << 18)
     assert model.p1_wins(0, (1 << 18) + 1)
 
 
