@@ -370,8 +370,10 @@ Resets
      - ``cfg_ack`` stays 0; the request is executed once after the reset ends
    * - core reset after the core executed a request that is not yet
        acknowledged
-     - the reset clears the effect; the request is executed again after the
-       reset, so that it takes effect once
+     - the reset clears the effect, as it clears every register; if the
+       acknowledge had already left the core, ``cfg_ack`` rises, else the
+       request is executed again after the reset; which of the two happens
+       depends on the crossing latency and is free
    * - core reset while ``cfg_ack`` is 1
      - the handshake completes normally with the read data already returned
    * - fabric reset, port idle
@@ -379,7 +381,9 @@ Resets
        output is unknown for two fabric cycles
    * - fabric reset with a request in flight
      - the access is executed once or not at all, never partially; the
-       requester sees ``cfg_ack`` 0 and must issue it again
+       requester sees ``cfg_ack`` 0 and must issue it again. The requester
+       shares the fabric reset and must hold ``cfg_req`` low during it; a
+       request held high through the reset is taken as a new request after it
    * - first cycle after a core reset ends
      - ``s_axis_tready`` is 0; a register request is executed once the
        handshake with the front end has completed

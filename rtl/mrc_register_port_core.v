@@ -1,0 +1,91 @@
+module mrc_register_port_core (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        scan_en,
+
+  // from the front end
+  input  wire        front_request,
+  input  wire        front_confirm,
+  input  wire        held_we,
+  input  wire [7:0]  held_addr,
+  input  wire [31:0] held_wdata,
+
+  // to the front end
+  output reg         up,
+  output reg         ack,
+
+  // register access
+  output reg         acc_valid,
+  output reg         acc_we,
+  output reg  [7:0]  acc_addr,
+  output reg  [31:0] acc_wdata
+);
+
+  wire request_seen;
+  wire confirm_seen;
+  wire access_clk;
+  reg  ready;
+
+  // front end request and confirmation
+  mrc_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (0)
+  ) u_request_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (front_request),
+    .q   (request_seen)
+  );
+
+  mrc_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (0)
+  ) u_confirm_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (front_confirm),
+    .q   (confirm_seen)
+  );
+
+  // coming up after reset
+  // The confirmation must be seen on two samples in a row. One left over from before this reset
+  // falls at most two fabric cycles (4 ns) after up fell, while the first sample after a reset of
+  // four core cycles comes 4.4 ns after, so the second sample leaves more than a core cycle spare.
+  wire quiet = confirm_seen & ~request_seen;
+
+  // access on a rising request level
+  // Up rises only while the request is low, and the acknowledge stays high until the request
+  // falls, so each rising edge of the request starts one access.
+  wire start = up & request_seen & ~ack & ~acc_valid;
+
+  always @(posedge clk)
+    if (rst) begin
+      ready <= 1'b0;
+      up <= 1'b0;
+      acc_valid <= 1'b0;
+      ack <= 1'b0;
+    end else begin
+      ready <= quiet & ~up;
+      up <= up | (ready & quiet);
+      acc_valid <= start;
+      ack <= request_seen & (ack | acc_valid);
+    end
+
+  // captured fields
+  mrc_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (start),
+    .rst     (1'b0),
+    .clear   (1'b0),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always @(posedge access_clk)
+    if (start) begin
+      acc_we <= held_we;
+      acc_addr <= held_addr;
+      acc_wdata <= held_wdata;
+    end
+
+endmodule
