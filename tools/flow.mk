@@ -1,0 +1,90 @@
+# Synthesis runs in gatesyn, the layout in laypnr under OpenROAD-flow-scripts, and the
+# equivalence check in eqcheck. The layout's own scripts and settings are plain OpenROAD in flow/.
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+THREADS := 8
+
+# synthesis
+SYNTH_DIR := build/flow/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(SYNTHESIS) tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) \
+	    SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_LEFS="$(KIT_LEFS)" \
+	    $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@awk '/^=== /{name=$$2; sub(/\$$[0-9]+$$/, "", name); next} \
+	    name != "" && / cells$$/ {if (name != "design") {count[name]++; cells[name] += $$1; area[name] += $$2} name = ""} \
+	    END {for (m in count) printf "%-26s %3d %7d %9.1f\n", m, count[m], cells[m], area[m]}' \
+	    $(SYNTH_DIR)/cells_by_module.txt | sort -k3 -n -r > $(SYNTH_DIR)/units.txt
+
+# layout
+# The flow starts from the synthesized netlist; -o keeps make from synthesizing again.
+LAYOUT_WORK := build/flow
+LAYOUT_STAGES := results logs reports objects
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+    WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT) \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# A change of the flow's own scripts or settings starts the layout afresh.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SCRIPTS)
+	rm -rf $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES))
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(NETLIST) $@
+	cp flow/flow.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) $@
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(LAYOUT_MAKE) $@
+
+# checks of the design after global placement, in the layout tool
+CHECK_DIR := build/flow/checks
+CHECK_ENV = KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECK_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb
+
+.PHONY: layout-checks
+layout-checks: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHECK_DIR)
+	@echo "layout check: macros and supplies, report in $(CHECK_DIR)/layout.txt"
+	@$(CHECK_ENV) CHECK_REPORT=$(CHECK_DIR)/layout.txt \
+	    $(LAYOUT) -exit flow/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/layout.log; exit 1; }
+	@for mode in flow func shift; do \
+	    echo "constraint check: $$mode mode, report in $(CHECK_DIR)/$${mode}_sdc.txt"; \
+	    sdc=constraints/$$mode.sdc; [ $$mode = flow ] && sdc=constraints/func.sdc; \
+	    $(CHECK_ENV) CHECK_REPORT=$(CHECK_DIR)/$${mode}_sdc.txt CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+	        $(LAYOUT) -exit flow/check_constraints.tcl > $(CHECK_DIR)/$${mode}_sdc.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/$${mode}_sdc.log; exit 1; }; \
+	done
+
+# equivalence of the netlist after global placement with the RTL
+# The scan outputs are taken off both sides and scan_en is held at 0, so the chains drop out.
+# eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder,
+# with its inputs in in/.
+EQUIV_DIR := build/flow/equivalence
+comma := ,
+EQUIV_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(KIT_SLOW_LIBS),'$(lib)'))
+
+.PHONY: equivalence
+equivalence: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: $(EQUIVALENCE) --config job.yaml, log in $(EQUIV_DIR)/run.log"
+	@$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
+	@NETLIST_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb NETLIST_OUT=$(EQUIV_DIR)/in/net.v NETLIST_DROP_PORTS='scan_out*' \
+	    $(LAYOUT) -exit flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	    || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@sed "s|LIBRARIES|$(EQUIV_LIBS)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	    || { code=$$?; tail -20 run.log; echo "equivalence: exit $$code"; exit 1; }
+	@grep -h "Verdict" $$(realpath $(EQUIV_DIR))/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
