@@ -1,0 +1,66 @@
+# Batten-MRC build. Tool names and their own options are in tools/flow.mk.
+TOP := batten_mrc
+RTL := $(sort $(wildcard rtl/*.v))
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FLOW_HOME
+
+FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.sdc) flow/config.mk constraints/func.sdc constraints/shift.sdc
+
+include tools/flow.mk
+
+.PHONY: all synth place ci ci-flow images check-floorplan clean-flow
+
+all: place
+
+synth: $(NETLIST)
+
+place: $(LAYOUT_RESULTS)/3_place.odb
+	@$(MAKE) --no-print-directory images
+	@$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def
+	@cat $(LAYOUT_REPORTS)/3_5_timing.txt | head -8
+
+# pictures of each stage
+IMAGE_DIR := build/flow/images
+images:
+	@mkdir -p $(IMAGE_DIR)
+	@for stage in 2_floorplan 3_3_place_gp 3_5_place_dp; do \
+	    if [ -f $(LAYOUT_RESULTS)/$$stage.def ]; then \
+	        QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" IMAGE_DEF=$(LAYOUT_RESULTS)/$$stage.def \
+	            IMAGE_PNG=$(IMAGE_DIR)/$$stage.png openroad -exit -no_init flow/save_image.tcl \
+	            > $(IMAGE_DIR)/$$stage.log 2>&1 || exit 1; \
+	    fi; \
+	done
+
+# floorplan and scan targets on the placed design; CI's early sign-off reads the same DEF
+PLACED_DEF := $(LAYOUT_RESULTS)/3_3_place_gp.def
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	@KIT_LEFS="$(KIT_LEFS)" FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
+	    SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	    code=$$?; grep "^check_floorplan" $(CHECK_DIR)/floorplan.log; exit $$code
+
+# continuous integration: synthesis, layout through global placement with its checks, the
+# equivalence of the placed netlist and the floorplan check; the DEF goes to the early sign-off
+ci-flow:
+	rm -rf $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR)
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory layout-checks equivalence check-floorplan
+
+# bench and model targets go here
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR) $(EQUIV_DIR) $(IMAGE_DIR)

@@ -1,0 +1,86 @@
+# core clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 50 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# shift mode
+# Every flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its own delays carry twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# port budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# scan chains
+# Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock. A quarter of the shift
+# period is left to the tester on each side.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 2500 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2500 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max 2500 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric_outside -max 2500 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
+
+# functional ports keep their functional budgets
+set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 500 $sample_inputs
+set_input_delay {*}$core_outside -min 0 $sample_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+set decision_outputs [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 450 $decision_outputs
+set_output_delay {*}$core_outside -min 0 $decision_outputs
+set_input_delay {*}$core_outside -max 450 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$fabric_outside -max 1100 $register_inputs
+set_input_delay {*}$fabric_outside -min 0 $register_inputs
+set_output_delay {*}$fabric_outside -max 1100 $register_outputs
+set_output_delay {*}$fabric_outside -min 0 $register_outputs
+set_input_delay {*}$fabric_outside -max 1000 [get_ports {pt_in[*]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {pt_in[*]}]
+set_output_delay {*}$fabric_outside -max 1000 [get_ports {pt_out[*]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {pt_out[*]}]
+
+# resets
+# Each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain.
+# The zero input delay only makes the pin a startpoint: the functional bound of one cycle of that domain
+# replaces the clock's requirement and keeps the wire short, and hold does not apply.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# crossings
+# No chain mixes the clocks, so in shift too they meet only at the register port's handshake and
+# the core's reset state, behind two-flop synchronizers. The functional bounds are kept.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

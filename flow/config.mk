@@ -1,0 +1,66 @@
+# design
+export DESIGN_NAME = batten_mrc
+export DESIGN_NICKNAME = batten_mrc
+export PLATFORM = asap7
+FLOW_SETTINGS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_SETTINGS
+export SDC_FILE = $(FLOW_SETTINGS)/flow.sdc
+export FLOW_SDC = $(FLOW_SETTINGS)/flow.sdc
+export NUM_CORES = 8
+
+# libraries
+# LVT gives the flops, clock buffers, taps and fill; SLVT is kept for the paths that need it.
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# DFFHQx4 has no scan twin, and scan flops enter only through the swap. The platform's list is
+# replaced, so its own entries are repeated.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# floorplan
+# The core holds the synthesized cells and the seven SRAMs (7 x 16.72 x 42 um = 4,916 um2) at 52%,
+# and is 1.6 times as wide as it is high. The first full synthesis gave 6,860 um2 of cells, so the
+# core is 22,630 um2, or 190.5 x 118.8 um. The SRAM row takes 165 um of that width (seven SRAMs
+# and four channels of 12 um), which leaves about 12 um at each end for a pass-through fence and
+# its port buffers. The margin holds the M8 and M9 supply ring.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 6
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
+# Timing repair at the floorplan would only swap cells to SLVT before anything is placed, so the
+# synthesis buffers are removed instead and placement builds its own.
+export REMOVE_ABC_BUFFERS = 1
+
+# scan flops, taps and grid
+export PRE_MACRO_PLACE_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SETTINGS)/floorplan_done.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/placement_done.tcl
+
+# clock tree
+# Hold is repaired 10 ps past zero, for what the flow's parasitics miss against extraction.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SETTINGS)/clock_tree_done.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_report_setup.tcl

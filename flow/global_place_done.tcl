@@ -1,0 +1,4 @@
+# scan chains by location, then supplies for the new port buffers
+source $::env(FLOW_SETTINGS)/scan_stitch.tcl
+global_connect
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
