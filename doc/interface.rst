@@ -149,6 +149,39 @@ Ports
      - south
      - chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
 
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the registers.
+In the shift mode the functional ports keep these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay in and out
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 500 ps
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 450 ps
+   * - ``cfg_*``
+     - ``fabric_clk``
+     - 1,100 ps
+   * - ``pt_*``
+     - ``fabric_clk``
+     - 1,000 ps
+   * - ``scan_*``, functional mode
+     - chain's clock
+     - 278 ps, a quarter of the core period
+   * - ``scan_*``, shift mode
+     - chain's clock
+     - 2,500 ps at the 10 ns shift clock
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output carries 5 fF.
+
 Sample input
 ------------
 
