@@ -53,14 +53,38 @@ check-floorplan:
 
 # continuous integration: synthesis, layout through global placement with its checks, the
 # equivalence of the placed netlist and the floorplan check; the DEF goes to the early sign-off
+# It works in build/ci, apart from the layout in build/flow.
+CI_WORK := build/ci
+CI_VARIABLES := LAYOUT_WORK=$(CI_WORK) CHECK_DIR=$(CI_WORK)/checks EQUIV_DIR=$(CI_WORK)/equivalence
 ci-flow:
-	rm -rf $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR)
-	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory layout-checks equivalence check-floorplan
+	rm -rf $(CI_WORK)
+	$(MAKE) --no-print-directory $(CI_VARIABLES) $(CI_WORK)/results/asap7/$(TOP)/base/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(CI_VARIABLES) layout-checks equivalence check-floorplan
 
-# bench and model targets go here
+# reference model and its generated cases
+.PHONY: model-test cases cases-check
+model-test:
+	python3 model/test_model.py
 
-ci: ci-flow
+cases:
+	python3 model/make_cases.py
+
+cases-check:
+	python3 model/make_cases.py --check
+
+# sign-off command: each partial run gets its own folder, since a run empties it
+SIGNOFF_CONFIG := signoff/batten_mrc.toml
+SIGNOFF_OUT := build/signoff
+.PHONY: bench early
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# the test command of continuous integration
+ci: model-test cases-check bench ci-flow
+	$(MAKE) --no-print-directory $(CI_VARIABLES) early
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR) $(EQUIV_DIR) $(IMAGE_DIR)
