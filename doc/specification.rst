@@ -453,3 +453,442 @@ Power
 Power is budgeted as energy per combined sample for each unit, because the
 scanners and base-weight lanes work only in the pass while the detector works
 on every sample.
+
+Floorplan
+---------
+
+The block is one flat level with its seven SRAMs in a row along the south
+edge of the core and the logic north of them. Positions below are in um from
+the die's south-west corner.
+
+Size
+~~~~
+
+``N_READS`` is 4. Each read costs about 4,460 cells (3,330 in its defect
+scanner, 849 in its weight unit, 248 in its scale unit and about 35 in its
+sample buffer's wrapper), so 3 reads would give about 44,600 cells, 4 reads
+give 49,025 and 5 reads about 53,500 with ten SRAMs. Four reads come nearest
+to the block's size of about 50,000 cells and keep the SRAMs in one row. The
+cells of each unit in the first synthesis run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Area (um²)
+   * - ``mrc_viterbi``
+     - 1
+     - 15,541
+     - 2,091.8
+   * - ``mrc_defect_scan``
+     - 4
+     - 13,321
+     - 1,966.9
+   * - ``mrc_weight``
+     - 4
+     - 3,395
+     - 499.5
+   * - ``mrc_combiner``
+     - 1
+     - 2,951
+     - 402.4
+   * - ``mrc_combiner_serializer``
+     - 1
+     - 2,537
+     - 386.9
+   * - ``mrc_pass``
+     - 1
+     - 2,392
+     - 268.9
+   * - ``mrc_combiner_delay``
+     - 1
+     - 2,316
+     - 347.6
+   * - ``batten_mrc`` (top level)
+     - 1
+     - 1,122
+     - 71.2
+   * - ``mrc_scale``
+     - 4
+     - 991
+     - 135.7
+   * - ``mrc_output``
+     - 1
+     - 947
+     - 138.3
+   * - ``mrc_pass_through``
+     - 1
+     - 864
+     - 180.6
+   * - ``mrc_whiten``
+     - 1
+     - 726
+     - 102.0
+   * - ``mrc_registers``
+     - 1
+     - 585
+     - 97.6
+   * - ``mrc_input``
+     - 1
+     - 377
+     - 60.0
+   * - ``mrc_sram``, SRAMs included
+     - 7
+     - 243
+     - 4,830.7
+   * - ``mrc_sequencer``
+     - 1
+     - 205
+     - 28.0
+   * - ``mrc_register_port`` with its two sides
+     - 1
+     - 308
+     - 52.7
+   * - ``mrc_clock_gate``, ``mrc_sync``, ``mrc_reset_sync``
+     - 
+     - 54
+     - 9.1
+
+Modules that several instances share, the clock gates above all, are counted
+once in this table, so it adds up to 48,875 of the 49,025 cells.
+
+The core holds the standard cells and the SRAMs at 52% utilization, on an
+outline 1.6 times as wide as it is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - standard cells
+     - 11,706 um² synthesized, less 4,816 um² of SRAM in its Liberty view
+     - 6,890 um²
+   * - SRAMs
+     - 7 x 16.72 x 42 um
+     - 4,916 um²
+   * - core at 52%
+     - (6,890 + 4,916) / 0.52
+     - 22,704 um²
+   * - outline at 1.6:1
+     - square root of 22,704 x 1.6, and that width / 1.6
+     - 190.6 x 119.1 um
+   * - core as placed
+     - 3,528 sites of 0.054 um by 440 rows of 0.27 um
+     - 190.512 x 118.800 um (22,633 um², 52.2%)
+   * - die
+     - core with a margin of 6 um, corner snapped to (6.048, 6.210)
+     - 202.595 x 131.122 um
+
+The margin holds the supply ring, which takes 1.5 + 1.6 + 1.0 + 1.6 = 5.7 um
+(Power grid below).
+
+SRAM row
+~~~~~~~~
+
+The SRAMs stand on the core's south edge, from y = 6.210 to 48.210, in the
+order of the data from west to east. An SRAM has its pins on its west edge,
+so the west SRAM of each pair is mirrored (MY) and the two face each other
+across a channel of 12 um that holds their pins. The defect map is mirrored
+too and has a channel of its own to the east. Standard-cell rows keep 2 um
+clear of every SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Contents
+     - Orientation
+   * - 18.792 to 35.512
+     - sample buffer 0
+     - MY
+   * - 35.512 to 47.512
+     - channel 1, scan pins below it
+     -
+   * - 47.520 to 64.240
+     - sample buffer 1
+     - R0
+   * - 64.260 to 80.980
+     - sample buffer 2
+     - MY
+   * - 80.980 to 92.980
+     - channel 2, ``core_clk`` and register port inputs below it
+     -
+   * - 92.988 to 109.708
+     - sample buffer 3
+     - R0
+   * - 109.728 to 126.448
+     - weights 0
+     - MY
+   * - 126.448 to 138.448
+     - channel 3, ``fabric_clk`` and register port outputs below it
+     -
+   * - 138.456 to 155.176
+     - weights 1
+     - R0
+   * - 155.196 to 171.916
+     - defect map
+     - MY
+   * - 171.916 to 183.916
+     - channel 4
+     -
+
+The row is 7 x 16.72 + 4 x 12 = 165.04 um wide, and 165.13 um once every SRAM
+stands on the site grid. Of the core's width, 190.512 - 165.04 = 25.47 um
+remain for a strip of 3 um for port buffers, a gap of 2 um and a fence of
+7.74 um at each end of the row.
+
+Pass-through fences
+~~~~~~~~~~~~~~~~~~~
+
+The first register stage of the pass-through is fenced at the west end of the
+row and the second at the east end, each in an exclusive region as high as
+the row. The bus therefore crosses the core over the SRAMs and stays clear of
+the detector. The flow finds the 288 registers of each stage by following
+every ``pt_in`` bit forward, and every ``pt_out`` bit back, through buffers
+and inverters, and stops if a bit reaches no single register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - x (um)
+     - y (um)
+     - Contents
+   * - ``pass_through_west``
+     - 9.048 to 16.792
+     - 6.210 to 48.210
+     - 288 flops fed by ``pt_in``
+   * - ``pass_through_east``
+     - 185.924 to 193.660
+     - 6.210 to 48.210
+     - 288 flops that drive ``pt_out``
+
+Each fence is 325 um², of which its flops take 105 um².
+
+The units north of the row are placed by the timing-driven placer at a target
+density of 0.60. No region holds them.
+
+Pins
+~~~~
+
+Pins are spread evenly over the routing tracks of their span, each bus from
+bit 0 upwards, in the order the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, in order
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - north, west half
+     - M5
+     - x 5.724 to 95.580
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - north, east half
+     - M5
+     - x 107.244 to 196.620
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south, below channel 1
+     - M5
+     - x 36.780 to 46.236
+   * - ``core_clk``, ``core_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``
+     - south, below channel 2
+     - M5
+     - x 82.092 to 91.836
+   * - ``fabric_clk``, ``fabric_rst_n``, ``cfg_ack``, ``cfg_rdata``
+     - south, below channel 3
+     - M5
+     - x 127.548 to 137.340
+   * - ``pt_in``
+     - west
+     - M4
+     - y 6.780 to 47.628
+   * - ``pt_out``
+     - east
+     - M4
+     - y 6.780 to 47.628
+   * - ``VDD``, ``VSS``
+     - over the whole block
+     - M9
+     - Power grid below
+
+Bit *i* of ``pt_in`` and bit *i* of ``pt_out`` stand at the same height, bit 0
+lowest, because both buses take the same M4 tracks within the SRAM row's
+height. The height of every bit is given in the Pass-through pin order
+section of the Batten-MRC integration notes.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7. M1 carries only the cells' own shapes and the
+followpins. The supply grid uses M1, M2, M8 and M9, and the block's supply
+pins are on M9.
+
+Utilization
+~~~~~~~~~~~
+
+After detailed placement in the placement run, the cells and SRAMs take 56.4%
+of the core (12,767 um², taps and end caps excluded). The growth from 52.2%
+comes from the scan flops, each 0.073 um² larger than the flop it replaces
+(about 640 um² in all), and from the buffers added at the ports and during
+placement.
+
+Departures from the first floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* M8 carries only the ring's horizontal sides in the core margin, and every
+  strap is on M9, because horizontal M8 straps over the rows would cut the
+  via stacks of the other net.
+* The pass-through wires are not yet held to M6.
+* The SRAMs' input and output registers are not yet held to their channels.
+
+Power grid
+----------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Signals
+keep M1 to M7, so below M8 the grid has only the followpins of the cell rows.
+The static drop may be at most 3% per rail at full load, with 2.0 mW for each
+active SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Notes
+   * - followpins
+     - M1 and M2
+     - 0.018
+     - 0.54 per net
+     - along every row boundary
+   * - straps
+     - M9, vertical
+     - 1.2
+     - 5.4 per net
+     - VDD and VSS alternate every 2.7 um, 35 VDD and 34 VSS straps, each
+       reaching the ring
+   * - ring
+     - M8 horizontal sides, M9 vertical sides
+     - 1.6
+     -
+     - 1.0 um between the nets, 1.5 um outside the core, VDD outside
+   * - followpin stacks
+     - M2 to M9
+     - two cuts
+     - cut pitch 0.114
+     - at every crossing of a followpin and a strap of its net
+   * - SRAM stacks
+     - M4 to M9
+     - two cuts
+     - cut pitch 0.114
+     - from each SRAM's M4 supply stripes to the straps above it
+
+The stacks are two cuts wide so that they cost few M3 to M7 tracks, and the
+cut pitch of 0.114 um keeps the V6 and V8 cuts at their spacing. Horizontal M8
+straps would cover the rails of the other net and cut their stacks, so M8
+carries only the ring's horizontal sides, which tie the straps together at
+both ends.
+
+The straps and the ring's vertical sides are the block's supply pins: 37
+shapes of ``VDD`` from y = 0.51 to 130.71 and 36 shapes of ``VSS`` from y =
+3.11 to 128.11. The static drop has not been analysed yet.
+
+Clock trees
+-----------
+
+The clock trees are planned as follows, and their figures are pending.
+``core_clk`` enters below channel 2 and drives 8,173 scan flops, the seven
+SRAMs and the clock gates. ``fabric_clk`` enters below channel 3 and drives
+659 flops, 576 of them in the two pass-through fences at the ends of the row.
+
+* Before the tree is built, every clock gate is moved to the middle of the
+  clock pins that it drives and legalized, so that the tree below it is short
+  and the branches above it are balanced to the gate. The gate of an SRAM goes
+  to the SRAM's clock pin in the channel.
+* The SRAM clock pins leave their gated nets while the tree is built and are
+  joined to them again afterwards, so that every SRAM hangs on the register
+  tree behind its own gate instead of getting a separate macro tree.
+* The trees use BUFx4, BUFx8 and BUFx12 LVT buffers under a BUFx16f root, and
+  their wires are estimated on M5.
+* Skew is held to 30 ps, so that every register on a port path stays within
+  30 ps of the mean clock arrival from which the port budgets count. Slew is
+  held to 50 ps at the slow corner.
+* Once the trees are built, the constraints are read again so that the port
+  budgets count from the registers' mean clock arrival, and setup and hold are
+  repaired. Hold is repaired to 3 ps beyond zero, since the hold uncertainty
+  of 8 ps is already in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - core_clk
+     - fabric_clk
+   * - insertion delay at SS (about 300 ps estimated for ``core_clk``)
+     - pending
+     - pending
+   * - skew
+     - pending
+     - pending
+   * - worst clock slew at SS
+     - pending
+     - pending
+   * - clock buffers
+     - pending
+     - pending
+
+Scan chains
+-----------
+
+After the floorplan, every flop is replaced by the scan flop (SDFH) of the
+same drive and threshold voltage, under its own name, with its scan enable on
+``scan_en``. The flow stops on a flop that has no scan twin. Clock gates stay
+as they are and take ``scan_en`` on their test enable. In the placement run
+8,832 flops were swapped.
+
+After the first global placement the flops are stitched by location. The
+flops of each clock are found by following its pin through buffers, inverters
+and clock gates, and the flow stops unless the two clocks together reach every
+scan flop. The ``core_clk`` flops are sorted from west to east and cut into
+eight strips of equal count, chains 0 to 7, and the ``fabric_clk`` flops form
+chain 8. Within a chain, the western half of its flops is taken northwards in
+bands of 5.4 um, alternating direction from band to band, and the eastern half
+southwards, so every chain starts and ends near the south edge, where its
+ports are. Every scan port has a BUFx2 buffer next to its pin.
+
+.. list-table:: Chains in the placement run
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``core_clk``
+     - 1,022 each
+   * - 7
+     - ``core_clk``
+     - 1,019
+   * - 8
+     - ``fabric_clk``
+     - 659
+
+Each flop's scan input is driven by the inverted output (QN) of the flop
+before it, so data is inverted at every flop, and a chain of odd length
+delivers its scan input inverted at its scan output.
+
+A chain must not end on a flop that samples a port or the other domain, such
+as a synchronizer's first stage. The flow takes as such a flop any whose data
+input is reached from a port or from a flop of the other domain through
+buffers and inverters alone, and moves the last flop of the chain that is not
+one of them to the end. A first stage whose data input passes through its
+synchronous reset gate, as in the register port's level synchronizers, is not
+recognized by this rule. In the CI flow run no chain ends on a synchronizer.
