@@ -1,0 +1,60 @@
+# The project's own checks of targets that the sign-off command does not measure.
+# CHECKS_NETLIST is the netlist that they judge, by default the synthesized one.
+TOP ?= batten_mrc
+RTL ?= $(sort $(wildcard rtl/*.v))
+NETLIST ?= build/flow/synth/$(TOP).v
+CHECKS_NETLIST ?= $(NETLIST)
+CHECKS_DIR ?= build/checks
+STA ?= sta
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+
+include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk
+
+STA_RUN = NETLIST=$(CHECKS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: checks power_ratios gated_share vt_share reset_xcheck
+
+checks: power_ratios gated_share vt_share reset_xcheck
+
+# standard-cell power of three workloads, each over its own window
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_WINDOW_workload := sector_start_ns sector_end_ns
+POWER_WINDOW_tworead := sector_start_ns sector_end_ns
+POWER_WINDOW_idle := idle_start_ns idle_end_ns
+POWER_REPORTS := $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/tworead.txt
+
+# The dumps are large, so they go once the power is reported. The simulation logs stay.
+.INTERMEDIATE: $(foreach run,workload idle tworead,$(POWER_DIR)/$(run).dump.vcd $(POWER_DIR)/$(run).vcd)
+.SECONDARY: $(foreach run,workload idle tworead,$(POWER_DIR)/$(run).sim.log)
+
+power_ratios: $(POWER_REPORTS) scripts/power_ratios.py
+	$(PYTHON) scripts/power_ratios.py $(POWER_REPORTS)
+
+$(POWER_DIR)/activity_top.v: $(CHECKS_NETLIST) scripts/activity.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/activity.py top $(CHECKS_NETLIST) $@ --design $(TOP)
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.dump.vcd $(POWER_DIR)/%.sim.log scripts/activity.py
+	$(PYTHON) scripts/activity.py cut $(POWER_DIR)/$*.dump.vcd $@ --netlist $(CHECKS_NETLIST) --design $(TOP) \
+	    --log $(POWER_DIR)/$*.sim.log --figures $(POWER_WINDOW_$*) > $(POWER_DIR)/$*.cut.log \
+	    || { cat $(POWER_DIR)/$*.cut.log; rm -f $@; exit 1; }
+
+$(POWER_DIR)/%.txt: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/read_netlist.tcl constraints/func.sdc
+	WORKLOAD=$* SDC=constraints/func.sdc VCD=$< VCD_SCOPE=activity_top/bench/dut $(STA_RUN) scripts/power.tcl \
+	    > $(POWER_DIR)/$*.sta.log 2>&1 || { grep -v '^Warning' $(POWER_DIR)/$*.sta.log | tail -5; exit 1; }
+	{ cat $(POWER_DIR)/$*.cut.log; grep '^POWER' $(POWER_DIR)/$*.sta.log; } > $@
+
+# clock gating and Vt mix of the netlist
+gated_share: $(CHECKS_NETLIST) scripts/gated_share.tcl scripts/read_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(STA_RUN) scripts/gated_share.tcl > $(CHECKS_DIR)/gated_share.log 2>&1; status=$$?; \
+	    grep -v '^Warning' $(CHECKS_DIR)/gated_share.log; exit $$status
+
+vt_share: $(CHECKS_NETLIST) scripts/vt_share.tcl scripts/read_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(STA_RUN) scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; status=$$?; \
+	    grep -v '^Warning' $(CHECKS_DIR)/vt_share.log; exit $$status
+
+# four-state reset simulation, on the RTL and on the netlist
+reset_xcheck: $(RESET_XCHECK_DIR)/rtl.log $(RESET_XCHECK_DIR)/netlist.log

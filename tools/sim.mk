@@ -1,0 +1,39 @@
+# Simulator runs of the project's own checks, in Poppy (four-state).
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 3600
+export SIM_THREADS SIM_TIMEOUT
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CHECKS_DIR ?= build/checks
+KIT_CELL_VERILOG := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+
+# cell models
+# The kit models only its RVT cells. The LVT and SLVT cells have the same functions and pins,
+# so renamed copies stand in for them at zero delay.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v $(KIT_CELL_VERILOG)
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_VERILOG)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_CELL_VERILOG)" || { echo "cell models: none in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_VERILOG) > $@
+
+# activity of the testbench's runs on the netlist
+$(CHECKS_DIR)/power/%.dump.vcd $(CHECKS_DIR)/power/%.sim.log &: $(CHECKS_DIR)/power/activity_top.v $(CHECKS_NETLIST) \
+        $(CELL_MODELS) tb/batten_mrc_tb.sv tb/models/fakeram_256x64.v tools/activity_sim.sh
+	tools/activity_sim.sh $* $(CHECKS_DIR)/power/$*.sim.log $(CHECKS_DIR)/power/$*.dump.vcd \
+	    $(CHECKS_DIR)/power/activity_top.v tb/batten_mrc_tb.sv tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
+
+# unknown control outputs after each reset
+RESET_XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
+
+$(RESET_XCHECK_DIR)/rtl.log: tests/reset_xcheck_tb.v $(RTL) tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
+        tools/reset_xcheck.sh
+	@mkdir -p $(@D)
+	tools/reset_xcheck.sh rtl $@.run tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v $(RTL)
+	mv $@.run $@
+
+$(RESET_XCHECK_DIR)/netlist.log: tests/reset_xcheck_tb.v $(CHECKS_NETLIST) $(CELL_MODELS) tb/models/fakeram_256x64.v \
+        tools/reset_xcheck.sh
+	@mkdir -p $(@D)
+	tools/reset_xcheck.sh netlist $@.run tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
+	mv $@.run $@
