@@ -1,0 +1,79 @@
+# Standard-cell power of one workload at the typical corner, from simulation activity.
+# SRAM macros and the pass-through stages are left out.
+# NETLIST, SDC, VCD (cut to the workload's window) and VCD_SCOPE (the design instance in it) are
+# required; WORKLOAD names the workload in the printed lines.
+source [file join [file dirname [info script]] read_netlist.tcl]
+
+set workload [need_env WORKLOAD]
+set pass_through u_pass_through
+if {[info exists ::env(PASS_THROUGH)]} {
+    set pass_through $::env(PASS_THROUGH)
+}
+set scratch [file rootname [need_env VCD]]
+
+proc report_lines {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    return $lines
+}
+
+read_sdc [need_env SDC]
+read_vcd -scope [need_env VCD_SCOPE] [need_env VCD]
+
+# nearly every pin must take its activity from the dump, or the scope or the dump is wrong
+report_activity_annotation > $scratch.annotation
+set annotated 0
+set unannotated 0
+foreach line [report_lines $scratch.annotation] {
+    if {[regexp {^\s*vcd\s+(\d+)} $line -> number]} {
+        set annotated $number
+    } elseif {[regexp {^\s*unannotated\s+(\d+)} $line -> number]} {
+        set unannotated $number
+    }
+}
+set pins [expr {$annotated + $unannotated}]
+if {$pins == 0 || $annotated < 0.95 * $pins} {
+    error "only $annotated of $pins pins have activity from [need_env VCD]"
+}
+
+# power by group
+report_power -digits 6 > $scratch.power
+foreach line [report_lines $scratch.power] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+             -> group internal switching leakage total]} {
+        set group_w($group) $total
+    }
+}
+foreach group {Sequential Combinational Clock Macro Total} {
+    if {![info exists group_w($group)] || ![string is double -strict $group_w($group)]} {
+        error "no $group line in the power report $scratch.power"
+    }
+}
+
+# the pass-through stages, cell by cell
+set pass_cells [get_cells $pass_through/*]
+if {[llength $pass_cells] == 0} {
+    error "no cell found in $pass_through"
+}
+report_power -digits 6 -instances $pass_cells > $scratch.pass_through
+set pass_w 0.0
+set pass_rows 0
+foreach line [report_lines $scratch.pass_through] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total]} {
+        set pass_w [expr {$pass_w + $total}]
+        incr pass_rows
+    }
+}
+if {$pass_rows != [llength $pass_cells]} {
+    error "the pass-through report has $pass_rows rows for [llength $pass_cells] cells"
+}
+
+set cell_w [expr {$group_w(Total) - $group_w(Macro) - $pass_w}]
+puts [format "POWER %s annotated_pins %d of %d" $workload $annotated $pins]
+foreach {name watts} [list total $group_w(Total) macro $group_w(Macro) pass_through $pass_w \
+                          sequential $group_w(Sequential) combinational $group_w(Combinational) \
+                          clock $group_w(Clock) cell $cell_w] {
+    puts [format "POWER %s %s_mw %.4f" $workload $name [expr {1000.0 * $watts}]]
+}
