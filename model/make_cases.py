@@ -122,6 +122,8 @@ TAPS_SHORT = {"p0": 9, "p1": 18, "p2": 9, "c0": 64, "c1": -64, "c2": 0,
               "h0": 9, "h1": 9, "h2": -9, "h3": -9, "h4": 0}
 TAPS_SHORT2 = {"p0": 16, "p1": 28, "p2": 12, "c0": 32, "c1": 0, "c2": 0,
                "h0": 8, "h1": 14, "h2": 6, "h3": 0, "h4": 0}
+TAPS_PROBE = {"p0": 3, "p1": -2, "p2": 1, "c0": 64, "c1": -64, "c2": 0,
+              "h0": 31, "h1": 0, "h2": 0, "h3": 0, "h4": 0}
 SCAN_A = {"TA_THR": 900, "DROP_THR": 48}
 ADAPT_A = {"ERR_THR": 10, "STEP_UP": 4, "STEP_DOWN": 8, "SCALE_INIT": 8}
 
@@ -218,9 +220,101 @@ def short_sectors():
     return [one, two]
 
 
-def sector(config, generator, channels, order, overrides=None, base=None):
+# Many short defects on every read, so that span edges fall on every lane of a word
+# and near the window and sector ends.
+def scattered_defects(generator, length, count):
+    defects = []
+    for _ in range(count):
+        if generator.below(2):
+            defects.append(("ta", generator.below(length), 12 + generator.below(29), 100 + generator.below(27)))
+        else:
+            defects.append(("dr", generator.below(length), 20 + generator.below(31), generator.below(3)))
+    return defects
+
+
+# Patterns whose 16-sample sums cross the thresholds of SCAN_A at exactly one sample, so
+# that a lone raw flag is widened by the guard.
+def lone_flag(kind):
+    if kind == "dr":
+        return [100, 2] + [3] * 15 + [100]
+    pattern = [-60] + [56] * 15 + [61, -60]
+    return pattern if kind == "ta" else [-value for value in pattern]
+
+
+def guard_sectors():
+    sectors = []
+    settings = [(0x5EC7_0007, TAPS_A, dict(DEPTH_SEL=2, GUARD=8, WSHIFT=1)),
+                (0x5EC7_0008, TAPS_B, dict(DEPTH_SEL=1, GUARD=7, WSHIFT=2))]
+    for seed, taps, fields in settings:
+        config = make_config(taps, **SCAN_A, **ADAPT_A, WINDOWS=2, REL_SHIFT=6, **fields)
+        length = config["WINDOWS"] * model.WINDOW
+        generator = Generator(seed)
+        channels = []
+        for r, (gain, sigma, offset) in enumerate([(64, 256, 0), (60, 288, 16), (66, 256, -16), (62, 320, 0)]):
+            defects = scattered_defects(generator, length, 14)
+            defects.append(("ta", model.WINDOW - 20 + 9 * r, 16 + 4 * r, 120))
+            defects.append(("dr", length - 25 + 5 * r, 40, 1))
+            channels.append((gain, sigma, offset, defects))
+        overrides = {r: [] for r in range(N_READS)}
+        for r in range(N_READS):
+            # every kind of pattern puts its flag on every lane of a word once, at sample start + 16
+            for k in range(24):
+                start = 8 * generator.below(length // 8 - 4) + (k % 8)
+                pattern = lone_flag(("ta", "dr", "ta_negative")[k % 3])
+                overrides[r] += [(start + i, value) for i, value in enumerate(pattern)]
+        sectors.append(sector(config, generator, channels, interleaved, overrides))
+    return sectors
+
+
+# The probe reads follow a walk that steps by 1 to 5 in the direction of each bit, drawn
+# towards a triangle that sweeps the sample range once a window, with per-read deviations.
+# The whitening filter takes the difference of successive combined samples and the target
+# is memoryless, so every decision is the sign of y[n] - y[n-1], which a combiner error of
+# one step can turn over. The second sector combines two reads with low weights and scales,
+# so that the weight sums are small.
+def probe_sector(seed, spreads, **fields):
+    config = make_config(TAPS_PROBE, WINDOWS=2, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=6, SCALE_INIT=8,
+                         **fields)
     length = config["WINDOWS"] * model.WINDOW
+    generator = Generator(seed)
     bits = generator.bits(length)
+    overrides = {r: [] for r in range(N_READS)}
+    level = 0
+    for n in range(length):
+        phase = n % model.WINDOW
+        if phase < model.WINDOW // 2:
+            target = phase * 448 // model.WINDOW - 112
+        else:
+            target = 336 - phase * 448 // model.WINDOW
+        step = 1 + generator.below(3)
+        if bits[n] == (target > level):
+            step += 2
+        level += step if bits[n] else -step
+        if abs(level) > 120:
+            level -= 2 * (step if bits[n] else -step)
+        for r, spread in enumerate(spreads):
+            if spread is None:
+                continue
+            value = level + generator.below(2 * spread + 1) - spread
+            if r == 3 and generator.below(40) == 0:
+                value += 60 if level < 0 else -60
+            overrides[r].append((n, max(-128, min(127, value))))
+    channels = [None if spread is None else (0, 0, 0, []) for spread in spreads]
+    return sector(config, generator, channels, interleaved, overrides, bits=bits)
+
+
+def probe_sectors():
+    first = probe_sector(0x5EC7_0009, (1, 4, 9, 20), DEPTH_SEL=0, WSHIFT=1, ERR_THR=80, STEP_UP=3,
+                         STEP_DOWN=8)
+    second = probe_sector(0x5EC7_000A, (None, 5, None, 12), READ_EN=0b1010, DEPTH_SEL=1, WSHIFT=0,
+                          ERR_THR=30, STEP_UP=2, STEP_DOWN=10)
+    return [first, second]
+
+
+def sector(config, generator, channels, order, overrides=None, base=None, bits=None):
+    length = config["WINDOWS"] * model.WINDOW
+    if bits is None:
+        bits = generator.bits(length)
     ideal = ideal_samples(bits, (config["p0"], config["p1"], config["p2"]))
     reads = [None] * N_READS
     for r, channel in enumerate(channels):
@@ -270,6 +364,8 @@ CASES = {
     "boundary": lambda: [boundary_sector()],
     "erased": lambda: [erased_sector()],
     "short": short_sectors,
+    "guard": guard_sectors,
+    "probe": probe_sectors,
 }
 
 
@@ -338,7 +434,7 @@ def readme(cases):
         "Test cases",
         "==========",
         "",
-        "Every case holds one sector, and ``short`` holds a second one for a back-to-back run.",
+        "Every case holds one sector, and ``short``, ``guard`` and ``probe`` hold a second one for a back-to-back run.",
         "The second sector's files carry the suffix 2. Every file is hexadecimal with one value a line.",
         "",
         ".. list-table::",
@@ -371,10 +467,12 @@ def readme(cases):
         "     - Purpose",
     ]
     orders = {"workload": "interleaved", "tworead": "interleaved", "boundary": "one read after another",
-              "erased": "interleaved", "short": "interleaved"}
+              "erased": "interleaved", "short": "interleaved", "guard": "interleaved", "probe": "interleaved"}
     purposes = {"workload": "power workload and throughput", "tworead": "two-read recovery",
                 "boundary": "guard across windows and at the sector end",
-                "erased": "erasures, zero weight sums, filter saturation", "short": "back-to-back sectors"}
+                "erased": "erasures, zero weight sums, filter saturation", "short": "back-to-back sectors",
+                "guard": "span edges on every lane for each guard stage",
+                "probe": "combined samples seen through a differencing filter"}
     for name, item in columns:
         config = item["config"]
         lines += [

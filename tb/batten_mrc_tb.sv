@@ -379,6 +379,7 @@ module batten_mrc_tb;
     pt_history[1] <= pt_history[0];
     pt_history[0] <= pt_in;
     if (pt_edges < 2) pt_edges <= pt_edges + 1;
+    if (scan_en) pt_edges <= 0;
     if (pt_toggle) begin
       for (int i = 0; i < 9; i++) next[32 * i +: 32] = $urandom;
       pt_in <= next;
@@ -542,6 +543,21 @@ module batten_mrc_tb;
     repeat (8) @(posedge core_clk);
     armed = 1'b1;
     repeat (16) @(posedge core_clk);
+  endtask
+
+  // A netlist with stitched chains shifts scan_in while scan_en is 1, so its flops may
+  // hold anything until both resets have acted and no port is judged in between.
+  task automatic scan_shift_then_reset();
+    armed = 1'b0;
+    @(negedge core_clk);
+    scan_en <= 1'b1;
+    repeat (24) begin
+      scan_in <= $urandom;
+      @(negedge core_clk);
+    end
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    power_on_reset();
   endtask
 
   // the pin is asynchronous, so both edges are placed mid-cycle to keep the bench free of races
@@ -952,6 +968,86 @@ module batten_mrc_tb;
     print_figures();
   endtask
 
+  // With the input five times slower than combining, the combiner reaches words 126 and 127
+  // of each window before the next pass has completed them and must wait there. The first
+  // sector leaves other words in those places, so a read that does not wait shows. The guard
+  // sectors then put lone raw flags on every lane of a word.
+  task automatic test_boundary();
+    test_case("boundary");
+    case_sector("boundary, starved input", READY_ALWAYS, 85, 0, 4);
+    two_sectors("guard");
+  endtask
+
+  // scale limits
+  //
+  // With p0 = p1 = p2 = 0 the ideal sample is 0, so a read of zeros always agrees and a read
+  // of +-100 never does. No flag can rise (TA_THR = 2047, DROP_THR = 0), so every read updates
+  // on every sample, including the ones whose base weight is 0. Steps of 15 take every
+  // accumulator to its limit within 35 samples. The reads swap roles at sample 512 and the
+  // output is stalled before that, so that both limits are read back on every read.
+  localparam int LIMIT_SWAP = 512;
+  localparam int LIMIT_STALL_BEATS = 40;
+
+  function automatic logic [7:0] limit_sample(input int read, input int n);
+    int role = (read + (n >= LIMIT_SWAP ? 2 : 0)) % 4;
+    case (role)
+      0, 1: return 8'd0;
+      2: return 8'd100;
+      default: return -8'sd100;
+    endcase
+  endfunction
+
+  task automatic expect_scales(input int low_reads, input string what);
+    for (int r = 0; r < N_READS; r++) begin
+      reg_expect(ADDR_SCALE + r, low_reads[r] ? 32'd64 : 32'd1023, what);
+    end
+  endtask
+
+  task automatic scale_limits();
+    stream_reset();
+    for (int beat = 0; beat < 128; beat++) begin
+      for (int r = 0; r < N_READS; r++) begin
+        logic [63:0] data;
+        for (int i = 0; i < 8; i++) data[8 * i +: 8] = limit_sample(r, 8 * beat + i);
+        stream_push({beat == 127, r[2:0], data});
+      end
+    end
+    reg_write(ADDR_CONFIG, 32'h0003_0100 | READ_EN_ALL);
+    reg_write(ADDR_SCAN, 32'h0000_07FF);
+    reg_write(ADDR_WEIGHT, 32'h0000_0502);
+    reg_write(ADDR_ADAPT, 32'h080F_F00A);
+    reg_write(ADDR_PR_TARGET, 32'h0000_0000);
+    clear_status();
+    sink_restart(SINK_COLLECT, READY_LIMIT);
+    sink_limit = LIMIT_STALL_BEATS;
+    source_on = 1'b1;
+    reg_write(ADDR_CONTROL, CMD_START);
+    slot_check = 1'b1;
+    for (int r = 0; r < N_READS; r++) reg_expect(ADDR_SCALE + r, 32'd512, "scale limits at the start");
+    wait_outputs(LIMIT_STALL_BEATS, 20000, "scale limits, first half");
+    wait_offer(32, 4000, "scale limits, first half");
+    expect_scales(4'b1100, "scale limits, first half");
+    sink_set(SINK_COLLECT, READY_ALWAYS);
+    wait_inputs(128 * N_READS, 20000, "scale limits sector");
+    wait_outputs(128, 20000, "scale limits sector");
+    sink_set(SINK_QUIET, READY_ALWAYS);
+    wait_core(64);
+    expect_status(DONE, "scale limits sector");
+    if (log_mem[127][48] !== 1'b1) fail("scale limits sector: no tlast on beat 127");
+    for (int n = 0; n < 1024; n++) begin
+      if (log_mem[n / 8][8 + n % 8] !== 1'b0) fail($sformatf("scale limits sector: sample %0d erased", n));
+    end
+    expect_scales(4'b0011, "scale limits, second half");
+    slot_check = 1'b0;
+  endtask
+
+  // the probe sectors make every decision the sign of a difference of combined samples
+  task automatic test_erased();
+    test_case("erased");
+    two_sectors("probe");
+    scale_limits();
+  endtask
+
   // configuration written in mid-sector must be refused, and the sector keeps its own
   task automatic test_backpressure();
     logic [31:0] kept [0:15];
@@ -974,12 +1070,17 @@ module batten_mrc_tb;
     end
     reg_write(ADDR_STATUS, ERR_CONFIG);
     case_sector_end("backpressure", 4);
+
+    // stalls at every stage, seen through decisions that follow each combined sample
+    load_case("probe");
+    case_sector("probe, backpressure", READY_RANDOM, 30, 2, 4);
   endtask
 
-  task automatic test_sectors();
+  // the second sector's beats are on offer while the first one ends
+  task automatic two_sectors(input string name);
     int first_outputs;
-    load_case("short");
-    load_second_sector("short");
+    load_case(name);
+    load_second_sector(name);
     stream_reset();
     stream_add_case(1);
     stream_add_case(2);
@@ -996,20 +1097,24 @@ module batten_mrc_tb;
     reg_write(ADDR_CONTROL, CMD_START);
     source_gate = case_input_count;
     slot_check = 1'b1;
-    wait_inputs(case_input_count, sector_limit(case_input_count, case_expected_count, 1), "first sector");
+    wait_inputs(case_input_count, sector_limit(case_input_count, case_expected_count, 1), {name, " first sector"});
     first_outputs = case_expected_count;
-    wait_outputs(first_outputs, sector_limit(case_input_count, case_expected_count, 1), "first sector");
-    if (s_axis_tvalid !== 1'b1) fail("second sector's first beat not on offer at the end of the first");
+    wait_outputs(first_outputs, sector_limit(case_input_count, case_expected_count, 1), {name, " first sector"});
+    if (s_axis_tvalid !== 1'b1) fail({name, ": second sector's first beat not on offer at the end of the first"});
     apply_case_config(2);
     source_gate = -1;
     reg_write(ADDR_CONTROL, CMD_START);
     wait_inputs(case_input_count + case2_input_count, sector_limit(case2_input_count, case2_expected_count, 1),
-                "second sector");
+                {name, " second sector"});
     wait_outputs(first_outputs + case2_expected_count, sector_limit(case2_input_count, case2_expected_count, 1),
-                 "second sector");
+                 {name, " second sector"});
     sink_set(SINK_QUIET, READY_ALWAYS);
     wait_core(64);
-    expect_status(DONE, "after two sectors");
+    expect_status(DONE, {name, " after two sectors"});
+  endtask
+
+  task automatic test_sectors();
+    two_sectors("short");
   endtask
 
   // long idle after set-up, with the pass-through held, for idle activity
@@ -1052,8 +1157,10 @@ module batten_mrc_tb;
     int cleared = 0;
     int kept = 0;
 
-    // reset values, read-back and reserved bits
+    // reset values, also after a scan shift, read-back and reserved bits
     expect_reset_values("after reset");
+    scan_shift_then_reset();
+    expect_reset_values("after scan shift and reset");
     for (int address = ADDR_CONFIG; address <= ADDR_DET_TARGET1; address++) begin
       logic [7:0] a = address[7:0];
       reg_write(a, 32'hFFFF_FFFF);
@@ -1081,6 +1188,15 @@ module batten_mrc_tb;
     expect_status(ERR_START, "START with WINDOWS = 0");
     reg_write(ADDR_STATUS, ~ERR_START);
     expect_status(ERR_START, "W1C of other bits");
+
+    // writes elsewhere leave the sticky bits alone
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFC);
+    reg_write(ADDR_CONFIG, (CONFIG_RESET & ~32'h0000_3F00) | 32'hFFFC_0000);
+    reg_expect(ADDR_CONFIG, CONFIG_RESET & ~32'h0000_3F00, "reserved CONFIG bits written");
+    for (int address = 8'h0B; address < 8'h20; address++) reg_write(address[7:0], 32'hFFFF_FFFF);
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    expect_status(ERR_START, "writes to other registers");
     reg_write(ADDR_STATUS, ERR_START);
     expect_status(32'h0, "W1C of ERR_START");
     reg_write(ADDR_CONFIG, CONFIG_RESET & ~READ_EN_ALL);
@@ -1546,9 +1662,9 @@ module batten_mrc_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "backpressure": test_backpressure();
-      "boundary": test_case("boundary");
+      "boundary": test_boundary();
       "sectors": test_sectors();
-      "erased": test_case("erased");
+      "erased": test_erased();
       "stream_errors": test_stream_errors();
       default: fail({"unknown test ", test_name});
     endcase
