@@ -28,8 +28,10 @@ LAYOUT_WORK := build/flow
 LAYOUT_STAGES := results logs reports objects
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+# The register tree's skew and slew limits are laypnr's own options of clock_tree_synthesis.
+CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
 LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-    WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT) \
+    WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # A change of the flow's own scripts or settings starts the layout afresh.
@@ -44,6 +46,19 @@ $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/1_2_yosys.v
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(LAYOUT_MAKE) $@
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_MAKE) $@
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_MAKE) $@
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_MAKE) $@
+
+# final database, DEF, netlist and the GDS merged by KLayout
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) finish
 
 # checks of the design after global placement, in the layout tool
 CHECK_DIR := build/flow/checks
@@ -88,3 +103,24 @@ equivalence: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	    || { code=$$?; tail -20 run.log; echo "equivalence: exit $$code"; exit 1; }
 	@grep -h "Verdict" $$(realpath $(EQUIV_DIR))/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
+
+# ECO on the routed layout, as the flow variant eco: repair on sign-off's extracted parasitics,
+# then the flow's final report and GDS merge on the result
+ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/eco
+ECO_SPEF ?= build/signoff_t/parasitics/SS.spef
+# A hold margin of 0 or more lets laypnr pad every end that meets hold narrowly (RSZ-9495, 494
+# buffers on a layout that passed sign-off), so only ends that fail are repaired.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= -0.1
+ECO_MAKE := $(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_SPEF=$(abspath $(ECO_SPEF)) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.gds flow/eco.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: no repaired database"; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) do-6_report do-gds
