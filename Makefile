@@ -18,8 +18,11 @@ export FLOW_HOME
 FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.sdc) flow/config.mk constraints/func.sdc constraints/shift.sdc
 
 include tools/flow.mk
+include tools/checks.mk
+include tools/scan.mk
+include tools/views.mk
 
-.PHONY: all synth place ci ci-flow images check-floorplan clean-flow
+.PHONY: all synth place cts route final ci ci-flow images check-floorplan clean-flow
 
 all: place
 
@@ -30,11 +33,23 @@ place: $(LAYOUT_RESULTS)/3_place.odb
 	@$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def
 	@cat $(LAYOUT_REPORTS)/3_5_timing.txt | head -8
 
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+	@$(MAKE) --no-print-directory images
+	@cat $(LAYOUT_REPORTS)/4_clock_tree.txt | grep -v "^ " | head -24
+	@head -8 $(LAYOUT_REPORTS)/4_timing.txt
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+	@$(MAKE) --no-print-directory images
+	@head -8 $(LAYOUT_REPORTS)/5_1_timing.txt
+
+final: $(LAYOUT_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory images
+
 # pictures of each stage
 IMAGE_DIR := build/flow/images
 images:
 	@mkdir -p $(IMAGE_DIR)
-	@for stage in 2_floorplan 3_3_place_gp 3_5_place_dp; do \
+	@for stage in 2_floorplan 3_3_place_gp 3_5_place_dp 4_cts 5_1_grt 5_2_route 6_final; do \
 	    if [ -f $(LAYOUT_RESULTS)/$$stage.def ]; then \
 	        QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" IMAGE_DEF=$(LAYOUT_RESULTS)/$$stage.def \
 	            IMAGE_PNG=$(IMAGE_DIR)/$$stage.png openroad -exit -no_init flow/save_image.tcl \
@@ -81,6 +96,11 @@ bench:
 
 early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# timing and electrical checks between layouts; the whole sign-off build is in tools/views.mk
+.PHONY: signoff-timing
+signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
 # the test command of continuous integration
 ci: model-test cases-check bench ci-flow

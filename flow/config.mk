@@ -29,7 +29,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # its port buffers. The margin holds the M8 and M9 supply ring.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 6
+# The margin of 6.48 um, a multiple of both the row height and the M4 track pitch, puts the pins
+# of the SRAMs standing on the core's south edge on M4 tracks.
+export CORE_MARGIN = 6.48
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 # Timing repair at the floorplan would only swap cells to SLVT before anything is placed, so the
 # synthesis buffers are removed instead and placement builds its own.
@@ -52,14 +54,27 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/placement_done.tcl
 
 # clock tree
-# Hold is repaired 10 ps past zero, for what the flow's parasitics miss against extraction.
+# BUFx12 cells on M5 wires give 267 ps of insertion at SS over 8,200 core registers. The register tree
+# is held to 30 ps of skew, so that every register on a port path stays within the sign-off
+# window of 30 ps around the mean arrival, and to 50 ps of slew at the slow corner, under the
+# sign-off limit of 60 ps at the typical one. Skew and slew limits are tool options, in tools/.
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/clock_tree_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/clock_tree_done.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 3 ps past zero. The sign-off hold uncertainty of 8 ps is in the constraints
+# already, and what extraction finds beyond the estimates is left to the routed repair.
+export HOLD_SLACK_MARGIN = 3
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/detail_route_done.tcl
+# Plain fillers only: decaps placed after routing can come too close to the wires, and the
+# static drop does not need them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -49,8 +49,17 @@ if {$fence_width < 6.0} {
         ($row_width um) and two pass-through fences"
 }
 set row_lx [expr {$core_lx + round(($port_strip + $fence_width + $fence_gap) / $site_width) * $site_width}]
+# The SRAM pins must sit on M4 tracks, or the router finds no access to them. The row stands on
+# the core's south edge, so that edge is chosen in the settings to put them there.
+set pin_box [lindex [[lindex [[$master findMTerm {addr_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+if {[lsearch -exact -integer $m4_tracks [expr {[$core yMin] + $pin_offset}]] < 0} {
+    error "floorplan: the core's south edge at $core_ly um leaves the SRAM pins off the M4 tracks"
+}
 set row_ly $core_ly
 set row_uy [expr {$row_ly + $sram_height}]
+set m4_spacing [expr {[[[ord::get_db_tech] findLayer M4] getSpacing [$master getWidth] [$master getHeight]] / double($dbu)}]
 set x $row_lx
 set channels {}
 set slot 0
@@ -63,7 +72,9 @@ foreach inst $srams {
         lappend channels [list $x [expr {$x + $channel}]]
         set x [expr {$x + $channel}]
     }
-    set x [expr {$core_lx + ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width}]
+    # SRAMs that stand back to back keep the wide-metal M4 spacing (72 nm) between their
+    # blockages, which the snap to the site grid alone would not
+    set x [expr {$core_lx + ceil(($x + $m4_spacing - $core_lx) / $site_width - 1e-6) * $site_width}]
     incr slot
 }
 set row_ux $x

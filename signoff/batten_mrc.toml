@@ -29,6 +29,23 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and each passes a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_front.request", "u_register_port.u_front.confirm", "u_register_port.u_core.ack", "u_register_port.u_core.up"]
+reason = "levels of the register port's four-phase handshake and the core's reset state, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_front.held_we", "u_register_port.u_front.held_addr", "u_register_port.u_front.held_wdata"]
+to = ["u_register_port.u_core.acc_we", "u_register_port.u_core.acc_addr", "u_register_port.u_core.acc_wdata"]
+reason = "the front end holds direction, address and data stable from before its request level rises until the acknowledge is seen, and the core captures them behind a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.acc_rdata"]
+to = ["u_register_port.u_front.cfg_rdata"]
+reason = "the core's read data stays stable while its acknowledge level is high, and the front end captures it behind a clock gate enabled by the synchronized acknowledge"
+
 # Scan ports have no budget in the specification of the block: a quarter of the core period in
 # the functional mode and 2.5 ns at the 10 ns shift clock, both set in doc/interface.rst.
 [[timing.port]]

@@ -1,0 +1,61 @@
+# VIEWS_LIBERTY (the kit's, one corner), VIEWS_NETLIST, VIEWS_SDC, VIEWS_SPEF and VIEWS_PORTS
+# come from the environment. The netlist is linked, and the constraints and parasitics are read
+# onto it: every name in them must match.
+source [file join [file dirname [info script]] rtl_ports.tcl]
+lassign [rtl_ports] top ports
+set faults {}
+
+foreach library $::env(VIEWS_LIBERTY) {
+    read_liberty $library
+}
+read_verilog $::env(VIEWS_NETLIST)
+link_design $top
+
+# cells and ports
+set cells [get_cells -hierarchical *]
+set unknown {}
+foreach cell $cells {
+    if {[get_property $cell liberty_cell] eq "NULL"} { lappend unknown [get_full_name $cell] }
+}
+if {[llength $unknown]} { lappend faults "[llength $unknown] cells have no library cell, first [lindex $unknown 0]" }
+set pins {}
+foreach port [get_ports *] {
+    dict set pins [get_full_name $port] [get_property $port direction]
+}
+lappend faults {*}[port_faults "netlist $top" $pins]
+puts "netlist $top: [llength $cells] cells"
+
+# constraints, with no warning
+sta::redirect_string_begin
+if {[catch { read_sdc $::env(VIEWS_SDC) } message]} { lappend faults "constraints: $message" }
+set messages [sta::redirect_string_end]
+foreach line [split $messages "\n"] {
+    if {[string match Warning* $line] || [string match Error* $line]} { lappend faults "constraints: $line" }
+}
+puts "constraints: [llength [all_clocks]] clocks"
+
+# parasitics on every net that has a load
+read_spef $::env(VIEWS_SPEF)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set unloaded 0
+foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        lappend faults "parasitics: no pin $name"
+    } elseif {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+            || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+        lappend faults "parasitics: the net of $name has loads but no parasitics"
+    } else {
+        incr unloaded
+    }
+}
+regexp -line {^Found (\d+) unannotated drivers} $report -> unannotated
+puts "parasitics: $unannotated drivers without parasitics, $unloaded of them driving nothing"
+
+foreach fault [lrange $faults 0 19] { puts "check_netlist: $fault" }
+if {[llength $faults]} { error "check_netlist: [llength $faults] faults" }
+puts "check_netlist: PASS"
