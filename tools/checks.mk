@@ -4,6 +4,8 @@ TOP ?= batten_mrc
 RTL ?= $(sort $(wildcard rtl/*.v))
 NETLIST ?= build/flow/synth/$(TOP).v
 CHECKS_NETLIST ?= $(NETLIST)
+# parasitics of a routed netlist, empty for the synthesized one
+CHECKS_SPEF ?=
 CHECKS_DIR ?= build/checks
 STA ?= sta
 PYTHON ?= python3
@@ -41,7 +43,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.dump.vcd $(POWER_DIR)/%.sim.log scripts/activ
 	    || { cat $(POWER_DIR)/$*.cut.log; rm -f $@; exit 1; }
 
 $(POWER_DIR)/%.txt: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/read_netlist.tcl constraints/func.sdc
-	WORKLOAD=$* SDC=constraints/func.sdc VCD=$< VCD_SCOPE=activity_top/bench/dut $(STA_RUN) scripts/power.tcl \
+	WORKLOAD=$* SDC=constraints/func.sdc SPEF=$(CHECKS_SPEF) VCD=$< VCD_SCOPE=activity_top/bench/dut $(STA_RUN) scripts/power.tcl \
 	    > $(POWER_DIR)/$*.sta.log 2>&1 || { grep -v '^Warning' $(POWER_DIR)/$*.sta.log | tail -5; exit 1; }
 	{ cat $(POWER_DIR)/$*.cut.log; grep '^POWER' $(POWER_DIR)/$*.sta.log; } > $@
 

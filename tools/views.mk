@@ -134,6 +134,7 @@ signoff:
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || echo "signoff run" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
+	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    || echo checks >> $(SIGNOFF_FAILURES)
 	$(if $(SCAN_NETLIST),$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(SIGNOFF_FAILURES))
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
