@@ -57,6 +57,14 @@ images:
 	    fi; \
 	done
 
+# the README's picture of the final layout, committed
+README_PICTURE := doc/images/batten_mrc.png
+.PHONY: picture
+picture: $(LAYOUT_RESULTS)/6_final.def
+	@mkdir -p $(dir $(README_PICTURE))
+	QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(README_PICTURE) IMAGE_WIDTH=640 \
+	    openroad -exit -no_init flow/save_image.tcl > $(IMAGE_DIR)/readme.log 2>&1
+
 # floorplan and scan targets on the placed design; CI's early sign-off reads the same DEF
 PLACED_DEF := $(LAYOUT_RESULTS)/3_3_place_gp.def
 check-floorplan:
@@ -92,7 +100,7 @@ SIGNOFF_CONFIG := signoff/batten_mrc.toml
 SIGNOFF_OUT := build/signoff
 .PHONY: bench early
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early

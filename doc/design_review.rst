@@ -56,7 +56,8 @@ the specification, and the test or run that covers it. Runs named
        reliability, unused survivor columns not clocked), and both ratios are
        measured on the synthesized netlist with testbench activity.
      - power script on ``test=workload``, ``test=tworead`` and ``test=idle``
-       activity; a miss is listed in signoff/pending
+       activity: idle 1.8%, two-read 80.3% on the synthesized netlist, so
+       the two-read target is open and listed in signoff/pending
    * - DR-5
      - Flip-flops behind closed clock gates got no edge during reset, so
        registers kept old values and a reset during back-pressure left a
@@ -137,5 +138,6 @@ the specification, and the test or run that covers it. Runs named
        power even with favourable assumptions.
      - serious
      - The detector is kept lean as in DR-4, and the ratio is measured on the
-       synthesized netlist before RTL freeze.
-     - power script, as DR-4
+       synthesized netlist before RTL freeze. The case held: the measured
+       ratio is 80.3%, and the shared logic is about 60% of full load.
+     - power script, as DR-4; open

@@ -2,7 +2,7 @@ Batten-MRC integration notes
 ============================
 
 Batten-MRC is delivered as one flat hard block, ``batten_mrc``, on ASAP7. The
-die is 202.595 x 131.122 um, with seven SRAMs along its south edge and the
+die is 203.555 x 132.082 um, with seven SRAMs along its south edge and the
 logic north of them. Its signals use M1 to M7 and its supply grid M8 and M9,
 so no wire of the chip can cross it. The chip's host-to-media buffer bus
 passes through it instead, by the pass-through. The block sustains one
@@ -49,10 +49,28 @@ Either domain may be reset alone. What the ports do during and after each
 reset, and what the register port's requester must do, is stated in the
 Resets section of the Batten-MRC interface.
 
-The clock trees are not yet built, so the block's insertion delay is not yet
-known. The port budgets count from the mean clock arrival at the block's
-registers, and the chip's clock must be balanced to that point. The block's
-Liberty views will carry the insertion delay.
+The port budgets count from the mean clock arrival at the block's registers,
+and the chip's clock must be balanced to that point. On the routed block that
+arrival, the insertion delay from the clock pin, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 252.5 ps
+     - 187.0 ps
+     - 149.8 ps
+   * - ``fabric_clk``
+     - 174.5 ps
+     - 129.5 ps
+     - 103.8 ps
+
+The block's timing models carry these delays in their arcs, so the level that
+places the block adds only its own latency up to the clock pins.
 
 Port budgets
 ------------
@@ -80,11 +98,11 @@ Pass-through pin order
 
 ``pt_out`` carries ``pt_in`` two ``fabric_clk`` cycles later, in the same bit
 order. Both buses take the same M4 tracks, so bit *i* of ``pt_in`` on the west
-edge (x = 0) and bit *i* of ``pt_out`` on the east edge (x = 202.595) stand
+edge (x = 0) and bit *i* of ``pt_out`` on the east edge (x = 203.555) stand
 at the same height, bit 0 lowest. The height of bit *i*, in um above the
 die's south edge, is
 
-   y(i) = 6.732 + 0.048 x floor((i + 0.5) x 854 / 288)
+   y(i) = 7.020 + 0.048 x floor((i + 0.5) x 854 / 288)
 
 which spreads the 288 bits over 854 M4 tracks of 0.048 um pitch. Neighbouring
 bits are 0.096 or 0.144 um apart, 0.142 um on average. Every pin is an M4
@@ -96,17 +114,22 @@ shape of 0.084 x 0.024 um at the die edge.
    * - Bit
      - y (um)
    * - 0
-     - 6.780
-   * - 1
-     - 6.924
-   * - 2
      - 7.068
+   * - 1
+     - 7.212
+   * - 2
+     - 7.356
    * - 143
-     - 27.132
+     - 27.420
    * - 144
-     - 27.276
+     - 27.564
    * - 287
-     - 47.628
+     - 47.916
+
+The order of every bit is generated from the routed layout into
+``pt_pin_order.txt`` with the other hand-off views (below). It lists, for each
+bit, the edge, centre and layer of its ``pt_in`` and ``pt_out`` pins. The
+generator stops if a bit is missing, off its edge or out of order.
 
 Power
 -----
@@ -119,35 +142,65 @@ The chip's grid connects to them on M9.
 The block's static drop may be at most 3% per rail at full load, from its M9
 pins to its cells, with 2.0 mW for each active SRAM. The chip's grid adds its
 own drop up to these pins, so the chip's budget must leave 3% to the block.
-The block's drop has not been analysed yet.
+On the routed block, with the power of the sustained workload fed over the M9
+pins, the drop is 0.94% on ``VDD`` and 0.79% on ``VSS``. The block then draws
+34.5 mW at TT. Both figures are estimates (SRAM timing view below).
 
 Hand-off views
 --------------
+
+``make views`` writes the hand-off views of the routed layout into
+``build/views/`` and checks each of them, and fails if a check fails.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - Status
+     - Check
    * - GDS
+     - ``batten_mrc.gds``
      - the routed layout merged with the kit's cells
-     - not yet built (``make final``)
+     - one top cell, the block, with the outline of the abstract
    * - LEF
-     - abstract with pins on M4, M5 and M9 and obstructions
-     - not yet built, no make target yet
+     - ``batten_mrc.lef``
+     - abstract of 203.555 x 132.082 um with pins on M4, M5 and M9 and
+       obstructions on M1 to M9
+     - every port bit of the RTL, two supply pins
    * - Liberty
-     - timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
-     - not yet built, no make target yet
+     - ``batten_mrc_ss.lib``, ``batten_mrc_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - every port bit of the RTL, both clocks, setup on every input, an arc to
+       every output, and every output faster in the FF model
    * - Netlist
-     - routed Verilog netlist with the scan chains
-     - not yet built (``make final``)
+     - ``batten_mrc.v``
+     - routed Verilog netlist with the scan chains and the SRAMs
+     - every port bit of the RTL, read with the constraints and parasitics
    * - SPEF
-     - extracted parasitics of the routed layout
-     - not yet built, no make target yet
+     - ``batten_mrc.spef``
+     - parasitics extracted from the routed layout
+     - every driver that drives a load has parasitics
    * - SDC
-     - constraints of the functional and the shift mode
-     - in the repository, under ``constraints/``
+     - ``batten_mrc.sdc``
+     - the constraints of the functional mode
+     - read with the netlist, both clocks defined
+   * - Pass-through pin order
+     - ``pt_pin_order.txt``
+     - height and layer of every ``pt_in`` and ``pt_out`` bit
+     - all 288 bits in order on both edges
+
+The constraints of the shift mode are in the repository under
+``constraints/``. The resets have setup arcs in the models but no hold arcs,
+because their constraints bound them by a maximum delay alone.
+
+The timing models are written with the functional constraints, so they
+already hold the derates of 5% on cells and nets and of 10% on the SRAMs. The
+level that places the block must not derate them again. The models leave out
+the driving cells of the inputs, which that level sets, and the timing
+exceptions that name a path by its end or by a point on it, so those paths may
+be modelled tighter than they are. ``scan_en`` is left free in the models, so
+the scan ports have arcs too.
 
 Scan test
 ---------
@@ -183,7 +236,8 @@ In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en``
 also holds every clock gate open, so every flop shifts on every edge. In the
 functional mode ``scan_en`` must be 0. Capture uses the functional mode.
 Only the shift mode is constrained as a test mode, and no test patterns have
-been generated yet.
+been generated yet. A simulation of the routed netlist in the shift mode
+passed a pattern through all nine chains together without an error.
 
 SRAM timing view
 ----------------
@@ -192,5 +246,5 @@ The SRAM macro, ``fakeram_256x64``, has a typical Liberty view only (0.7 V,
 25 C). It is used at both corners with its cell delays derated by 10%, twice
 the margin of the other cells. Every figure that rests on it is therefore an
 estimate: the timing of paths to and from the SRAMs at SS and FF, the SRAM
-arcs in the block's Liberty views, and the power and static drop that take
-2.0 mW for each active SRAM.
+arcs in the block's Liberty views, and the power and static drop, which take
+the SRAMs' power from that view.

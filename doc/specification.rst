@@ -575,20 +575,24 @@ outline 1.6 times as wide as it is high:
    * - outline at 1.6:1
      - square root of 22,704 x 1.6, and that width / 1.6
      - 190.6 x 119.1 um
-   * - core as placed
-     - 3,528 sites of 0.054 um by 440 rows of 0.27 um
-     - 190.512 x 118.800 um (22,633 um², 52.2%)
    * - die
-     - core with a margin of 6 um, corner snapped to (6.048, 6.210)
-     - 202.595 x 131.122 um
+     - outline with a margin of 6.48 um on each side
+     - 203.555 x 132.082 um
+   * - core as placed
+     - from (6.480, 6.480), 3,529 sites of 0.054 um by 441 rows of 0.27 um
+     - 190.566 x 119.070 um (22,691 um², 52.0%)
 
 The margin holds the supply ring, which takes 1.5 + 1.6 + 1.0 + 1.6 = 5.7 um
-(Power grid below).
+(Power grid below). It is 6.48 um, which is 24 rows of 0.27 um and 135 M4
+tracks of 0.048 um, so that the core's south edge, on which the SRAMs stand,
+puts every SRAM pin on an M4 track. The core is cut down to whole sites and
+rows, so the margin is 6.509 um on the east side and 6.532 um on the north
+side.
 
 SRAM row
 ~~~~~~~~
 
-The SRAMs stand on the core's south edge, from y = 6.210 to 48.210, in the
+The SRAMs stand on the core's south edge, from y = 6.480 to 48.480, in the
 order of the data from west to east. An SRAM has its pins on its west edge,
 so the west SRAM of each pair is mirrored (MY) and the two face each other
 across a channel of 12 um that holds their pins. The defect map is mirrored
@@ -601,44 +605,47 @@ clear of every SRAM.
    * - x (um)
      - Contents
      - Orientation
-   * - 18.792 to 35.512
+   * - 19.224 to 35.944
      - sample buffer 0
      - MY
-   * - 35.512 to 47.512
+   * - 35.944 to 48.060
      - channel 1, scan pins below it
      -
-   * - 47.520 to 64.240
+   * - 48.060 to 64.780
      - sample buffer 1
      - R0
-   * - 64.260 to 80.980
+   * - 64.854 to 81.574
      - sample buffer 2
      - MY
-   * - 80.980 to 92.980
+   * - 81.574 to 93.690
      - channel 2, ``core_clk`` and register port inputs below it
      -
-   * - 92.988 to 109.708
+   * - 93.690 to 110.410
      - sample buffer 3
      - R0
-   * - 109.728 to 126.448
+   * - 110.484 to 127.204
      - weights 0
      - MY
-   * - 126.448 to 138.448
+   * - 127.204 to 139.320
      - channel 3, ``fabric_clk`` and register port outputs below it
      -
-   * - 138.456 to 155.176
+   * - 139.320 to 156.040
      - weights 1
      - R0
-   * - 155.196 to 171.916
+   * - 156.114 to 172.834
      - defect map
      - MY
-   * - 171.916 to 183.916
+   * - 172.834 to 184.950
      - channel 4
      -
 
-The row is 7 x 16.72 + 4 x 12 = 165.04 um wide, and 165.13 um once every SRAM
-stands on the site grid. Of the core's width, 190.512 - 165.04 = 25.47 um
-remain for a strip of 3 um for port buffers, a gap of 2 um and a fence of
-7.74 um at each end of the row.
+The row is planned as 7 x 16.72 + 4 x 12 = 165.04 um. Of the core's width,
+190.566 - 165.04 = 25.53 um remain for a strip of 3 um for port buffers, a gap
+of 2 um and a fence of 7.76 um at each end of the row. Each step from one
+SRAM to the next adds the wide-metal M4 spacing of 0.072 um and is then
+rounded up to the site grid. Back-to-back SRAMs therefore stand 0.074 um
+apart, each channel is 12.116 um wide, and the row takes 165.726 um. The
+growth leaves the port strip east of the east fence 2.333 um wide.
 
 Pass-through fences
 ~~~~~~~~~~~~~~~~~~~
@@ -658,15 +665,15 @@ and inverters, and stops if a bit reaches no single register.
      - y (um)
      - Contents
    * - ``pass_through_west``
-     - 9.048 to 16.792
-     - 6.210 to 48.210
+     - 9.480 to 17.224
+     - 6.480 to 48.480
      - 288 flops fed by ``pt_in``
    * - ``pass_through_east``
-     - 185.924 to 193.660
-     - 6.210 to 48.210
+     - 186.950 to 194.713
+     - 6.480 to 48.480
      - 288 flops that drive ``pt_out``
 
-Each fence is 325 um², of which its flops take 105 um².
+The fences are 325 um² and 326 um², of which their flops take 105 um² each.
 
 The units north of the row are placed by the timing-driven placer at a target
 density of 0.60. No region holds them.
@@ -688,32 +695,32 @@ bit 0 upwards, in the order the table gives.
        ``s_axis_tready``
      - north, west half
      - M5
-     - x 5.724 to 95.580
+     - x 5.724 to 96.060
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
      - north, east half
      - M5
-     - x 107.244 to 196.620
+     - x 107.772 to 197.580
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south, below channel 1
      - M5
-     - x 36.780 to 46.236
+     - x 37.212 to 46.668
    * - ``core_clk``, ``core_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
        ``cfg_wdata``
      - south, below channel 2
      - M5
-     - x 82.092 to 91.836
+     - x 82.716 to 92.460
    * - ``fabric_clk``, ``fabric_rst_n``, ``cfg_ack``, ``cfg_rdata``
      - south, below channel 3
      - M5
-     - x 127.548 to 137.340
+     - x 128.316 to 138.108
    * - ``pt_in``
      - west
      - M4
-     - y 6.780 to 47.628
+     - y 7.068 to 47.916
    * - ``pt_out``
      - east
      - M4
-     - y 6.780 to 47.628
+     - y 7.068 to 47.916
    * - ``VDD``, ``VSS``
      - over the whole block
      - M9
@@ -739,6 +746,11 @@ of the core (12,767 um², taps and end caps excluded). The growth from 52.2%
 comes from the scan flops, each 0.073 um² larger than the flop it replaces
 (about 640 um² in all), and from the buffers added at the ports and during
 placement.
+
+After routing in layout run D, the 56,784 standard cells and the SRAMs take
+13,164 um², 58.0% of the core, and 58.5% as the placer counts them with taps
+and end caps. The growth comes from the 3,620 hold buffers (299 um²) and the
+813 clock buffers (137 um²), less the buffers that timing repair removed.
 
 Departures from the first floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,52 +811,97 @@ carries only the ring's horizontal sides, which tie the straps together at
 both ends.
 
 The straps and the ring's vertical sides are the block's supply pins: 37
-shapes of ``VDD`` from y = 0.51 to 130.71 and 36 shapes of ``VSS`` from y =
-3.11 to 128.11. The static drop has not been analysed yet.
+shapes of ``VDD`` from y = 0.78 to 131.25 and 36 shapes of ``VSS`` from y =
+3.38 to 128.65.
+
+On the routed layout of run D, fed over these pins, the static drop at the
+workload's power is 0.94% (6.6 mV) on ``VDD`` and 0.79% (5.56 mV) on ``VSS``.
+Both figures are estimates, because the power of the SRAMs rests on their
+typical-only view.
 
 Clock trees
 -----------
 
-The clock trees are planned as follows, and their figures are pending.
 ``core_clk`` enters below channel 2 and drives 8,173 scan flops, the seven
 SRAMs and the clock gates. ``fabric_clk`` enters below channel 3 and drives
 659 flops, 576 of them in the two pass-through fences at the ends of the row.
+The figures below are those of layout run D.
 
 * Before the tree is built, every clock gate is moved to the middle of the
   clock pins that it drives and legalized, so that the tree below it is short
   and the branches above it are balanced to the gate. The gate of an SRAM goes
-  to the SRAM's clock pin in the channel.
-* The SRAM clock pins leave their gated nets while the tree is built and are
-  joined to them again afterwards, so that every SRAM hangs on the register
-  tree behind its own gate instead of getting a separate macro tree.
-* The trees use BUFx4, BUFx8 and BUFx12 LVT buffers under a BUFx16f root, and
-  their wires are estimated on M5.
-* Skew is held to 30 ps, so that every register on a port path stays within
-  30 ps of the mean clock arrival from which the port budgets count. Slew is
-  held to 50 ps at the slow corner.
+  to the SRAM's clock pin in the channel. In run D the 146 gates moved
+  2,032 um in all.
+* The SRAM clock pins leave their gated nets while the tree is built, so that
+  the SRAMs get no macro tree of their own, and are joined to them again
+  afterwards.
+* Each SRAM gate is then made an ICGx4, for a sharp edge on the 25 fF clock
+  pin, and its clock input is moved to the net of the register tree that
+  brings the SRAM clock about 60 ps before the registers' mean arrival at SS.
+  An SRAM needs about 50 ps of hold on its inputs. Clocked early, it needs no
+  hold buffers, its inputs keep their setup slack and its outputs gain time.
+* The trees use BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx16f at the
+  upper levels. Run D has 338 BUFx4, 288 BUFx8, 93 BUFx12 and 94 BUFx16f.
+* The clock wires are estimated on M5 while the tree is built and routed on
+  M2 to M7 like the signals. In run D the 815 buffered clock nets take
+  18,871 um of wire, about a fifth of it on each of M3, M4 and M6.
+* The tree is built to 30 ps of skew, so that every register on a port path
+  stays within 30 ps of the mean clock arrival from which the port budgets
+  count, and to 50 ps of slew at the slow corner.
 * Once the trees are built, the constraints are read again so that the port
   budgets count from the registers' mean clock arrival, and setup and hold are
   repaired. Hold is repaired to 3 ps beyond zero, since the hold uncertainty
-  of 8 ps is already in the constraints.
+  of 8 ps is already in the constraints. Run D has 3,620 hold buffers, two
+  thirds of them on scan shift paths, and none at an SRAM.
+
+The flow measures the trees with estimated parasitics after they are built
+and after global routing, and sign-off measures them on the extracted
+layout. Insertion delay is the mean clock arrival at the registers, and
+spread is the range of the registers' arrivals, SRAMs and clock gates left
+out.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - core_clk
-     - fabric_clk
-   * - insertion delay at SS (about 300 ps estimated for ``core_clk``)
-     - pending
-     - pending
-   * - skew
-     - pending
-     - pending
-   * - worst clock slew at SS
-     - pending
-     - pending
-   * - clock buffers
-     - pending
-     - pending
+     - ``core_clk``
+     - ``fabric_clk``
+   * - registers
+     - 8,173
+     - 659
+   * - clock buffers, of them at the leaves
+     - 738, 609
+     - 75, 69
+   * - buffer levels
+     - 5 to 7
+     - 4
+   * - insertion delay after the tree, SS and FF
+     - 266.7 ps, 156.7 ps
+     - 191.0 ps, 114.1 ps
+   * - spread after the tree, SS and FF
+     - 24.2 ps, 14.4 ps
+     - 14.1 ps, 9.0 ps
+   * - spread after global routing, SS and FF
+     - 25.9 ps, 23.5 ps
+     - 26.1 ps, 14.8 ps
+   * - worst slew at a register after the tree, SS
+     - 49.8 ps
+     - 29.8 ps
+   * - insertion delay at sign-off, SS, TT and FF
+     - 252.5 ps, 187.0 ps, 149.8 ps
+     - 174.5 ps, 129.5 ps, 103.8 ps
+   * - farthest port register from the mean at sign-off, SS
+     - 9.1 ps
+     - 10.7 ps
+
+Sign-off measured a clock skew of 22 ps and a worst slew of 31.9 ps at a
+register clock pin at TT, against its limit of 60 ps. The slew at FF was not
+reported.
+
+After global routing the SRAM clocks arrive 34 to 61 ps before the registers'
+mean at SS and 20 to 36 ps before it at FF. The defect map leads most and
+sample buffer 1 least. Each gate takes the nearest net within 15 ps of the
+wanted arrival, up to 46 um away, so the leads vary and fall short of 60 ps.
 
 Scan chains
 -----------
@@ -892,3 +949,9 @@ buffers and inverters alone, and moves the last flop of the chain that is not
 one of them to the end. A first stage whose data input passes through its
 synchronous reset gate, as in the register port's level synchronizers, is not
 recognized by this rule. In the CI flow run no chain ends on a synchronizer.
+
+In layout run D the chains have the lengths of the table above, and none of
+them ends on one of the six synchronizer first stages. A simulation of run
+D's routed netlist in the shift mode passed a pattern through all nine chains
+together in 3,194 shifts without an error. Chains 7 and 8, of odd length,
+delivered their input inverted.

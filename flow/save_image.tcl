@@ -3,7 +3,11 @@ foreach lef $::env(KIT_LEFS) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
 # the supply grid would hide the cells
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_PNG)

@@ -2,11 +2,15 @@ Runs
 ====
 
 Every synthesis and layout run that reached a result is listed here, named by
-its folder under ``build/``. Timing before the clock tree is taken with ideal
-clocks, setup at SS and hold at FF, with the placer's parasitic estimates.
-Area counts the standard cells and SRAMs without taps and end caps, and the
-percentage is of the core of 22,633 um². Synthesis counts the SRAMs by their
-Liberty area (688 um² each) and the layout by their outline (702 um²).
+its folder under ``build/``. Layout runs A to D were made one after another in
+``flow``, from the placed database to GDS, so only the results of run D remain
+there. Setup is taken at SS and hold at FF. Timing before the clock tree is
+taken with ideal clocks and the placer's parasitic estimates, and from the
+clock tree on with propagated clocks, estimated parasitics in the flow and
+extracted ones in sign-off. Area counts the standard cells and SRAMs without
+taps and end caps, and the percentage is of the core, 22,633 um² up to run B
+and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
+(688 um² each) and the layout by their outline (702 um²).
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +51,55 @@ Liberty area (688 um² each) and the layout by their outline (702 um²).
      - 0.0961
      - not run
      - 12,767 um² (56.4%)
+   * - Layout run A
+     - ``flow``
+     - clock tree
+     - +31.9 ps after the clock tree
+     - 0
+     - +5.9 ps after 4,551 hold buffers
+     - not run
+     - not run
+     - not recorded
+   * - Layout run B
+     - ``flow``
+     - clock tree, global routing stopped at SRAM pin access
+     - +35.1 ps after the clock tree
+     - 0
+     - 666 ends before repair, 2,307 hold buffers
+     - not reached
+     - not reached
+     - not recorded
+   * - Layout run C
+     - ``flow``
+     - GDS
+     - +14.3 ps after global routing
+     - 0
+     - +7.8 ps after global routing
+     - none
+     - 3 routing violations
+     - not recorded
+   * - Layout run D
+     - ``flow``
+     - GDS
+     - +64.2 ps sign-off (functional mode), +29.2 ps after global routing
+     - 0
+     - +3.8 ps sign-off (both modes), 3,620 hold buffers
+     - none
+     - 0 routing violations
+     - 13,164 um² (58.0%), 58.5% as the placer counts it with taps and end caps
+   * - Sign-off of run D
+     - ``signoff_full``
+     - every check but crossings and record passed
+     - +64.2 ps (functional mode)
+     - 0
+     - +3.8 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - as run D
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
-placed design with timing.
+placed design with timing. Layout runs A and B settled how the SRAMs are
+clocked (Clock tree), runs B and C moved the core edge and spaced the SRAMs
+for the router (Routing), and the whole sign-off of run D is recorded in First
+sign-off.

@@ -19,6 +19,15 @@ proc report_lines {file} {
 }
 
 read_sdc [need_env SDC]
+
+# a routed netlist is judged with its extracted parasitics
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file readable $::env(SPEF)]} {
+        error "no parasitics at $::env(SPEF)"
+    }
+    read_spef $::env(SPEF)
+    puts "power: parasitics from $::env(SPEF)"
+}
 read_vcd -scope [need_env VCD_SCOPE] [need_env VCD]
 
 # nearly every pin must take its activity from the dump, or the scope or the dump is wrong
