@@ -79,6 +79,18 @@ if {$pass_rows != [llength $pass_cells]} {
     error "the pass-through report has $pass_rows rows for [llength $pass_cells] cells"
 }
 
+# power of each unit, for the record
+set units [get_cells -filter "is_hierarchical==1" *]
+if {[llength $units] > 0} {
+    report_power -digits 6 -instances $units > $scratch.units
+    foreach line [report_lines $scratch.units] {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+            && [string is double -strict $total]} {
+            puts [format "UNIT %s %s %.4f" $workload $name [expr {1000.0 * $total}]]
+        }
+    }
+}
+
 set cell_w [expr {$group_w(Total) - $group_w(Macro) - $pass_w}]
 puts [format "POWER %s annotated_pins %d of %d" $workload $annotated $pins]
 foreach {name watts} [list total $group_w(Total) macro $group_w(Macro) pass_through $pass_w \

@@ -1,0 +1,110 @@
+# Batten-MRC
+
+Batten-MRC is the multi-read combiner and noise-predictive detector of a
+hard-disk controller's read-channel error-recovery path. It takes up to four
+re-reads of a failed sector, flags thermal asperities and dropouts in each,
+weights every sample by its agreement with the other reads, and detects the
+weighted, normalized sum with a whitening filter and a 16-state Viterbi
+detector. Eight decisions, erasure flags and reliabilities leave per beat for
+the LDPC decoder. It is one flat block on ASAP7 with seven 256x64 SRAMs and
+about 49,000 cells, clocked at 900 MHz.
+
+![Routed layout](doc/images/batten_mrc.png)
+
+The picture is made by `make picture` from the routed layout of the sign-off
+run below.
+
+## Targets and results
+
+Figures come from the whole sign-off run `build/signoff/full` on commit
+`SIGNOFF_COMMIT` (the layout is rebuilt byte for byte from that commit), and
+from the project's own checks named in the last column. Power and IR drop
+rest on the SRAM's typical-only model and are estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, 30 ps uncertainty | +64.2 ps slack | sign-off, func SS |
+| Fabric clock | 2.0 ns, 50 ps uncertainty | met | sign-off, func SS |
+| Hold at SS, TT and FF | 8 ps uncertainty | +3.8 ps slack (FF) | sign-off, both modes |
+| Scan shift mode | 100 MHz | setup +824 ps, hold +3.8 ps | sign-off, shift |
+| Port budgets | 500, 450, 1,100 and 1,000 ps | met, port registers within 10.7 ps of the mean | sign-off clocks |
+| Sector of 36 windows, START to last beat | at most 37,888 cycles | 37,657 | testbench, workload |
+| First to last output beat | at most 36,900 cycles | 36,856 | testbench, workload |
+| Tentative decision to branch metric | at most 20 cycles | 15 | testbench, workload |
+| Cells | about 50,000 | 48,875 synthesized (buffers aside), 56,784 placed | sign-off size, placement |
+| SLVT share | at most 25% of cells | 8.3% (LVT 91.7%) | `make vt_share`, final netlist |
+| Gated flip-flops | at least 90% of the block's own | 99.6% of 8,256 | `make gated_share`, final netlist |
+| Idle standard-cell power | at most 15% of full load | 1.8% | `make power_ratios`, synthesized netlist |
+| Two-read standard-cell power | at most 65% of full load | 80.3%, open | `make power_ratios`, synthesized netlist |
+| Static IR drop | at most 3% per rail | 0.94% VDD, 0.79% VSS | sign-off ir |
+| Starting utilization and outline | 52%, 1.6:1 | 52.1%, core 190.566 x 119.07 um | floorplan check |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power M8 and M9 | sign-off routing |
+| DRC and LVS | clean | 0 markers beyond the stock classes, LVS clean | sign-off drc, lvs |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | sign-off |
+
+## Status
+
+Closed: function and testbench, equivalence, crossings, timing in both modes
+at every corner, electrical rules, clocks, placement, routing, grid, IR drop,
+DRC, LVS, coverage, mutants, throughput goals, the Vt mix and the gated share.
+The hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the
+pass-through pin order) are built by `make views`.
+
+Open, listed in signoff/pending:
+
+- Two-read recovery takes 80.3% of full-load standard-cell power against 65%.
+  The detector and the whitening filter work on every sample, while the
+  per-read scanners and weight lanes work only during the pass, so the shared
+  logic is about 60% of full load.
+- The locked planned size of 100,000 cells is twice the specification's
+  estimate of about 50,000.
+
+The block is therefore not signed off. The RTL is frozen at commit `7046102`.
+The die is 203.555 x 132.082 um (26,886 um²) and the core 190.566 x 119.07 um
+(22,691 um²), with a measured starting utilization of 52.1%.
+
+Two mutants of the default draw survive because they change nothing at the
+ports: the erased flag in the weight unit (the combiner masks erased reads by
+their defect flags as well), and the clear of the survivors' oldest bits
+(they are shifted out before any decision reads them).
+
+## Use
+
+The test command, also run by continuous integration:
+
+    make ci
+
+It runs the model's self-tests, checks the generated cases against the model,
+runs the sign-off command's lock, design and bench checks, the flow through
+global placement with its constraint, macro, supply and equivalence checks,
+the floorplan and scan check, and the early sign-off on the placed design.
+
+    make signoff
+
+rebuilds synthesis and layout to GDS from a clean checkout, writes the
+hand-off views, runs the whole sign-off command and the project's own checks
+(power ratios, gated share, Vt mix, four-state reset simulation, scan shift
+simulation), and fails while any of them fails.
+
+## Tools
+
+The project needs the `signoff` command (version 1.6d), the team's synthesis,
+layout, simulation and equivalence tools (tools/README.rst lists them with
+their versions and the step each runs), OpenROAD and OpenSTA, the installed
+OpenROAD-flow-scripts with its ASAP7 platform, Verilator, KLayout and Python 3.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/` | top-level testbench and simulation models of the kit clock gate and SRAM |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tests/` | generated cases and the project's small test benches |
+| `constraints/` | functional, shift and view constraints |
+| `flow/` | floorplan, grid, clock tree, routing and view scripts and settings |
+| `tools/` | everything that names the team's tools |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | table and records of the runs |
