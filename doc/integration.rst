@@ -202,6 +202,12 @@ exceptions that name a path by its end or by a point on it, so those paths may
 be modelled tighter than they are. ``scan_en`` is left free in the models, so
 the scan ports have arcs too.
 
+The block is one flat level with no hardened partition inside it, so timing
+across a hierarchy of levels does not apply to it: the sign-off timing of the
+block is already flat. The level that places the block times it by these
+models, and the IR-drop limit of 3% is to be shared out between that level
+and the block, since their drops add.
+
 Scan test
 ---------
 
