@@ -96,10 +96,29 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - as run D
+   * - Sign-off of run D with the record
+     - ``signoff/full``
+     - SIGNOFF PASS, 28 checks
+     - +64.2 ps (functional mode)
+     - 0
+     - +3.8 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - as run D
+   * - ``make signoff`` from a clean checkout of commit 3bc4fb3
+     - ``clean``
+     - GDS, views, SIGNOFF PASS with the record compared
+     - +64.2 ps (functional mode)
+     - 0
+     - +3.8 ps (both modes)
+     - none
+     - 0 markers outside the stock classes
+     - as run D, the same DEF byte for byte
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
 placed design with timing. Layout runs A and B settled how the SRAMs are
 clocked (Clock tree), runs B and C moved the core edge and spaced the SRAMs
 for the router (Routing), and the whole sign-off of run D is recorded in First
-sign-off.
+sign-off. The run with the record and the build from a clean checkout are in
+Sign-off with the record.

@@ -31,12 +31,38 @@ typical corner without the SRAMs and without the pass-through flops
      - 80.3%
      - at most 65%
 
-The check's own lines for the two loaded runs:
+The check's own lines for the two loaded runs on the synthesized netlist:
 
 .. code-block:: text
 
    POWER workload cell_mw 8.7325
    POWER tworead cell_mw 7.0085
+
+The same check on the routed netlist of run D, with its extracted parasitics
+and the clock tree (``build/checks/final``), gives a higher idle share,
+because the ungated clock trunk now counts, and the same two-read share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell power
+     - Share of full load
+   * - workload
+     - 14.22 mW
+     - 100%
+   * - idle
+     - 1.01 mW
+     - 7.1%
+   * - tworead
+     - 11.57 mW
+     - 81.4%
+
+.. code-block:: text
+
+   FIGURE idle_power_pct 7.1
+   FIGURE tworead_power_pct 81.4
+   power_ratios: FAIL, tworead at 81.4% of full load, above 65%
 
 Cause
 -----

@@ -1,5 +1,5 @@
-Whole sign-off with the record
-==============================
+Sign-off with the record
+========================
 
 The whole sign-off command ran on the routed layout of run D, as the flow of
 commit 755fb13 builds it, with ``--record``, into ``build/signoff/full``. Every
@@ -50,3 +50,17 @@ The verdict and the checks, as the command printed them:
 
 The project's own checks are not part of this verdict. Of those, the two-read
 power ratio is open (runs/power.rst), so the block is not signed off.
+
+``make signoff`` then rebuilt synthesis, layout, GDS and the hand-off views
+from a clean checkout of commit 3bc4fb3, in a folder of its own. Its netlist
+and routed DEF equal those of run D byte for byte, every view check passed,
+and the sign-off command gave the same verdict with the record compared:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS batten_mrc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable there only because the clean checkout has no
+locked copy beside it to compare with.
+

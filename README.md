@@ -16,10 +16,11 @@ run below.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `build/signoff/full` on commit
-`SIGNOFF_COMMIT` (the layout is rebuilt byte for byte from that commit), and
-from the project's own checks named in the last column. Power and IR drop
-rest on the SRAM's typical-only model and are estimates.
+Figures come from `make signoff` on a clean checkout of commit `3bc4fb3`,
+which rebuilt the layout byte for byte and gave SIGNOFF PASS, and from the
+project's own checks named in the last column, run on that routed netlist
+with its parasitics unless the column says otherwise. Power and IR drop rest
+on the SRAM's typical-only model and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,10 +35,10 @@ rest on the SRAM's typical-only model and are estimates.
 | Cells | about 50,000 | 48,875 synthesized (buffers aside), 56,784 placed | sign-off size, placement |
 | SLVT share | at most 25% of cells | 8.3% (LVT 91.7%) | `make vt_share`, final netlist |
 | Gated flip-flops | at least 90% of the block's own | 99.6% of 8,256 | `make gated_share`, final netlist |
-| Idle standard-cell power | at most 15% of full load | 1.8% | `make power_ratios`, synthesized netlist |
-| Two-read standard-cell power | at most 65% of full load | 80.3%, open | `make power_ratios`, synthesized netlist |
+| Idle standard-cell power | at most 15% of full load | 7.1% (1.8% on the synthesized netlist) | `make power_ratios` |
+| Two-read standard-cell power | at most 65% of full load | 81.4%, open (80.3% on the synthesized netlist) | `make power_ratios` |
 | Static IR drop | at most 3% per rail | 0.94% VDD, 0.79% VSS | sign-off ir |
-| Starting utilization and outline | 52%, 1.6:1 | 52.1%, core 190.566 x 119.07 um | floorplan check |
+| Starting utilization and outline | 52%, 1.6:1 | 51.9%, core 190.566 x 119.07 um | floorplan check |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power M8 and M9 | sign-off routing |
 | DRC and LVS | clean | 0 markers beyond the stock classes, LVS clean | sign-off drc, lvs |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | sign-off |
@@ -52,21 +53,37 @@ pass-through pin order) are built by `make views`.
 
 Open, listed in signoff/pending:
 
-- Two-read recovery takes 80.3% of full-load standard-cell power against 65%.
-  The detector and the whitening filter work on every sample, while the
-  per-read scanners and weight lanes work only during the pass, so the shared
-  logic is about 60% of full load.
+- Two-read recovery takes 81.4% of full-load standard-cell power against 65%.
+  The detector alone takes 51% of full-load cell power and works on every
+  sample whatever the number of reads, so even without it the ratio would be
+  63% (runs/power.rst). No reduction was tried, since none of the shared
+  chain can fall far enough.
 - The locked planned size of 100,000 cells is twice the specification's
-  estimate of about 50,000.
+  estimate of about 50,000, so the size check admits up to 150,000 cells.
 
-The block is therefore not signed off. The RTL is frozen at commit `7046102`.
-The die is 203.555 x 132.082 um (26,886 um²) and the core 190.566 x 119.07 um
-(22,691 um²), with a measured starting utilization of 52.1%.
+The sign-off command passes, but the project's power check does not, so the
+block is not signed off. The RTL is frozen at commit `7046102`. The die is
+203.555 x 132.082 um (26,886 um²) and the core 190.566 x 119.07 um
+(22,691 um²), with a measured starting utilization of 51.9%. The final Vt mix
+is 91.7% LVT and 8.3% SLVT cells, and 99.6% of the block's own flip-flops are
+behind clock gates.
 
-Two mutants of the default draw survive because they change nothing at the
-ports: the erased flag in the weight unit (the combiner masks erased reads by
-their defect flags as well), and the clear of the survivors' oldest bits
-(they are shifted out before any decision reads them).
+Known weaknesses:
+
+- Two mutants of the default draw survive because they change nothing at the
+  ports: the erased flag in the weight unit (the combiner masks erased reads
+  by their defect flags as well), and the clear of the survivors' oldest bits
+  (they are shifted out before any decision reads them).
+- The scan stitch keeps chains off a synchronizer's first stage only where
+  that stage's input comes straight from a port or the other domain; the scan
+  shift check confirms that no chain ends on one, but the stitch does not
+  guarantee it.
+- The four-state reset check is X-optimistic on the RTL; its run on the
+  netlist is the one that counts.
+- The pass-through bus is not held to M6 and the SRAMs' own registers are not
+  held to their channels, as the plan proposed; both routed clean without it.
+- The two-read ratio is measured on a four-window sector against the 36-window
+  workload, since the specification names no sector length for it.
 
 ## Use
 
