@@ -64,3 +64,16 @@ and the sign-off command gave the same verdict with the record compared:
 The lock is not applicable there only because the clean checkout has no
 locked copy beside it to compare with.
 
+The project's own checks in the same build, on the routed netlist with its
+parasitics, in 47 minutes for the whole build:
+
+.. code-block:: text
+
+   power_ratios: FAIL, tworead at 81.4% of full load, above 65%
+   gated_share: PASS, 99.6% of the own flip-flops are gated (at least 90%)
+   vt_share: PASS, 8.3% of the standard cells are SLVT (at most 25%)
+   reset_xcheck: PASS on the rtl
+   reset_xcheck: PASS on the netlist
+   SCAN PASS 9 chains flushed together in 3194 shifts
+   signoff: failed: checks
+

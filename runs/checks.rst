@@ -1,0 +1,66 @@
+Own checks on bad inputs
+========================
+
+Every check that the project writes was run once on a bad input and failed.
+A missing input, tool or report section fails each of them too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``make cases-check``
+     - a copy of the cases with one byte changed, one file deleted and one
+       added
+     - all three listed, exit 1
+   * - constraint check (``flow/check_constraints.tcl``)
+     - the functional constraints with a delay on a port that does not exist
+     - ``matches nothing: get_ports s_axis_tdata_missing``, exit 1
+   * - constraint check
+     - the functional constraints without the input delay of
+       ``m_axis_tready``
+     - ``gap: Warning: There is 1 input port missing set_input_delay.``,
+       exit 1
+   * - layout check (``flow/check_layout.tcl``)
+     - the CI placement with one SRAM unfixed and turned R180, and one cell's
+       supply pin disconnected
+     - four macro faults and ``supply pin _2334_/VDD is not on a POWER net``,
+       exit 1
+   * - equivalence in CI
+     - the placed netlist with one AND2 cell changed to an OR2
+     - no proof within the budget (exit 2), which the target takes as a
+       failure
+   * - floorplan check (``scripts/check_floorplan.tcl``)
+     - a placement with an SRAM in R0 instead of MY, and missing files
+     - fails on each
+   * - Vt share (``make vt_share``)
+     - a netlist with every LVT cell renamed to SLVT
+     - 100%, exit 1
+   * - gated share (``make gated_share``)
+     - a netlist with the clock gates replaced by AND gates
+     - 0.0%, exit 1
+   * - power ratios (``make power_ratios``)
+     - a wrong dump scope, a dump of another netlist, a dump shorter than
+       the window, a log without the window's figures
+     - each stops with its message; on the real design it fails on the
+       two-read ratio
+   * - four-state reset check (``make reset_xcheck``)
+     - an RTL copy whose reset synchronizer output is tied to 0
+     - ``s_axis_tready is x at 7.500 ns``
+   * - scan shift check (``make scan_shift``)
+     - a netlist with the scan input of one flop of chain 3 left open, one
+       with two flops of chain 5 swapped, and one with flops swapped between
+       chains 0 and 8
+     - fails on each: an unknown output from shift 1,022, a chain order that
+       differs from the stitch, and wrong chain lengths and clocks
+   * - view checks (``make views``)
+     - a LEF with a pin removed or moved, a fast model that was the slow one,
+       a model missing a pin, an SDC naming a missing port, a SPEF missing a
+       loaded net, a GDS of the wrong outline, a DEF with two pass-through
+       bits swapped
+     - fails on each
+
+The equivalence run on the bad netlist reached no verdict rather than a
+counterexample, so it shows that the CI target fails on such a netlist, not
+that the tool finds the fault.
