@@ -122,3 +122,7 @@ clocked (Clock tree), runs B and C moved the core edge and spaced the SRAMs
 for the router (Routing), and the whole sign-off of run D is recorded in First
 sign-off. The run with the record and the build from a clean checkout are in
 Sign-off with the record.
+
+``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
+with ``--record``, and its record check compares later runs with it. It was
+last written by the run ``signoff/full`` above.
