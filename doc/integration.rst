@@ -129,7 +129,9 @@ shape of 0.084 x 0.024 um at the die edge.
 The order of every bit is generated from the routed layout into
 ``pt_pin_order.txt`` with the other hand-off views (below). It lists, for each
 bit, the edge, centre and layer of its ``pt_in`` and ``pt_out`` pins. The
-generator stops if a bit is missing, off its edge or out of order.
+generator stops if a bit is missing, off its edge or out of order. The copy
+in doc/pt_pin_order.txt is that generated file, from the routed layout of the
+signed-off build, committed for the chip team; ``make views`` writes it anew.
 
 Power
 -----
