@@ -166,14 +166,21 @@ def workload_sector():
 
 
 def tworead_sector():
-    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, READ_EN=0b0101, WINDOWS=4, DEPTH_SEL=3, GUARD=4,
+    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, READ_EN=0b0101, WINDOWS=36, DEPTH_SEL=3, GUARD=4,
                          WSHIFT=1, REL_SHIFT=5)
+    length = config["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_0002)
-    channels = [(64, 288, 0, [("ta", 700, 60, 110), ("dr", 2 * 1024 - 12, 40, 2)]),
-                None,
-                (62, 320, 16, [("ta", 1024 + 200, 60, 120), ("ta", 3 * 1024 + 100, 50, 110),
-                               ("dr", 3 * 1024 + 600, 30, 1)]),
-                None]
+    defects = {0: [("ta", 700, 60, 110), ("dr", 2 * 1024 - 12, 40, 2), ("ta", 20 * 1024 + 5, 60, 115)],
+               2: [("ta", 1024 + 200, 60, 120), ("ta", 3 * 1024 + 100, 50, 110), ("dr", 3 * 1024 + 600, 30, 1),
+                   ("dr", 27 * 1024 - 16, 40, 2)]}
+    for _ in range(12):
+        r = 2 * generator.below(2)
+        start = generator.below(length - 100)
+        if generator.below(2):
+            defects[r].append(("ta", start, 40 + generator.below(40), 90 + generator.below(37)))
+        else:
+            defects[r].append(("dr", start, 25 + generator.below(40), generator.below(3)))
+    channels = [(64, 288, 0, defects[0]), None, (62, 320, 16, defects[2]), None]
     return sector(config, generator, channels, interleaved)
 
 

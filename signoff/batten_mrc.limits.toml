@@ -72,3 +72,7 @@ max = 36900
 [[goal]]
 figure = "bench_sector_cycles"
 max = 37888
+
+[[goal]]
+figure = "die_area_um2"
+max = 26900
