@@ -64,7 +64,8 @@ def main():
     args = parser.parse_args()
     reference = reference_model(args.reference)
 
-    print("%-9s %7s %9s %9s %9s %9s" % ("sector", "samples", "differ", "erased", "errors", "ref_errors"))
+    print("%-9s %7s %7s %7s %13s %7s %10s" % ("sector", "samples", "erased", "differ", "differ_erased", "errors",
+                                              "ref_errors"))
     for name in args.sectors:
         new = run(model, name)
         old = run(reference, name)
@@ -72,9 +73,11 @@ def main():
         if len(old["result"].decisions) != length:
             print("%s: %d decisions against %d in the reference" % (name, length, len(old["result"].decisions)))
             return 1
-        differ = sum(1 for a, b in zip(new["result"].decisions, old["result"].decisions) if a != b)
-        erased = sum(new["result"].erase[:length])
-        print("%-9s %7d %9d %9d %9d %9d" % (name, length, differ, erased, new["errors"], old["errors"]))
+        erase = new["result"].erase[:length]
+        differ = [n for n in range(length) if new["result"].decisions[n] != old["result"].decisions[n]]
+        differ_erased = sum(1 for n in differ if erase[n])
+        print("%-9s %7d %7d %7d %13d %7d %10d" % (name, length, sum(erase), len(differ), differ_erased,
+                                                 new["errors"], old["errors"]))
     return 0
 
 
