@@ -22,16 +22,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
-# The core holds the synthesized cells and the seven SRAMs (7 x 16.72 x 42 um = 4,916 um2) at 52%,
-# and is 1.6 times as wide as it is high. The first full synthesis gave 6,860 um2 of cells, so the
-# core is 22,630 um2, or 190.5 x 118.8 um. The SRAM row takes 165 um of that width (seven SRAMs
-# and four channels of 12 um), which leaves about 12 um at each end for a pass-through fence and
-# its port buffers. The margin holds the M8 and M9 supply ring.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-# The margin of 6.48 um, a multiple of both the row height and the M4 track pitch, puts the pins
-# of the SRAMs standing on the core's south edge on M4 tracks.
-export CORE_MARGIN = 6.48
+# The outline was sized at RTL freeze: the synthesized cells (6,860 um2) and the seven SRAMs
+# (7 x 16.72 x 42 um = 4,916 um2) at 52% of the core, which is 1.6 times as wide as it is high.
+# It is now fixed, so that a change of cell area no longer moves it. The SRAM row takes 165 um
+# of the core's width (seven SRAMs and four channels of 12 um), which leaves about 12 um at each
+# end for a pass-through fence and its port buffers. The margin of 6.48 um, a multiple of both
+# the row height and the M4 track pitch, puts the pins of the SRAMs standing on the core's south
+# edge on M4 tracks, and holds the M8 and M9 supply ring.
+export DIE_AREA = 0 0 203.555 132.082
+export CORE_AREA = 6.48 6.48 197.046 125.55
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 # Timing repair at the floorplan would only swap cells to SLVT before anything is placed, so the
 # synthesis buffers are removed instead and placement builds its own.

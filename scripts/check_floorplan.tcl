@@ -38,7 +38,7 @@ proc setting {name} {
     dict get $::settings $name
 }
 foreach {name expected} {
-    CORE_UTILIZATION 52 CORE_ASPECT_RATIO 0.625 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
+    DIE_AREA {0 0 203.555 132.082} CORE_AREA {6.48 6.48 197.046 125.55} MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
 } {
     if {[setting $name] ne $expected} { fault "the flow sets $name to [setting $name], not $expected" }
 }
@@ -50,7 +50,7 @@ if {[llength $faults]} finish
 
 foreach lef $::env(KIT_LEFS) { read_lef $lef }
 
-# utilization and outline, as sized
+# utilization of the fixed outline
 # The floorplan DEF is read for its rows and components only, so that the placed design can be
 # loaded afterwards.
 set db [ord::get_db]
@@ -97,7 +97,7 @@ set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "check_floorplan: core %.1f x %.1f um, %.1f%% of it cells and SRAMs as synthesized, %.2f:1" \
     $core_width $core_height $utilization $aspect]
-if {abs($utilization - 52.0) > 0.5} { fault [format "utilization at the floorplan is %.1f%%, not 52%%" $utilization] }
+if {$utilization > 52.5} { fault [format "utilization at the floorplan is %.1f%%, above 52%%" $utilization] }
 if {abs($aspect - 1.6) > 0.02} { fault [format "the core is %.2f times as wide as high, not 1.6" $aspect] }
 
 # placed design
@@ -107,6 +107,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set site_width [$site getWidth]
 proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+if {$outline ne {0.000 0.000 203.555 132.082}} { fault "the die is $outline, not the fixed outline 0 0 203.555 132.082" }
+puts [format "check_floorplan: die %s x %s um, %.0f um2" [um [$die dx]] [um [$die dy]] \
+    [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -58,8 +58,6 @@ Open, listed in signoff/pending:
   sample whatever the number of reads, so even without it the ratio would be
   63% (runs/power.rst). No reduction was tried, since none of the shared
   chain can fall far enough.
-- The locked planned size of 100,000 cells is twice the specification's
-  estimate of about 50,000, so the size check admits up to 150,000 cells.
 
 The sign-off command passes, but the project's power check does not, so the
 block is not signed off. The RTL is frozen at commit `7046102`. The die is
