@@ -32,8 +32,11 @@ A missing input, tool or report section fails each of them too.
      - no proof within the budget (exit 2), which the target takes as a
        failure
    * - floorplan check (``scripts/check_floorplan.tcl``)
-     - a placement with an SRAM in R0 instead of MY, and missing files
-     - fails on each
+     - a placement with an SRAM in R0 instead of MY, missing files, settings
+       with a core 2.16 um wider than the fixed one, and a placed DEF whose
+       die is 2.16 um wider
+     - fails on each (``the flow sets CORE_AREA to 6.48 6.48 199.206
+       125.55``, ``the die is ... not the fixed outline``)
    * - Vt share (``make vt_share``)
      - a netlist with every LVT cell renamed to SLVT
      - 100%, exit 1
@@ -54,12 +57,25 @@ A missing input, tool or report section fails each of them too.
        chains 0 and 8
      - fails on each: an unknown output from shift 1,022, a chain order that
        differs from the stitch, and wrong chain lengths and clocks
+   * - power table (``make power_table``)
+     - reports without the cells' leakage line
+     - ``has no cell_leakage_mw for workload at TT``, exit 1
    * - view checks (``make views``)
      - a LEF with a pin removed or moved, a fast model that was the slow one,
        a model missing a pin, an SDC naming a missing port, a SPEF missing a
        loaded net, a GDS of the wrong outline, a DEF with two pass-through
        bits swapped
      - fails on each
+   * - view checks, hand-off additions
+     - a pin order file with the rows of bits 100 and 101 swapped, and one
+       with their heights exchanged; an SS model without ``fabric_clk``'s
+       arcs; an SS model with the setup of ``s_axis_tvalid`` raised by
+       300 ps; an SS library in the FF model's list; a shift SDC naming
+       ``scan_out[9]``
+     - fails on each (``bit 101 stands in the row of bit 100``,
+       ``fabric_clk is not a clock pin``, ``s_axis_tvalid misses its budget
+       by 127.1 ps``, ``a library of the SS corner, not of FF``, a port not
+       found)
 
 The equivalence run on the bad netlist reached no verdict rather than a
 counterexample, so it shows that the CI target fails on such a netlist, not

@@ -25,7 +25,8 @@ def read_report(path, workload):
             match = re.match(rf"^POWER {workload} (\w+) (-?\d+(?:\.\d+)?)$", line)
             if match:
                 values[match.group(1)] = float(match.group(2))
-            elif not re.match(rf"^POWER {workload} annotated_pins \d+ of \d+$", line):
+            elif not re.match(rf"^POWER {workload} (annotated_pins|active_srams) \d+ of \d+$", line) \
+                    and line != f"POWER {workload} corner TT":
                 fail(f"unparsed line in {path}: {line}")
         elif line.startswith("activity: "):
             match = re.search(r"holds (\d+) to (\d+) ns", line)

@@ -1,5 +1,6 @@
-# VIEWS_LEFS (the kit's), VIEWS_LEF, VIEWS_DEF and VIEWS_PORTS come from the environment.
-# The abstract is read back beside the kit and compared with the final DEF.
+# VIEWS_LEFS (the kit's), VIEWS_LEF, VIEWS_DEF, VIEWS_PIN_ORDER and VIEWS_PORTS come from the
+# environment. The abstract is read back beside the kit and compared with the final DEF, and its
+# pass-through pins with the committed pin order.
 source [file join [file dirname [info script]] rtl_ports.tcl]
 
 foreach lef $::env(VIEWS_LEFS) {
@@ -49,6 +50,55 @@ foreach mterm [$master getMTerms] {
 }
 if {$supplies != 2} { lappend faults "the macro has $supplies supply pins, not VDD and VSS" }
 lappend faults {*}[port_faults "LEF $top" $pins]
+
+# pass-through pins against the committed order: edge, centre height and layer of every bit
+set micron [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+proc pass_through_pin {name edge} {
+    set mterm [$::master findMTerm $name]
+    if {$mterm eq "NULL"} { return "none" }
+    set boxes {}
+    foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+    if {[llength $boxes] != 1} { return "[llength $boxes] shapes" }
+    set box [lindex $boxes 0]
+    list [format %.3f [expr {[$box $edge] / $::micron}]] \
+        [format %.3f [expr {([$box yMin] + [$box yMax]) / 2 / $::micron}]] [[$box getTechLayer] getName]
+}
+set file [open $::env(VIEWS_PIN_ORDER)]
+set order {}
+foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+    if {[llength $line] != 7 || ![string is integer [lindex $line 0]]} {
+        lappend faults "pin order: unreadable line '$line'"
+        continue
+    }
+    set bit [lindex $line 0]
+    if {$bit != [dict size $order]} { lappend faults "pin order: bit $bit stands in the row of bit [dict size $order]" }
+    if {[dict exists $order $bit]} { lappend faults "pin order: bit $bit listed twice" }
+    set row {}
+    foreach {x y layer} [lrange $line 1 end] { lappend row [format %.3f $x] [format %.3f $y] $layer }
+    dict set order $bit $row
+}
+close $file
+set width 0
+while {[$master findMTerm "pt_in\[$width\]"] ne "NULL"} { incr width }
+if {[dict size $order] != $width} {
+    lappend faults "pin order: $::env(VIEWS_PIN_ORDER) lists [dict size $order] bits, the abstract has $width"
+}
+set differ 0
+for {set bit 0} {$bit < $width} {incr bit} {
+    set placed [concat [pass_through_pin "pt_in\[$bit\]" xMin] [pass_through_pin "pt_out\[$bit\]" xMax]]
+    if {![dict exists $order $bit]} {
+        set listed "nothing"
+    } else {
+        set listed [dict get $order $bit]
+    }
+    if {$placed ne $listed} {
+        incr differ
+        if {$differ <= 10} { lappend faults "pin order: bit $bit is at {$placed} in the abstract, at {$listed} in the order" }
+    }
+}
+if {$differ > 10} { lappend faults "pin order: [expr {$differ - 10}] more bits differ" }
+puts "LEF $top: $width pass-through bits against $::env(VIEWS_PIN_ORDER), $differ of them differ"
 
 # obstructions on every routing layer up to the highest pin
 set covered {}

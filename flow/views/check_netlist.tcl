@@ -1,6 +1,6 @@
 # VIEWS_LIBERTY (the kit's, one corner), VIEWS_NETLIST, VIEWS_SDC, VIEWS_SPEF and VIEWS_PORTS
-# come from the environment. The netlist is linked, and the constraints and parasitics are read
-# onto it: every name in them must match.
+# come from the environment. The netlist is linked, and the parasitics and one mode's constraints
+# are read onto it: every name in them must match.
 source [file join [file dirname [info script]] rtl_ports.tcl]
 lassign [rtl_ports] top ports
 set faults {}
@@ -25,15 +25,6 @@ foreach port [get_ports *] {
 lappend faults {*}[port_faults "netlist $top" $pins]
 puts "netlist $top: [llength $cells] cells"
 
-# constraints, with no warning
-sta::redirect_string_begin
-if {[catch { read_sdc $::env(VIEWS_SDC) } message]} { lappend faults "constraints: $message" }
-set messages [sta::redirect_string_end]
-foreach line [split $messages "\n"] {
-    if {[string match Warning* $line] || [string match Error* $line]} { lappend faults "constraints: $line" }
-}
-puts "constraints: [llength [all_clocks]] clocks"
-
 # parasitics on every net that has a load
 read_spef $::env(VIEWS_SPEF)
 sta::redirect_string_begin
@@ -55,6 +46,18 @@ foreach line [split $report "\n"] {
 }
 regexp -line {^Found (\d+) unannotated drivers} $report -> unannotated
 puts "parasitics: $unannotated drivers without parasitics, $unloaded of them driving nothing"
+
+# constraints, read as sign-off reads them on the routed block, with no warning
+set ::clock_tree_built 1
+sta::redirect_string_begin
+if {[catch { read_sdc $::env(VIEWS_SDC) } message]} { lappend faults "constraints: $message" }
+set messages [sta::redirect_string_end]
+foreach line [split $messages "\n"] {
+    if {[string match Warning* $line] || [string match Error* $line]} { lappend faults "constraints: $line" }
+}
+set clocks [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [sta::time_sta_ui [$clock period]] }]
+if {![llength $clocks]} { lappend faults "constraints: $::env(VIEWS_SDC) defines no clock" }
+puts "constraints [file tail $::env(VIEWS_SDC)]: clocks [join $clocks {, }]"
 
 foreach fault [lrange $faults 0 19] { puts "check_netlist: $fault" }
 if {[llength $faults]} { error "check_netlist: [llength $faults] faults" }
