@@ -47,6 +47,21 @@ $(POWER_DIR)/%.txt: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/read_netlist.tc
 	    > $(POWER_DIR)/$*.sta.log 2>&1 || { grep -v '^Warning' $(POWER_DIR)/$*.sta.log | tail -5; exit 1; }
 	{ cat $(POWER_DIR)/$*.cut.log; grep '^POWER' $(POWER_DIR)/$*.sta.log; } > $@
 
+# the same at the slow corner, for the hand-off's power table
+$(POWER_DIR)/%.ss.txt: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/read_netlist.tcl constraints/func.sdc
+	CHECK_CORNER=SS WORKLOAD=$* SDC=constraints/func.sdc SPEF=$(CHECKS_SPEF) VCD=$< VCD_SCOPE=activity_top/bench/dut \
+	    $(STA_RUN) scripts/power.tcl \
+	    > $(POWER_DIR)/$*.ss.sta.log 2>&1 || { grep -v '^Warning' $(POWER_DIR)/$*.ss.sta.log | tail -5; exit 1; }
+	{ cat $(POWER_DIR)/$*.cut.log; grep '^POWER' $(POWER_DIR)/$*.ss.sta.log; } > $@
+
+# power of the three workloads at both corners, as a table
+POWER_TABLE := $(CHECKS_DIR)/power_table.rst
+POWER_TABLE_REPORTS := $(foreach corner,txt ss.txt,$(foreach run,workload tworead idle,$(POWER_DIR)/$(run).$(corner)))
+.PHONY: power_table
+power_table: $(POWER_TABLE)
+$(POWER_TABLE): $(POWER_TABLE_REPORTS) scripts/power_table.py
+	$(PYTHON) scripts/power_table.py $(POWER_TABLE_REPORTS) > $@ || { rm -f $@; exit 1; }
+
 # clock gating and Vt mix of the netlist
 gated_share: $(CHECKS_NETLIST) scripts/gated_share.tcl scripts/read_netlist.tcl
 	@mkdir -p $(CHECKS_DIR)

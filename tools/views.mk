@@ -11,8 +11,13 @@ KIT_FAST_LIBS := $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
 VIEWS_LIBERTY_ss := $(KIT_SLOW_LIBS)
 VIEWS_LIBERTY_ff := $(KIT_FAST_LIBS)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .sdc) $(VIEWS_DIR)/pt_pin_order.txt
-VIEW_CHECKS := $(addprefix $(VIEWS_CHECK_DIR)/,gds.pass lef.pass liberty.pass netlist.pass)
+# pass-through pin order committed for the chip team, which the abstract must match
+VIEWS_PIN_ORDER := doc/pt_pin_order.txt
+VIEWS_MODES := func shift
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef $(VIEWS_MODES:%=_%.sdc)) \
+    $(VIEWS_DIR)/pt_pin_order.txt
+VIEW_CHECKS := $(addprefix $(VIEWS_CHECK_DIR)/,gds.pass lef.pass liberty.pass $(VIEWS_MODES:%=netlist_%.pass))
 
 .PHONY: views
 views: $(VIEW_FILES) $(VIEW_CHECKS)
@@ -27,7 +32,8 @@ $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_SOURCE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).sdc: constraints/func.sdc
+# constraints of each mode
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -50,6 +56,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.s
 	@mkdir -p $(@D) $(VIEWS_CHECK_DIR)
 	VIEWS_DB=$< VIEWS_SPEF=$(VIEWS_SOURCE)/6_final.spef VIEWS_SDC=constraints/views.sdc \
 	    VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEWS_CORNER=$* VIEWS_OUT=$@.tmp \
+	    VIEWS_ARRIVAL=$(VIEWS_CHECK_DIR)/clock_arrival_$*.txt \
 	    $(LAYOUT) -threads $(VIEWS_THREADS) -exit flow/views/timing_model.tcl \
 	    > $(VIEWS_CHECK_DIR)/model_$*.log 2>&1 || { tail -5 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }
 	mv $@.tmp $@
@@ -74,27 +81,33 @@ $(VIEWS_CHECK_DIR)/rtl_ports.json: $(RTL)
 VIEWS_CHECK_ENV := VIEWS_PORTS=$(VIEWS_CHECK_DIR)/rtl_ports.json
 
 $(VIEWS_CHECK_DIR)/lef.pass: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SOURCE)/6_final.def $(VIEWS_CHECK_DIR)/rtl_ports.json \
-        flow/views/check_lef.tcl flow/views/rtl_ports.tcl
+        $(VIEWS_PIN_ORDER) flow/views/check_lef.tcl flow/views/rtl_ports.tcl
 	@rm -f $@
 	@$(VIEWS_CHECK_ENV) VIEWS_LEFS="$(KIT_LEFS)" VIEWS_LEF=$< VIEWS_DEF=$(VIEWS_SOURCE)/6_final.def \
+	    VIEWS_PIN_ORDER=$(VIEWS_PIN_ORDER) \
 	    openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views/check_lef.tcl \
 	    > $(@:.pass=.log) 2>&1; status=$$?; \
 	    grep -v "^\[INFO" $(@:.pass=.log) | grep "^LEF\|^check_lef\|^Error"; exit $$status
 	@touch $@
 
+# The slow model must also fit the port budgets of the functional constraints, counted from the
+# mean clock arrival that its own session measured.
 $(VIEWS_CHECK_DIR)/liberty.pass: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_CHECK_DIR)/rtl_ports.json \
-        flow/views/check_liberty.tcl flow/views/rtl_ports.tcl
+        constraints/func.sdc flow/views/check_liberty.tcl flow/views/rtl_ports.tcl
 	@rm -f $@
 	@$(VIEWS_CHECK_ENV) VIEWS_SLOW_LIBERTY=$(VIEWS_DIR)/$(TOP)_ss.lib VIEWS_FAST_LIBERTY=$(VIEWS_DIR)/$(TOP)_ff.lib \
+	    VIEWS_KIT_LIBERTY="$(KIT_SLOW_LIBS)" VIEWS_SDC=constraints/func.sdc \
+	    VIEWS_SLOW_ARRIVAL=$(VIEWS_CHECK_DIR)/clock_arrival_ss.txt \
 	    VIEWS_WORK=$(@D) sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views/check_liberty.tcl \
 	    > $(@:.pass=.log) 2>&1; status=$$?; \
-	    grep "^Liberty\|^clock to output\|^check_liberty\|^Error" $(@:.pass=.log); exit $$status
+	    grep "^Liberty\|^clock\|^budget\|^check_liberty\|^Error" $(@:.pass=.log); exit $$status
 	@touch $@
 
-$(VIEWS_CHECK_DIR)/netlist.pass: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).spef \
+# The netlist is checked with each mode's constraints in turn.
+$(VIEWS_CHECK_DIR)/netlist_%.pass: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP).spef \
         $(VIEWS_CHECK_DIR)/rtl_ports.json flow/views/check_netlist.tcl flow/views/rtl_ports.tcl
 	@rm -f $@
-	@$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(KIT_SLOW_LIBS)" VIEWS_NETLIST=$< VIEWS_SDC=$(VIEWS_DIR)/$(TOP).sdc \
+	@$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(KIT_SLOW_LIBS)" VIEWS_NETLIST=$< VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc \
 	    VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef sta -no_init -no_splash -threads $(VIEWS_THREADS) \
 	    -exit flow/views/check_netlist.tcl > $(@:.pass=.log) 2>&1; status=$$?; \
 	    grep "^netlist\|^constraints\|^parasitics\|^check_netlist\|^Error" $(@:.pass=.log); exit $$status
@@ -120,7 +133,8 @@ $(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
 # sign-off build
 # Synthesis and layout are redone when their content stamps change. The views, the sign-off
 # command and the project's checks then each run even if an earlier one failed, and the build
-# fails at the end if any of them did. The checks judge the final netlist.
+# fails at the end if any of them did. The checks judge the final netlist. The power table is
+# built ahead of the sign-off command, which holds the committed copy to it.
 SIGNOFF_FAILURES = $(SIGNOFF_OUT)/full_failures.txt
 SIGNOFF_CHECKS_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/final
@@ -132,6 +146,10 @@ signoff:
 	$(MAKE) --no-print-directory $(STAMPED) synth
 	$(MAKE) --no-print-directory $(STAMPED) -o $(NETLIST) place cts route final
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory power_table CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
+	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	    && cp $(SIGNOFF_CHECKS_DIR)/power_table.rst $(VIEWS_DIR)/power_table.rst \
+	    || echo power_table >> $(SIGNOFF_FAILURES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || echo "signoff run" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
