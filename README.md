@@ -68,10 +68,16 @@ behind clock gates.
 
 Known weaknesses:
 
-- Two mutants of the default draw survive because they change nothing at the
-  ports: the erased flag in the weight unit (the combiner masks erased reads
-  by their defect flags as well), and the clear of the survivors' oldest bits
-  (they are shifted out before any decision reads them).
+- Two mutants of the default draw survive because no port can see them. The
+  erased flag of a weight lane stuck at 0 changes only the base weight of an
+  erased sample, which is written with its defect flags in the same cycle and
+  never enters the combiner, since an erased read is left out of the weight
+  and product sums. The missing clear of the survivors' stored bits 4 to 14
+  leaves old bits that are shifted out at least five places before any
+  tentative decision or decision reads them, at every depth. A further search
+  (a sector after another depth, ABORT or a core reset in mid-sector then a
+  new sector, a sector right after a drain, all reads erased on a lane) found
+  no run that sees either one (runs/mutants.rst).
 - The scan stitch keeps chains off a synchronizer's first stage only where
   that stage's input comes straight from a port or the other domain; the scan
   shift check confirms that no chain ends on one, but the stitch does not
