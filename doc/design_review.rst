@@ -141,3 +141,69 @@ the specification, and the test or run that covers it. Runs named
        synthesized netlist before RTL freeze. The case held: the measured
        ratio is 80.3%, and the shared logic is about 60% of full load.
      - power script, as DR-4; open
+
+Power attempts after RTL freeze
+-------------------------------
+
+Two-read recovery stayed above its target (R2-5), so three changes to the
+shared logic were written into the specification and the reference model
+and reviewed in the same way, each by a reviewer who had only the
+requirements, the plan and a note of the change. Runs and figures are in the
+record of the power ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PA-1
+     - Survivors merged at a fixed depth of 14, with one line beyond it:
+       a target with a spectral null keeps the rows apart through long runs.
+       On 98,304 random bits, a target like PR4 (16, 8, -13, -8, -3) gave
+       136 to 160 errors at depth 14 against none at 32, E2PR4 342 to 349
+       against none, and ``DEPTH_SEL`` could no longer lengthen the depth.
+     - serious
+     - Not kept. The detector keeps register exchange over the programmed
+       depth.
+     - model run of the detector on both targets; attempt a in the power
+       record
+   * - PA-2
+     - The same change saved less than the present design run at the
+       shortest depth that the target's merge length allows, which the plan
+       already asks for.
+     - serious
+     - Not kept, as PA-1.
+     - attempt a, measured for the record (86.4% against 87.4%)
+   * - PA-3
+     - The change note put two differing decisions of the erased sector on
+       overwritten samples, but they precede the burst, and the decision
+       line's clear could never be observed.
+     - minor
+     - Corrected in the record; the change was not kept.
+     - attempt a
+   * - PC-1
+     - The regrouped division's timing was shown on the unit alone, without
+       the 30 ps setup uncertainty and the derate, and its second stage holds
+       two steps, both rounding comparisons, the increment and the sign.
+     - minor
+     - Timed in the full synthesis and layout with the functional
+       constraints; each new stage met the clock after the tree.
+     - attempt c; placement, clock tree and routing runs
+   * - PC-2
+     - The depth of the result ring looked free, but only 5 minus the number
+       of division stages keeps the combiner at six advances and the scale
+       latency at 24 samples.
+     - minor
+     - The specification derives the depth, and the RTL ties it to the
+       stage count.
+     - ``test=workload`` (adaptation loop 15 cycles), cases against the model
+   * - PC-3
+     - Full-load power falls with the change while idle power does not, so
+       the idle share rises.
+     - minor
+     - Measured: 1.86% against 15%.
+     - ``make power_ratios``

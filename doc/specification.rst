@@ -202,11 +202,15 @@ survivor, whitening and adaptation state changes only for a valid sample.
      - 1
    * - products, operands held for erased and unused reads
      - 1
-   * - product sum and weight sum
+   * - product sum and weight sum, dividend in ones' complement
      - 1
-   * - division
-     - 4
-   * - rounding, saturation, reliability, erasure flag
+   * - division steps 1 and 2
+     - 1
+   * - division steps 3 and 4, rounding, sign, reliability
+     - 1
+   * - combined sample and reliability held
+     - 2
+   * - output register, erasure flag
      - 1
    * - whitening filter
      - 2
@@ -263,12 +267,85 @@ With s_r[n] the scale of read *r* applied to sample *n* (1 to 15):
   rounded to nearest with ties away from zero; rel[n] = min(15, max(1,
   Q >> REL_SHIFT)); erasure flag 0
 
-P/Q is a weighted mean of 8-bit samples, so its rounded value always lies in
--128 to 127 and the saturation to 8 bits never changes it. The divider
-therefore needs eight quotient bits and a rounding bit, and no saturation
-logic.
+P/Q is a weighted mean of 8-bit samples, so -128Q <= P <= 127Q, its rounded
+value always lies in -128 to 127, and the saturation to 8 bits never changes
+it.
 
 A sample whose enabled reads are all erased has Q = 0 and is an erasure.
+
+Division
+~~~~~~~~
+
+The combiner forms y[n] by restoring division in radix 4, with no saturation
+logic. The dividend M is P itself when P >= 0 and the ones' complement
+-P - 1 = \|P\| - 1 when P < 0, and s is 1 for a negative P and 0 otherwise.
+The bound on P gives M < 128Q, so the first remainder r = M >> 7 is below Q
+and the quotient floor(M/Q) has seven bits. Four steps bring down the
+remaining bits of M:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bits of M brought down
+     - Radix b
+   * - 1
+     - 6:5
+     - 4
+   * - 2
+     - 4:3
+     - 4
+   * - 3
+     - 2:1
+     - 4
+   * - 4
+     - 0
+     - 2
+
+Each step forms the partial remainder t = b * r plus the bits brought down,
+takes the digit d = floor(t/Q) from comparisons of t with Q, 2Q and 3Q made
+side by side (with Q alone in step 4), and leaves r = t - d * Q. Because r < Q
+before the step, t is below b * Q, so the digit fits the radix and r stays
+below Q. The digits, most significant first, form q = floor(M/Q), and the last
+r is M - q * Q.
+
+The rounding bit c is 1 when r >= ceil(Q/2) - s and 0 otherwise. Then
+y[n] = q + c for s = 0, and y[n] = -(q + c) for s = 1.
+
+The result equals the formula above for every legal P and Q:
+
+* For s = 0, \|P\| = q * Q + r with 0 <= r < Q, so floor((2\|P\| + Q) /
+  (2Q)) = q + floor((2r + Q) / (2Q)). The second term is 1 when 2r >= Q,
+  which for an integer r is r >= ceil(Q/2), and 0 otherwise.
+* For s = 1, \|P\| = q * Q + r + 1 with 1 <= r + 1 <= Q. The second term
+  becomes floor((2(r + 1) + Q) / (2Q)), which is 1 when r >= ceil(Q/2) - 1
+  and never 2, because 2(r + 1) + Q <= 3Q.
+* A tie, where 2\|P\| + Q is a multiple of 2Q, meets the threshold, so it
+  rounds away from zero for either sign.
+* The lowest mean, P = -128Q, gives M = 128Q - 1, q = 127 and c = 1, so
+  y[n] = -128. The highest, P = 127Q, gives q = 127 and c = 0.
+
+The ones' complement spares the increment of a negation and keeps q within
+seven bits. The reference model carries out these steps, and its tests
+compare them with the formula for every Q from 1 to 1,125 (five reads of
+weight 225), at both ends of the range of P, at every rounding boundary and
+its two neighbours, and at random P.
+
+Steps 1 and 2 run in the first division stage, and steps 3 and 4 with the
+rounding, the sign and rel[n] in the second. At ``N_READS`` = 4 the sum stage
+holds M, s and Q (28 bits), and the first division stage holds the remainder
+after step 2 with the three bits of M still to come, the two digits, s and Q
+(28 bits). The comparison with 3Q subtracts Q and 2Q together, so no stage
+holds 3Q.
+
+The second stage writes y[n] and rel[n] (12 bits) into a ring of K entries,
+written and read at one pointer that moves on every advance, and the output
+register takes each entry K advances after it was written. K is set by the
+number of division stages, 5 minus that number, so that the combiner keeps six
+advances from the sum stage to its output and the scale applied to sample *n*
+still includes the updates up to n - 24. Two division stages give a ring of
+three entries. A sample with Q = 0 writes no entry and clocks none of the
+division registers, and its erasure flag sets the output.
 
 Whitening filter
 ~~~~~~~~~~~~~~~~
@@ -360,8 +437,10 @@ the first sample that uses the updated weight takes 15 cycles, against the
    * - product and weight sums
      - 1
    * - division
-     - 4
-   * - rounding, saturation, reliability
+     - 2
+   * - combined sample held
+     - 2
+   * - output register
      - 1
    * - whitening filter
      - 2
@@ -453,6 +532,11 @@ Power
 Power is budgeted as energy per combined sample for each unit, because the
 scanners and base-weight lanes work only in the pass while the detector works
 on every sample.
+
+The combiner's division works on every sample, whatever the number of reads,
+so it carries the operands through one register stage only, and the 12 bits
+of its result wait in the ring (Division above), where one entry is clocked
+per sample instead of a register in each of three stages.
 
 Floorplan
 ---------
@@ -553,6 +637,12 @@ cells of each unit in the first synthesis run are:
 
 Modules that several instances share, the clock gates above all, are counted
 once in this table, so it adds up to 48,875 of the 49,025 cells.
+
+The combiner's division was regrouped after this run (Division above). Its
+synthesis has 48,997 cells, 8,744 of them registers, and 11,677.8 um².
+``mrc_combiner`` and its result ring take 2,980 cells and 388.5 um² of it,
+against 2,951 cells and 402.4 um² above. The core below keeps the size
+derived from the first run.
 
 The core holds the standard cells and the SRAMs at 52% utilization, on an
 outline 1.6 times as wide as it is high:

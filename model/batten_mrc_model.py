@@ -168,6 +168,29 @@ def base_weights(values, erased, wshift):
 
 # combiner
 
+# magnitude bit that each division step brings down to its remainder, and the step's radix
+DIVIDE_STEPS = ((5, 4), (3, 4), (1, 4), (0, 2))
+
+
+def divide(product, weight_sum):
+    # A negative product is divided in ones' complement, |P| - 1, and its rounding
+    # threshold is one lower to make up for it. The bound on P keeps the remainder
+    # below Q from the first step on, so every digit fits its radix.
+    if weight_sum < 1 or not -128 * weight_sum <= product <= 127 * weight_sum:
+        raise ValueError("product %d and weight sum %d give no weighted mean" % (product, weight_sum))
+    negative = product < 0
+    magnitude = -product - 1 if negative else product
+    quotient = 0
+    remainder = magnitude >> 7
+    for low, radix in DIVIDE_STEPS:
+        partial = remainder * radix + ((magnitude >> low) & (radix - 1))
+        digit = partial // weight_sum
+        quotient = quotient * radix + digit
+        remainder = partial - digit * weight_sum
+    rounding = 1 if remainder >= (weight_sum + 1) // 2 - negative else 0
+    return -(quotient + rounding) if negative else quotient + rounding
+
+
 def combine(values, effective, rel_shift):
     product = 0
     weight_sum = 0
@@ -176,8 +199,7 @@ def combine(values, effective, rel_shift):
         weight_sum += weight
     if weight_sum == 0:
         return 0, 0, 1
-    quotient = (2 * abs(product) + weight_sum) // (2 * weight_sum)
-    y = sat8(-quotient if product < 0 else quotient)
+    y = divide(product, weight_sum)
     rel = min(15, max(1, weight_sum >> rel_shift))
     return y, rel, 0
 

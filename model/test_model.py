@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import os
+import random
 import sys
 import traceback
 
@@ -35,6 +36,31 @@ def test_rounding_ties_away_from_zero():
     assert model.combine([1, 1, 2], [1, 1, 1], 5)[0] == 1
     assert model.combine([1, 2, 2], [1, 1, 1], 5)[0] == 2
     assert model.combine([-1, -2, -2], [1, 1, 1], 5)[0] == -2
+
+
+def test_divider_against_exact_rounding():
+    # every weight sum of up to five reads, with the ends of the range, each tie and
+    # its neighbours, and a random sample of the rest
+    generator = random.Random(0xD1B1DE)
+    for q in range(1, 5 * 225 + 1):
+        products = {-128 * q, -128 * q + 1, -1, 0, 1, 127 * q - 1, 127 * q}
+        for m in range(128):
+            for step in (-1, 0, 1):
+                products.update((m * q + q // 2 + step, -(m * q + q // 2 + step)))
+        products.update(generator.randint(-128 * q, 127 * q) for _ in range(64))
+        for p in products:
+            if -128 * q <= p <= 127 * q:
+                quotient = (2 * abs(p) + q) // (2 * q)
+                assert model.divide(p, q) == model.sat8(-quotient if p < 0 else quotient), (p, q)
+
+
+def test_divider_refuses_no_mean():
+    for p, q in ((0, 0), (127 * 5 + 1, 5), (-128 * 5 - 1, 5)):
+        try:
+            model.divide(p, q)
+        except ValueError:
+            continue
+        raise AssertionError("divide(%d, %d) gave a value" % (p, q))
 
 
 def test_reliability_and_zero_weight():

@@ -303,9 +303,14 @@ module mrc_combiner #(
   end
 
   // sum stage, held for zero weight sums
-  reg signed [PW-1:0] s_product_sum;
-  reg [QW-1:0]        s_weight;
-  reg [QW+1:0]        s_weight3;
+  // A negative sum is stored as its ones' complement (|P| - 1), and its
+  // rounding threshold on the remainder is one lower to make up for it.
+  wire          product_sign      = product_sum[PW-1];
+  wire [PW-2:0] product_magnitude = product_sum[PW-2:0] ^ {(PW-1){product_sign}};
+
+  reg           s_sign;
+  reg [PW-2:0]  s_magnitude;
+  reg [QW-1:0]  s_weight;
 
   wire s_enable = advance & (p_weight_sum != {QW{1'b0}});
   wire s_clock;
@@ -321,40 +326,51 @@ module mrc_combiner #(
 
   always @(posedge s_clock) begin
     if (rst | clear) begin
-      s_product_sum <= {PW{1'b0}};
-      s_weight      <= {QW{1'b0}};
-      s_weight3     <= {(QW+2){1'b0}};
+      s_sign      <= 1'b0;
+      s_magnitude <= {(PW-1){1'b0}};
+      s_weight    <= {QW{1'b0}};
     end else if (s_enable) begin
-      s_product_sum <= product_sum;
-      s_weight      <= p_weight_sum;
-      s_weight3     <= {2'b00, p_weight_sum} + {1'b0, p_weight_sum, 1'b0};
+      s_sign      <= product_sign;
+      s_magnitude <= product_magnitude;
+      s_weight    <= p_weight_sum;
     end
   end
 
-  // Division by radix-4 steps. A negative sum is divided in ones' complement
-  // (|P| - 1), and its rounding threshold on the remainder is one lower to
-  // make up for it.
-  wire              s_sign      = s_product_sum[PW-1];
-  wire [PW-2:0]     s_magnitude = s_product_sum[PW-2:0] ^ {(PW-1){s_sign}};
+  // The result waits in a ring after the last division stage. Its depth
+  // follows from the stage count, so that the sum stage still reaches the
+  // output register five advances later, as with four division stages.
+  localparam DIVIDE_STAGES = 2;
+  localparam RING_DEPTH    = 5 - DIVIDE_STAGES;
 
-  wire [1:0]        d1_digit;
-  wire [QW-1:0]     d1_remainder;
+  // division steps 1 and 2
+  wire [1:0]    step1_digit;
+  wire [QW-1:0] step1_remainder;
 
   mrc_combiner_divide_step #(
     .QW (QW)
   ) u_step1 (
     .partial   (s_magnitude[PW-2:5]),
     .divisor   (s_weight),
-    .divisor3  (s_weight3),
-    .digit     (d1_digit),
-    .remainder (d1_remainder)
+    .digit     (step1_digit),
+    .remainder (step1_remainder)
   );
 
-  reg              d1_sign;
-  reg [QW+4:0]     d1_partial;
-  reg [1:0]        d1_quotient;
-  reg [QW-1:0]     d1_weight;
-  reg [QW+1:0]     d1_weight3;
+  wire [1:0]    step2_digit;
+  wire [QW-1:0] step2_remainder;
+
+  mrc_combiner_divide_step #(
+    .QW (QW)
+  ) u_step2 (
+    .partial   ({step1_remainder, s_magnitude[4:3]}),
+    .divisor   (s_weight),
+    .digit     (step2_digit),
+    .remainder (step2_remainder)
+  );
+
+  reg           d1_sign;
+  reg [QW+2:0]  d1_partial;
+  reg [3:0]     d1_quotient;
+  reg [QW-1:0]  d1_weight;
 
   wire d1_enable = advance & ~s_zero;
   wire d1_clock;
@@ -371,172 +387,76 @@ module mrc_combiner #(
   always @(posedge d1_clock) begin
     if (rst | clear) begin
       d1_sign     <= 1'b0;
-      d1_partial  <= {(QW+5){1'b0}};
-      d1_quotient <= 2'd0;
+      d1_partial  <= {(QW+3){1'b0}};
+      d1_quotient <= 4'd0;
       d1_weight   <= {QW{1'b0}};
-      d1_weight3  <= {(QW+2){1'b0}};
     end else if (d1_enable) begin
       d1_sign     <= s_sign;
-      d1_partial  <= {d1_remainder, s_magnitude[4:0]};
-      d1_quotient <= d1_digit;
+      d1_partial  <= {step2_remainder, s_magnitude[2:0]};
+      d1_quotient <= {step1_digit, step2_digit};
       d1_weight   <= s_weight;
-      d1_weight3  <= s_weight3;
     end
   end
 
-  wire [1:0]    d2_digit;
-  wire [QW-1:0] d2_remainder;
-
-  mrc_combiner_divide_step #(
-    .QW (QW)
-  ) u_step2 (
-    .partial   (d1_partial[QW+4:3]),
-    .divisor   (d1_weight),
-    .divisor3  (d1_weight3),
-    .digit     (d2_digit),
-    .remainder (d2_remainder)
-  );
-
-  reg              d2_sign;
-  reg [QW+2:0]     d2_partial;
-  reg [3:0]        d2_quotient;
-  reg [QW-1:0]     d2_weight;
-  reg [QW+1:0]     d2_weight3;
-
-  wire d2_enable = advance & ~d1_zero;
-  wire d2_clock;
-
-  mrc_clock_gate u_d2_gate (
-    .clk     (clk),
-    .enable  (d2_enable),
-    .rst     (rst),
-    .clear   (clear),
-    .scan_en (scan_en),
-    .gclk    (d2_clock)
-  );
-
-  always @(posedge d2_clock) begin
-    if (rst | clear) begin
-      d2_sign     <= 1'b0;
-      d2_partial  <= {(QW+3){1'b0}};
-      d2_quotient <= 4'd0;
-      d2_weight   <= {QW{1'b0}};
-      d2_weight3  <= {(QW+2){1'b0}};
-    end else if (d2_enable) begin
-      d2_sign     <= d1_sign;
-      d2_partial  <= {d2_remainder, d1_partial[2:0]};
-      d2_quotient <= {d1_quotient, d2_digit};
-      d2_weight   <= d1_weight;
-      d2_weight3  <= d1_weight3;
-    end
-  end
-
-  wire [1:0]    d3_digit;
-  wire [QW-1:0] d3_remainder;
+  // division step 3
+  wire [1:0]    step3_digit;
+  wire [QW-1:0] step3_remainder;
 
   mrc_combiner_divide_step #(
     .QW (QW)
   ) u_step3 (
-    .partial   (d2_partial[QW+2:1]),
-    .divisor   (d2_weight),
-    .divisor3  (d2_weight3),
-    .digit     (d3_digit),
-    .remainder (d3_remainder)
+    .partial   (d1_partial[QW+2:1]),
+    .divisor   (d1_weight),
+    .digit     (step3_digit),
+    .remainder (step3_remainder)
   );
 
   // rounding thresholds: ceil(Q/2) - sign, and Q plus that
-  wire          half_carry  = d2_weight[0] ^ d2_sign;
-  wire          half_borrow = d2_sign & ~d2_weight[0];
-  wire          half3_carry  = d2_weight3[0] ^ d2_sign;
-  wire          half3_borrow = d2_sign & ~d2_weight3[0];
-  wire [QW-1:0] half  = {1'b0, d2_weight[QW-1:1]} + {{(QW-1){half_borrow}}, half_carry};
-  wire [QW:0]   half3 = d2_weight3[QW+1:1] + {{QW{half3_borrow}}, half3_carry};
+  wire          half_carry  = d1_weight[0] ^ d1_sign;
+  wire          half_borrow = d1_sign & ~d1_weight[0];
+  wire [QW-1:0] half        = {1'b0, d1_weight[QW-1:1]} + {{(QW-1){half_borrow}}, half_carry};
+  wire [QW:0]   half3       = {1'b0, d1_weight} + {1'b0, half};
 
-  reg              d3_sign;
-  reg [QW:0]       d3_partial;
-  reg [5:0]        d3_quotient;
-  reg [QW-1:0]     d3_weight;
-  reg [QW-1:0]     d3_half;
-  reg [QW:0]       d3_half3;
-
-  wire d3_enable = advance & ~d2_zero;
-  wire d3_clock;
-
-  mrc_clock_gate u_d3_gate (
-    .clk     (clk),
-    .enable  (d3_enable),
-    .rst     (rst),
-    .clear   (clear),
-    .scan_en (scan_en),
-    .gclk    (d3_clock)
-  );
-
-  always @(posedge d3_clock) begin
-    if (rst | clear) begin
-      d3_sign     <= 1'b0;
-      d3_partial  <= {(QW+1){1'b0}};
-      d3_quotient <= 6'd0;
-      d3_weight   <= {QW{1'b0}};
-      d3_half     <= {QW{1'b0}};
-      d3_half3    <= {(QW+1){1'b0}};
-    end else if (d3_enable) begin
-      d3_sign     <= d2_sign;
-      d3_partial  <= {d3_remainder, d2_partial[0]};
-      d3_quotient <= {d2_quotient, d3_digit};
-      d3_weight   <= d2_weight;
-      d3_half     <= half;
-      d3_half3    <= half3;
-    end
-  end
-
-  // last quotient bit and the rounding bit
-  wire d3_fits      = ({1'b0, d3_weight} <= d3_partial);
-  wire d3_round_low = ({1'b0, d3_half} <= d3_partial);
-  wire d3_round_up  = (d3_half3 <= d3_partial);
-  wire d3_round     = d3_fits ? d3_round_up : d3_round_low;
-
-  // reliability
-  wire [QW-1:0] weight_shifted = d3_weight >> rel_shift;
-  wire [3:0]    reliability    = (weight_shifted[QW-1:4] != {(QW-4){1'b0}}) ? 4'd15 :
-                                 (weight_shifted[3:0] == 4'd0)             ? 4'd1  :
-                                                                             weight_shifted[3:0];
-
-  reg              d4_sign;
-  reg [6:0]        d4_quotient;
-  reg              d4_round;
-  reg [3:0]        d4_rel;
-
-  wire d4_enable = advance & ~d3_zero;
-  wire d4_clock;
-
-  mrc_clock_gate u_d4_gate (
-    .clk     (clk),
-    .enable  (d4_enable),
-    .rst     (rst),
-    .clear   (clear),
-    .scan_en (scan_en),
-    .gclk    (d4_clock)
-  );
-
-  always @(posedge d4_clock) begin
-    if (rst | clear) begin
-      d4_sign     <= 1'b0;
-      d4_quotient <= 7'd0;
-      d4_round    <= 1'b0;
-      d4_rel      <= 4'd0;
-    end else if (d4_enable) begin
-      d4_sign     <= d3_sign;
-      d4_quotient <= {d3_quotient, d3_fits};
-      d4_round    <= d3_round;
-      d4_rel      <= reliability;
-    end
-  end
+  // Step 4 and the rounding bit compare the same partial remainder with Q
+  // and both thresholds side by side, so that the rounding does not wait for
+  // the last subtraction.
+  wire [QW:0] step4_partial = {step3_remainder, d1_partial[0]};
+  wire        step4_fits    = ({1'b0, d1_weight} <= step4_partial);
+  wire        round_low     = ({1'b0, half} <= step4_partial);
+  wire        round_up      = (half3 <= step4_partial);
+  wire        round         = step4_fits ? round_up : round_low;
+  wire [6:0]  quotient      = {d1_quotient, step3_digit, step4_fits};
 
   // The weighted mean stays within -128 to 127, so the rounded quotient fits
   // eight bits and sat8 needs no logic. A negative result is the complement
   // of the quotient plus one minus the rounding bit.
-  wire [7:0] rounded = ({1'b0, d4_quotient} ^ {8{d4_sign}}) + {7'd0, d4_round ^ d4_sign};
+  wire [7:0] rounded = ({1'b0, quotient} ^ {8{d1_sign}}) + {7'd0, round ^ d1_sign};
 
+  // reliability
+  wire [QW-1:0] weight_shifted = d1_weight >> rel_shift;
+  wire [3:0]    reliability    = (weight_shifted[QW-1:4] != {(QW-4){1'b0}}) ? 4'd15 :
+                                 (weight_shifted[3:0] == 4'd0)             ? 4'd1  :
+                                                                             weight_shifted[3:0];
+
+  // result ring, not written for zero weight sums
+  wire [7:0] ring_y;
+  wire [3:0] ring_rel;
+
+  mrc_combiner_delay #(
+    .WIDTH (12),
+    .DEPTH (RING_DEPTH)
+  ) u_result_ring (
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .write_enable (~d1_zero),
+    .in_data      ({reliability, rounded}),
+    .out_data     ({ring_rel, ring_y})
+  );
+
+  // output register
   wire y_clock;
 
   mrc_clock_gate u_y_gate (
@@ -557,8 +477,8 @@ module mrc_combiner #(
       y_filler <= 1'b0;
     end else if (advance) begin
       y_valid  <= d4_valid;
-      y        <= d4_zero ? 8'd0 : rounded;
-      y_rel    <= d4_zero ? 4'd0 : d4_rel;
+      y        <= d4_zero ? 8'd0 : ring_y;
+      y_rel    <= d4_zero ? 4'd0 : ring_rel;
       y_erase  <= d4_zero;
       y_filler <= d4_filler;
     end
@@ -572,13 +492,14 @@ module mrc_combiner #(
     .WIDTH (9*N_READS),
     .DEPTH (21)
   ) u_delay (
-    .clk      (clk),
-    .rst      (rst),
-    .clear    (clear),
-    .scan_en  (scan_en),
-    .advance  (advance),
-    .in_data  ({e_use, e_sample_all}),
-    .out_data ({delayed_use, delayed_sample})
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .write_enable (1'b1),
+    .in_data      ({e_use, e_sample_all}),
+    .out_data     ({delayed_use, delayed_sample})
   );
 
   assign scale_update = delayed_use & {N_READS{tent_valid}};

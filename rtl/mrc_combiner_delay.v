@@ -7,15 +7,20 @@ module mrc_combiner_delay #(
   input  wire             clear,
   input  wire             scan_en,
   input  wire             advance,
+  input  wire             write_enable,
   input  wire [WIDTH-1:0] in_data,
   output wire [WIDTH-1:0] out_data
 );
 
+  localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam SLOTS = 1 << POINTER_WIDTH;
+  localparam integer LAST = DEPTH - 1;
+
   // a ring of entries, written and read at the same pointer, so that each
   // entry is read on the advance that overwrites it, DEPTH advances later
-  reg  [4:0] pointer;
-  wire       pointer_wrap = (pointer == DEPTH - 1);
-  wire       pointer_clock;
+  reg  [POINTER_WIDTH-1:0] pointer;
+  wire                     pointer_wrap = (pointer == LAST[POINTER_WIDTH-1:0]);
+  wire                     pointer_clock;
 
   mrc_clock_gate u_pointer_gate (
     .clk     (clk),
@@ -28,20 +33,20 @@ module mrc_combiner_delay #(
 
   always @(posedge pointer_clock) begin
     if (rst | clear) begin
-      pointer <= 5'd0;
+      pointer <= {POINTER_WIDTH{1'b0}};
     end else if (advance) begin
-      pointer <= pointer_wrap ? 5'd0 : pointer + 5'd1;
+      pointer <= pointer_wrap ? {POINTER_WIDTH{1'b0}} : pointer + 1'b1;
     end
   end
 
   // pointer values past the ring read zeros
-  wire [WIDTH-1:0] entry [0:31];
+  wire [WIDTH-1:0] entry [0:SLOTS-1];
 
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
       reg  [WIDTH-1:0] data;
-      wire             write = advance & (pointer == i);
+      wire             write = advance & write_enable & (pointer == i);
       wire             entry_clock;
 
       mrc_clock_gate u_entry_gate (
@@ -64,7 +69,7 @@ module mrc_combiner_delay #(
       assign entry[i] = data;
     end
 
-    for (i = DEPTH; i < 32; i = i + 1) begin : g_unused
+    for (i = DEPTH; i < SLOTS; i = i + 1) begin : g_unused
       assign entry[i] = {WIDTH{1'b0}};
     end
   endgenerate

@@ -3,7 +3,6 @@ module mrc_combiner_divide_step #(
 ) (
   input  wire [QW+1:0] partial,
   input  wire [QW-1:0] divisor,
-  input  wire [QW+1:0] divisor3,
   output wire [1:0]    digit,
   output wire [QW-1:0] remainder
 );
@@ -12,7 +11,10 @@ module mrc_combiner_divide_step #(
   // subtractions run side by side and the largest fitting one is kept
   wire [QW+2:0] trial1 = {1'b0, partial} - {3'b000, divisor};
   wire [QW+2:0] trial2 = {1'b0, partial} - {2'b00, divisor, 1'b0};
-  wire [QW+2:0] trial3 = {1'b0, partial} - {1'b0, divisor3};
+
+  // three divisors are taken off as one and two together, so that no stage
+  // has to carry 3Q
+  wire [QW+2:0] trial3 = {1'b0, partial} - {3'b000, divisor} - {2'b00, divisor, 1'b0};
 
   wire fits1 = ~trial1[QW+2];
   wire fits2 = ~trial2[QW+2];

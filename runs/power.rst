@@ -1,116 +1,204 @@
 Power ratios
 ============
 
-The power check ran the testbench's ``workload``, ``tworead`` and ``idle``
-runs on the synthesized netlist in the simulator, read the activity of every
-cell pin over each run's window, and reported standard-cell power at the
-typical corner without the SRAMs and without the pass-through flops
-(``make power_ratios``, ``build/checks/power`` and ``build/checks/unit``).
+The power check runs the testbench's ``workload``, ``tworead`` and ``idle``
+runs on a netlist in the simulator, reads the activity of every cell pin over
+each run's window, and reports standard-cell power at the typical corner
+without the SRAMs and without the pass-through flops (``make power_ratios``).
+Both loaded runs now take a sector of 36 windows, so that their windows have
+the same length. The ``UNIT`` lines of the same reports give each unit's
+share. Figures on the synthesized netlist come from ``make synth`` and ``make
+power_ratios`` at the commit named; the routed figures are in the last
+section.
+
+Baseline
+--------
+
+At commit b3e8976 (the RTL of the freeze at 7046102, with the two-read run
+lengthened from 4 to 36 windows):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Window
-     - Cell power
+     - Window (ns)
+     - Cells (mW)
      - Share of full load
      - Target
-   * - workload, four reads, 36 windows
-     - 294 to 42,135 ns
-     - 8.73 mW
+   * - workload, four reads
+     - 294 to 42,135
+     - 8.732
      - 100%
      -
+   * - tworead, reads 0 and 2
+     - 294 to 41,806
+     - 7.633
+     - 87.4%
+     - at most 65%
    * - idle
-     - 162 to 11,272 ns
-     - 0.16 mW
+     - 162 to 11,272
+     - 0.159
      - 1.8%
      - at most 15%
-   * - tworead, two reads, 4 windows
-     - 294 to 5,401 ns
-     - 7.01 mW
-     - 80.3%
-     - at most 65%
 
-The check's own lines for the two loaded runs on the synthesized netlist:
+The two-read share was 80.3% on the earlier four-window run, whose window was
+mostly the first window's load and pass.
 
-.. code-block:: text
-
-   POWER workload cell_mw 8.7325
-   POWER tworead cell_mw 7.0085
-
-The same check on the routed netlist of run D, with its extracted parasitics
-and the clock tree (``build/checks/final``), gives a higher idle share,
-because the ungated clock trunk now counts, and the same two-read share:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cell power
-     - Share of full load
-   * - workload
-     - 14.22 mW
-     - 100%
-   * - idle
-     - 1.01 mW
-     - 7.1%
-   * - tworead
-     - 11.57 mW
-     - 81.4%
-
-.. code-block:: text
-
-   FIGURE idle_power_pct 7.1
-   FIGURE tworead_power_pct 81.4
-   power_ratios: FAIL, tworead at 81.4% of full load, above 65%
-
-Cause
------
-
-The share of each unit shows where the power goes. The SRAM wrappers are left
-out, since their power is the macros'.
-
-.. list-table::
+.. list-table:: Units, baseline
    :header-rows: 1
 
    * - Unit
      - workload (mW)
      - tworead (mW)
    * - ``u_viterbi``
-     - 4.47
-     - 4.33
+     - 4.466
+     - 4.692
    * - ``u_combiner``
-     - 1.95
-     - 1.24
+     - 1.945
+     - 1.375
    * - ``u_pass``
-     - 1.48
-     - 0.76
+     - 1.479
+     - 0.831
    * - ``u_whiten``
-     - 0.28
-     - 0.26
+     - 0.276
+     - 0.280
    * - ``u_output``
-     - 0.16
-     - 0.14
+     - 0.155
+     - 0.159
    * - ``u_input``
-     - 0.11
-     - 0.05
+     - 0.105
+     - 0.055
 
-The detector alone takes 51% of full-load cell power, and it works on every
-combined sample whatever the number of reads. The per-read units, the
-scanners and weight lanes in ``u_pass`` and the per-read lanes of the
-combiner, halve as expected with two reads. With the detector taken out
-altogether the ratio would still be (7.01 - 4.33) / (8.73 - 4.47) = 63%, so
-the target of 65% cannot be met by trimming the detector: it needs the shared
-logic of combiner tail, filter, detector and output to be almost free. The
-design review predicted this case (R2-5).
+The cause is the shape of the design, not one unit. The two reads that are
+switched off save 1.10 mW, 0.55 mW a read, while the detector, the filter,
+the output and the combiner's tail work on every sample whatever the number
+of reads. With a shared part S and that per-read cost the ratio is (S + 1.10)
+/ (S + 2.20), which is 65% only for S below 0.94 mW. The detector alone takes
+4.5 mW, and it takes more with two reads than with four, because the combined
+samples are noisier. A cut of D in the shared logic gives (7.633 - D) /
+(8.732 - D), so D would have to be 5.6 mW, more than the whole detector.
 
-The shared chain is already lean where the plan asked: 19-bit path metrics,
-shared antipodal branch terms, metric operands held at zero reliability, and
-survivor columns beyond the programmed depth not clocked. No further
-reduction was tried. The miss stands in signoff/pending with this figure.
+Three attempts at the shared logic followed, each written into the
+specification and the reference model first, compared with the model of
+b3e8976 by ``python3 model/compare_decisions.py --reference b3e8976``
+(decisions on the workload, two-read, erased and boundary sectors and a
+noisier one), reviewed against the requirements and the changed plan
+(doc/design_review.rst, attempts PA to PC), then built and measured.
+
+Attempt a: survivors merged at a fixed depth
+--------------------------------------------
+
+The register exchange kept all 16 rows only to a fixed merge depth of 14, and
+carried state 0's bit at that depth in a single line to the programmed depth,
+so that latency and every cycle figure stayed as they were. The model showed
+the rows merged by depth 14 on every unerased sample of the workload, and
+chose 14 as the shortest depth at which decisions held:
+
+.. code-block:: text
+
+   sector    samples  erased  differ differ_erased  errors ref_errors
+   workload    36864      72       0             0      52         52
+   tworead     36864      62      10             0      85         87
+   erased       3072     186       8             0     139        137
+   boundary     3072       0       0             0       0          0
+   noisy        8192       8       8             0     415        417
+
+The review found it unsound. A target with a spectral null, which the
+programmable five-tap target allows, keeps the rows apart for long runs. On
+98,304 random bits of a clean single read, a target like PR4 (taps 16, 8,
+-13, -8, -3) gave 136 to 160 errors at the merge depth of 14 against none at
+a depth of 32, and E2PR4 (8, 16, 0, -16, -8) gave 342 to 349 against none.
+The change also took from the user the only way to lengthen the depth, and
+saved less than the present design run at the shortest depth that the
+target allows. It was built and measured for the record and not kept.
+
+.. list-table:: Attempt a, synthesized netlist
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells, registers
+     - 49,025, 8,832
+     - 47,800, 8,541
+   * - workload cells (mW)
+     - 8.732
+     - 8.026
+   * - tworead cells (mW)
+     - 7.633
+     - 6.934
+   * - two-read share
+     - 87.4%
+     - 86.4%
+   * - ``u_viterbi``, workload / tworead (mW)
+     - 4.466 / 4.692
+     - 3.779 / 4.005
+   * - idle share
+     - 1.8%
+     - 1.9%
+
+The other units moved by 10 uW or less. The bench, coverage and mutant checks
+passed on the changed RTL (37,657 and 36,856 cycles, loop 15).
+
+Attempt c: the combiner's division tail
+---------------------------------------
+
+The division carried P, Q and 3Q through four stage registers. A split of the
+combiner's power by the registers each cell feeds put the shared division
+tail at 0.63 mW of full load, 60% of it in registers. A reciprocal of the
+weight sum with an exact correction step was designed and proved exact over
+all 161,511,750 legal pairs (Q up to 1,125), and measured 8 uW above plain
+radix-4 division regrouped into two stages, since its table and two
+multipliers cost more than the steps they replace. The regrouped division was
+taken: the ones' complement is formed ahead of the sum register, each
+division stage runs two radix-4 steps, 3Q is no longer held, and the 12-bit
+result waits in a ring of 5 - 2 = 3 entries, so that every latency stays as
+it was. The function does not change, so every decision of the comparison is
+equal (0 differences in every sector).
+
+A simulation of the RTL against the rounding formula covered every legal pair
+for Q from 1 to 1,023 at four reads and from 1 to 1,125 at five, with random
+stalls and erasures, and failed as it should with the rounding threshold's
+sign correction removed and with the ring one entry short.
+
+.. list-table:: Attempt c, synthesized netlist
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells, registers, area
+     - 49,025, 8,832, 11,706 um²
+     - 48,997, 8,744, 11,678 um²
+   * - workload cells (mW)
+     - 8.732
+     - 8.541
+   * - tworead cells (mW)
+     - 7.633
+     - 7.435
+   * - two-read share
+     - 87.4%
+     - 87.05%
+   * - idle share
+     - 1.82%
+     - 1.86%
+   * - ``u_combiner``, workload / tworead (mW)
+     - 1.945 / 1.375
+     - 1.809 / 1.234
+   * - division tail, workload / tworead (mW)
+     - 0.634 / 0.590
+     - 0.489 / 0.445
+
+The tail's registers and clock gates fell by half, while its logic grew by
+0.05 mW, since the chained steps came out larger. The three new stages met
+timing after the clock tree (+54, +73 and +63 ps at SS) and after routing.
+Function, throughput (37,657 and 36,856 cycles), the adaptation loop (15),
+coverage (100% lines, 477 of 478 branches) and the mutants (28 of 30, 20 of
+20) held, so the change was kept.
 
 Not checked
 -----------
 
-The figures rest on zero-delay simulation, so glitches are not counted, and
-on the typical corner only.
+The figures rest on zero-delay simulation, so glitches are not counted, and on
+the typical corner. Each attempt was measured from its own synthesis, which
+moves the detector by up to 50 uW from run to run without any change to it.
