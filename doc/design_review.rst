@@ -51,10 +51,11 @@ the specification, and the test or run that covers it. Runs named
      - Two-read recovery came out at 72% to 85% of full-load power by the
        plan's cell shares, against 65%.
      - serious
-     - Power is budgeted per combined sample, the shared chain is lean (19-bit
-       path metrics, shared antipodal terms, operands held at zero
-       reliability, unused survivor columns not clocked), and both ratios are
-       measured on the synthesized netlist with testbench activity.
+     - Power is budgeted per combined sample, the shared chain is lean (8-bit
+       saturated branch metrics, 12-bit path metrics, shared antipodal terms,
+       operands held at zero reliability, unused survivor columns not
+       clocked), and both ratios are measured on the synthesized netlist with
+       testbench activity.
      - power script on ``test=workload``, ``test=tworead`` and ``test=idle``
        activity: idle 1.8%, two-read 80.3% on the synthesized netlist, so
        the two-read target is open and listed in signoff/pending
@@ -185,6 +186,20 @@ record of the power ratios.
      - minor
      - Corrected in the record; the change was not kept.
      - attempt a
+   * - PB-1
+     - The changed model regenerates the cases, so the bench of every landing
+       fails until the RTL follows.
+     - serious
+     - The specification, model, cases and RTL landed together.
+     - ``make bench`` in continuous integration
+   * - PB-2
+     - The note said that nothing saturates at a weight of 1, yet reported
+       saturated metrics there; a branch saturates at g = 1 only when
+       \|z - v\| is 128 or more.
+     - minor
+     - The specification states the rule, and a model test checks it for
+       every z and branch.
+     - ``make model-test``
    * - PC-1
      - The regrouped division's timing was shown on the unit alone, without
        the 30 ps setup uncertainty and the derate, and its second stage holds

@@ -364,13 +364,17 @@ directly. Bits b are 0 or 1 and stand for a = 2b - 1. The state before sample
 with input b[n] leads to s' = (2s + b[n]) mod 16 and has the ideal value
 v = h0*a[n] + h1*a[n-1] + h2*a[n-2] + h3*a[n-3] + h4*a[n-4].
 
-Branch metrics use the expanded form, without the z² term that all branches
-share. The 16 branches with b[n] = 1 are computed, and each antipodal branch
-(every bit inverted, value -v) reuses its terms:
+The metric of a branch is the expanded form of its weighted squared distance
+from the filter output, shifted by six bits, raised by the term z² that all
+branches share, and saturated to 8 bits:
 
-* A = v * v, B = 2 * z[n] * v
-* metric of the branch: (g[n] * (A - B)) >>> 5
-* metric of its antipodal branch: (g[n] * (A + B)) >>> 5
+* metric = min(255, ((g[n] * (v² - 2*z[n]*v)) >>> 6) + ceil(g[n] * z[n]² / 64))
+
+The shared term is the same for all branches of a sample, so on its own it
+does not change which path wins. It makes every metric equal to
+g[n] * (z[n] - v)² / 64 within one unit, so that no metric is negative and
+the saturation cuts only branches far from the filter output. At g[n] = 1,
+for example, a branch saturates only when \|z[n] - v\| is 128 or more.
 
 The weight g[n] = min(rel[n], rel[n-1], rel[n-2]) is the lowest reliability of
 the three samples in the whitening filter, with the reliability history 0 at
@@ -379,13 +383,40 @@ outputs that still contain it, and the first two samples of a sector have
 zero metrics. While g[n] is 0 every branch metric is 0 and the operands of
 the metric arithmetic are held, but the add-compare-select step still runs.
 
-Path metrics are 19-bit unsigned values added and compared modulo 2^19, and
+In the expanded form antipodal branches (every bit inverted, value -v) share
+their terms, and no branch needs a multiplier of its own. For a branch with
+b[n] = 1 the ideal value is split into a lead part
+L = h0 + h1*a[n-1] + h2*a[n-2] and a trail part T = h3*a[n-3] + h4*a[n-4]:
+
+* branch: (z - v)² = v² - 2*z*L + (z² - 2*z*T)
+* antipodal branch: (z + v)² = v² + 2*z*L + (z² + 2*z*T)
+
+The 16 squares v² are formed once after a sector start. For each sample the
+first of the two branch-metric stages forms the four lead products z*L, the
+four trail terms z² - 2*z*T for T = ±(h3 + h4) and ±(h3 - h4), and the offset
+P = (-g[n] * z²) mod 64. The second stage weights the three terms of every
+branch by g[n] and adds them, which gives g[n] * (z - v)², adds P, shifts the
+sum by six bits and saturates it. The sum is then
+g[n] * (v² - 2*z*v) + 64 * ceil(g[n] * z² / 64), so the stage yields the
+metric above. The lead products lie within ±12,288 and the trail terms within
+-4,096 and 32,768. Every sum is at most 15 x (128 + 160)² + 63 = 1,244,223,
+which fits 21 bits, and is never negative, so the saturation has only an
+upper limit.
+
+Path metrics are 12-bit unsigned values added and compared modulo 2^12, and
 are 0 at a sector start. For each new state s', the two predecessors p0 =
 floor(s'/2) and p1 = floor(s'/2) + 8 give candidates PM[p] + metric. The
-smaller candidate wins: p1 wins when (cand1 - cand0) mod 2^19 is 2^18 or
-more, the sign bit of the 19-bit difference, and p0 wins otherwise, ties
-included. The metric spread stays
-below 4 x 38,730, well inside 2^18.
+smaller candidate wins: p1 wins when (cand1 - cand0) mod 2^12 is 2^11 or
+more, the sign bit of the 12-bit difference, and p0 wins otherwise, ties
+included.
+
+The width follows from the saturation. Every branch metric lies in 0 to 255,
+and every state can be reached from every other in four steps. After any
+step, therefore, no path metric lies more than 4 x 255 = 1,020 above the
+smallest path metric of four steps before, and none lies below it. The two
+candidates of a compare extend such paths by one more branch, so they differ
+by at most 5 x 255 = 1,275. That is below 2^11, so the sign bit of the 12-bit
+difference gives their true order, while 11 bits would not.
 
 Each state keeps a 32-bit survivor by register exchange: bit 0 is the state's
 own newest bit, and bit *d* the bit *d* samples older on its path. After
@@ -531,7 +562,9 @@ Power
 
 Power is budgeted as energy per combined sample for each unit, because the
 scanners and base-weight lanes work only in the pass while the detector works
-on every sample.
+on every sample. The detector's widths are therefore the least that its
+decisions need: branch metrics saturate at 8 bits, and path metrics are 12
+bits, the width that the spread bound under Detector requires.
 
 The combiner's division works on every sample, whatever the number of reads,
 so it carries the operands through one register stage only, and the 12 bits
@@ -548,12 +581,12 @@ the die's south-west corner.
 Size
 ~~~~
 
-``N_READS`` is 4. Each read costs about 4,460 cells (3,330 in its defect
-scanner, 849 in its weight unit, 248 in its scale unit and about 35 in its
-sample buffer's wrapper), so 3 reads would give about 44,600 cells, 4 reads
-give 49,025 and 5 reads about 53,500 with ten SRAMs. Four reads come nearest
+``N_READS`` is 4. Each read costs about 4,450 cells (3,323 in its defect
+scanner, 852 in its weight unit, 253 in its scale unit and about 20 in its
+sample buffer's wrapper), so 3 reads would give about 43,500 cells, 4 reads
+give 47,960 and 5 reads about 52,400 with ten SRAMs. Four reads come nearest
 to the block's size of about 50,000 cells and keep the SRAMs in one row. The
-cells of each unit in the first synthesis run are:
+cells of each unit after synthesis are:
 
 .. list-table::
    :header-rows: 1
@@ -564,113 +597,83 @@ cells of each unit in the first synthesis run are:
      - Area (um²)
    * - ``mrc_viterbi``
      - 1
-     - 15,541
-     - 2,091.8
+     - 14,503
+     - 1,910.1
    * - ``mrc_defect_scan``
      - 4
-     - 13,321
-     - 1,966.9
+     - 13,291
+     - 1,966.7
    * - ``mrc_weight``
      - 4
-     - 3,395
-     - 499.5
+     - 3,410
+     - 499.3
+   * - ``mrc_combiner_delay``
+     - 2
+     - 2,718
+     - 398.1
    * - ``mrc_combiner``
      - 1
-     - 2,951
-     - 402.4
+     - 2,540
+     - 330.0
    * - ``mrc_combiner_serializer``
      - 1
-     - 2,537
-     - 386.9
+     - 2,528
+     - 385.9
    * - ``mrc_pass``
      - 1
-     - 2,392
-     - 268.9
-   * - ``mrc_combiner_delay``
-     - 1
-     - 2,316
-     - 347.6
+     - 2,410
+     - 269.5
    * - ``batten_mrc`` (top level)
      - 1
-     - 1,122
-     - 71.2
+     - 1,116
+     - 69.8
    * - ``mrc_scale``
      - 4
-     - 991
-     - 135.7
+     - 1,012
+     - 136.7
    * - ``mrc_output``
      - 1
-     - 947
-     - 138.3
+     - 915
+     - 136.5
    * - ``mrc_pass_through``
      - 1
      - 864
      - 180.6
    * - ``mrc_whiten``
      - 1
-     - 726
-     - 102.0
+     - 749
+     - 102.5
    * - ``mrc_registers``
      - 1
-     - 585
-     - 97.6
+     - 575
+     - 97.0
    * - ``mrc_input``
      - 1
-     - 377
-     - 60.0
-   * - ``mrc_sram``, SRAMs included
-     - 7
-     - 243
-     - 4,830.7
-   * - ``mrc_sequencer``
-     - 1
-     - 205
-     - 28.0
+     - 380
+     - 60.4
    * - ``mrc_register_port`` with its two sides
      - 1
      - 308
-     - 52.7
+     - 52.9
+   * - ``mrc_sram``, SRAMs included
+     - 7
+     - 239
+     - 4,830.3
+   * - ``mrc_sequencer``
+     - 1
+     - 193
+     - 27.8
    * - ``mrc_clock_gate``, ``mrc_sync``, ``mrc_reset_sync``
      - 
-     - 54
-     - 9.1
+     - 60
+     - 10.0
 
 Modules that several instances share, the clock gates above all, are counted
-once in this table, so it adds up to 48,875 of the 49,025 cells.
+once in this table, so it adds up to 47,811 of the 47,960 cells.
 
-The combiner's division was regrouped after this run (Division above). Its
-synthesis has 48,997 cells, 8,744 of them registers, and 11,677.8 um².
-``mrc_combiner`` and its result ring take 2,980 cells and 388.5 um² of it,
-against 2,951 cells and 402.4 um² above. The core below keeps the size
-derived from the first run.
-
-The core holds the standard cells and the SRAMs at 52% utilization, on an
-outline 1.6 times as wide as it is high:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Derivation
-     - Value
-   * - standard cells
-     - 11,706 um² synthesized, less 4,816 um² of SRAM in its Liberty view
-     - 6,890 um²
-   * - SRAMs
-     - 7 x 16.72 x 42 um
-     - 4,916 um²
-   * - core at 52%
-     - (6,890 + 4,916) / 0.52
-     - 22,704 um²
-   * - outline at 1.6:1
-     - square root of 22,704 x 1.6, and that width / 1.6
-     - 190.6 x 119.1 um
-   * - die
-     - outline with a margin of 6.48 um on each side
-     - 203.555 x 132.082 um
-   * - core as placed
-     - from (6.480, 6.480), 3,529 sites of 0.054 um by 441 rows of 0.27 um
-     - 190.566 x 119.070 um (22,691 um², 52.0%)
+The outline rests on the first synthesis, whose standard cells took
+6,890 um², and is fixed since RTL freeze. The present netlist has 6,684 um²
+of standard cells, which with the SRAMs fill 51.1% of the core.
 
 The margin holds the supply ring, which takes 1.5 + 1.6 + 1.0 + 1.6 = 5.7 um
 (Power grid below). It is 6.48 um, which is 24 rows of 0.27 um and 135 M4

@@ -5,7 +5,9 @@ import sys
 
 WINDOW = 1024
 BEATS_PER_WINDOW = 128
-PM_BITS = 19
+METRIC_SHIFT = 6
+METRIC_MAX = 255
+PM_BITS = 12
 PM_MASK = (1 << PM_BITS) - 1
 PM_HALF = 1 << (PM_BITS - 1)
 DEPTHS = (16, 20, 24, 32)
@@ -220,12 +222,18 @@ def branch_values(h):
     return values
 
 
+def metric_offset(g, z):
+    # brings g*z*z up to a multiple of 2^METRIC_SHIFT
+    return (-g * z * z) % (1 << METRIC_SHIFT)
+
+
 def branch_metrics(values, g, z):
-    return [(g * (v * v - 2 * z * v)) >> 5 for v in values]
+    offset = metric_offset(g, z)
+    return [min(METRIC_MAX, (g * (z - v) * (z - v) + offset) >> METRIC_SHIFT) for v in values]
 
 
 def p1_wins(cand0, cand1):
-    # minimum wins, tie to p0: p1 wins when cand1 - cand0 is negative as a 19-bit value
+    # minimum wins, tie to p0: p1 wins when cand1 - cand0 is negative as a PM_BITS-bit value
     difference = (cand1 - cand0) & PM_MASK
     return difference >= PM_HALF
 
@@ -281,7 +289,7 @@ def run_sector(config, reads, n_reads=4, trace=False):
         "rounding_ties": 0, "z_saturated_high": 0, "z_saturated_low": 0,
         "all_reads_erased": 0, "zero_weight_unerased": 0,
         "rel_clamp_low": 0, "rel_clamp_high": 0,
-        "acs_ties_weighted": 0, "acs_wrap_compare": 0, "pm_additions_wrapped": 0,
+        "acs_ties_weighted": 0, "acs_wrap_compare": 0, "pm_additions_wrapped": 0, "metric_saturated": 0,
         "max_pm_spread": 0, "scale_at_min": 0, "scale_at_max": 0,
         "unerased_count": [0] * (n_reads + 1), "guard_across_window": guard_across,
     }
@@ -352,10 +360,15 @@ def run_sector(config, reads, n_reads=4, trace=False):
 
         # add-compare-select
         key = (g << 8) | (z & 0xFF)
-        metrics = metric_cache.get(key)
-        if metrics is None:
+        entry = metric_cache.get(key)
+        if entry is None:
             metrics = branch_metrics(values, g, z)
-            metric_cache[key] = metrics
+            offset = metric_offset(g, z)
+            saturated = any((g * (z - v) * (z - v) + offset) >> METRIC_SHIFT > METRIC_MAX for v in values)
+            entry = metric_cache[key] = (metrics, saturated)
+        metrics, saturated = entry
+        if saturated:
+            coverage["metric_saturated"] += 1
         new_metric = [0] * 16
         new_survivor = [0] * 16
         for state in range(16):

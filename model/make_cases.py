@@ -413,6 +413,7 @@ COVERAGE_ROWS = (
     ("guard_across_window", "flags set from the next window"),
     ("scale_at_min", "read-samples with accumulator 64"),
     ("scale_at_max", "read-samples with accumulator 1023"),
+    ("metric_saturated", "samples with a saturated branch metric"),
     ("acs_ties_weighted", "compare ties with weight above 0"),
     ("acs_wrap_compare", "compares decided across the wrap"),
     ("max_pm_spread", "largest path metric spread"),
@@ -517,7 +518,7 @@ def check_reach(cases):
     failures = []
     for key in ("rounding_ties", "all_reads_erased", "zero_weight_unerased", "rel_clamp_low", "rel_clamp_high",
                 "z_saturated_high", "z_saturated_low", "guard_across_window", "scale_at_min", "scale_at_max",
-                "acs_ties_weighted", "acs_wrap_compare", "pm_additions_wrapped"):
+                "metric_saturated", "acs_ties_weighted", "acs_wrap_compare", "pm_additions_wrapped"):
         if total(key) == 0:
             failures.append(key)
     depths = {item["result"].depth for sectors in cases.values() for item in sectors}
@@ -527,7 +528,7 @@ def check_reach(cases):
         for item in sectors:
             if item["clear_errors"] > item["result"].length // 1000:
                 failures.append("%s: %d decision errors away from defects" % (name, item["clear_errors"]))
-            if item["result"].coverage["max_pm_spread"] >= model.PM_HALF:
+            if item["result"].coverage["max_pm_spread"] > 4 * model.METRIC_MAX:
                 failures.append("%s: path metric spread" % name)
     return failures
 

@@ -127,15 +127,17 @@ def test_guard_across_window_boundary():
 
 
 def test_modulo_compare():
-    top = 1 << 19
+    top = 1 << 12
+    half = 1 << 11
+    assert model.PM_BITS == 12
     assert not model.p1_wins(top - 5, 3)
     assert model.p1_wins(3, top - 5)
     assert not model.p1_wins(7, 7)
-    assert model.p1_wins((1 << 18) - 1, 0)
+    assert model.p1_wins(half - 1, 0)
     # a difference of exactly half the range reads as negative either way
-    assert model.p1_wins(1 << 18, 0)
-    assert model.p1_wins(0, 1 << 18)
-    assert model.p1_wins(0, (1 << 18) + 1)
+    assert model.p1_wins(half, 0)
+    assert model.p1_wins(0, half)
+    assert model.p1_wins(0, half + 1)
 
 
 def test_antipodal_branches():
@@ -145,13 +147,50 @@ def test_antipodal_branches():
         for b in range(2):
             assert values[2 * (p ^ 15) + (b ^ 1)] == -values[2 * p + b]
     assert values[2 * 15 + 1] == sum(h) and values[0] == -sum(h)
+    # the expanded form: lead products z*L and trail terms z*z - 2*z*T, shared by antipodal branches
+    saturated_at_one = 0
     for g in range(16):
         for z in range(-128, 128):
             metrics = model.branch_metrics(values, g, z)
-            for p in range(8, 16):
-                v = values[2 * p + 1]
-                assert metrics[2 * p + 1] == (g * (v * v - 2 * z * v)) >> 5
-                assert metrics[2 * (p ^ 15)] == (g * (v * v + 2 * z * v)) >> 5
+            offset = model.metric_offset(g, z)
+            common = -(-g * z * z // 64)
+            assert 0 <= offset < 64 and (g * z * z + offset) == 64 * common
+            for p in range(16):
+                lead = h[0] + h[1] * (2 * (p & 1) - 1) + h[2] * (2 * ((p >> 1) & 1) - 1)
+                trail = h[3] * (2 * ((p >> 2) & 1) - 1) + h[4] * (2 * ((p >> 3) & 1) - 1)
+                v = lead + trail
+                one = g * (v * v - 2 * z * lead + (z * z - 2 * z * trail))
+                zero = g * (v * v + 2 * z * lead + (z * z + 2 * z * trail))
+                assert one >= 0 and zero >= 0
+                assert metrics[2 * p + 1] == min(255, (one + offset) >> 6)
+                assert metrics[2 * (p ^ 15)] == min(255, (zero + offset) >> 6)
+
+                # the same metric as the earlier expanded form plus its common term g*z*z, rounded up
+                assert metrics[2 * p + 1] == min(255, ((g * (v * v - 2 * z * v)) >> 6) + common)
+
+                # at the lowest weight a branch saturates only at a distance of 128 or more
+                if g == 1:
+                    assert (metrics[2 * p + 1] == 255) == (abs(z - v) >= 128)
+                    assert (metrics[2 * (p ^ 15)] == 255) == (abs(z + v) >= 128)
+                    saturated_at_one += metrics[2 * p + 1] == 255
+    assert saturated_at_one > 0
+    assert model.branch_metrics(values, 0, -128) == [0] * 32
+    assert max(model.branch_metrics(values, 15, 127)) == 255
+
+
+def test_metric_spread_bound():
+    # a noiseless channel with widely spaced ideal values and the largest weight: a state whose
+    # four newest bits are all wrong sits exactly four saturated metrics above the correct one
+    bits = [(n * 2654435761 >> 11) & 1 for n in range(L1)]
+    levels = [2 * b - 1 for b in bits]
+    samples = [31 * sum(levels[n - k] if n >= k else -1 for k in range(4)) for n in range(L1)]
+    config = single_read_config(REL_SHIFT=0, c0=64, c1=0, c2=0, h0=31, h1=31, h2=31, h3=31, h4=0)
+    result = model.run_sector(config, one_read(samples))
+    assert min(result.rel[:L1]) == 15
+    assert result.decisions == bits
+    assert result.coverage["metric_saturated"] > L1 // 2
+    assert result.coverage["max_pm_spread"] == 4 * model.METRIC_MAX
+    assert 5 * model.METRIC_MAX < model.PM_HALF
 
 
 def test_adaptation_latency():

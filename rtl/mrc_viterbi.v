@@ -31,16 +31,16 @@ module mrc_viterbi (
   reg          [3:0] survivor_b [0:15];
   reg          [3:0] survivor_c [0:15];
   reg          [7:0] survivor_d [0:15];
-  reg         [18:0] path_metric [0:15];
+  reg         [11:0] path_metric [0:15];
   reg  signed  [7:0] lead [0:3];
   reg  signed  [7:0] trail_sum;
   reg  signed  [7:0] trail_difference;
   reg         [14:0] ideal_square [0:15];
   reg  signed [14:0] lead_product [0:3];
-  reg  signed [14:0] trail_sum_product;
-  reg  signed [14:0] trail_difference_product;
-  reg  signed [15:0] metric_one [0:15];
-  reg  signed [15:0] metric_zero [0:15];
+  reg  signed [16:0] trail_term [0:3];
+  reg          [5:0] metric_offset;
+  reg          [7:0] metric_one [0:15];
+  reg          [7:0] metric_zero [0:15];
   reg         [74:0] history_a;
   reg         [19:0] history_b;
   reg         [19:0] history_c;
@@ -329,13 +329,35 @@ module mrc_viterbi (
     end
   endgenerate
 
+  // trail terms z*z - 2*z*T for T = -(h3 + h4), h3 - h4, -(h3 - h4), h3 + h4
+  wire signed [15:0] sample_square = sample * sample;
+  wire signed [14:0] trail_sum_product = sample * trail_sum;
+  wire signed [14:0] trail_difference_product = sample * trail_difference;
+  wire signed [16:0] square_wide = {1'b0, sample_square};
+  wire signed [16:0] twice_sum_product = {trail_sum_product[14], trail_sum_product, 1'b0};
+  wire signed [16:0] twice_difference_product = {trail_difference_product[14], trail_difference_product, 1'b0};
+
+  // brings g*z*z up to a multiple of 64
+  wire [9:0] offset_product = in_g * sample_square[5:0];
+
   always @(posedge product_clk)
     if (rst | clear) begin
-      trail_sum_product <= 15'sd0;
-      trail_difference_product <= 15'sd0;
+      metric_offset <= 6'd0;
     end else if (load_product) begin
-      trail_sum_product <= sample * trail_sum;
-      trail_difference_product <= sample * trail_difference;
+      metric_offset <= 6'd0 - offset_product[5:0];
+    end
+
+  always @(posedge product_clk)
+    if (rst | clear) begin
+      trail_term[0] <= 17'sd0;
+      trail_term[1] <= 17'sd0;
+      trail_term[2] <= 17'sd0;
+      trail_term[3] <= 17'sd0;
+    end else if (load_product) begin
+      trail_term[0] <= square_wide + twice_sum_product;
+      trail_term[1] <= square_wide - twice_difference_product;
+      trail_term[2] <= square_wide + twice_difference_product;
+      trail_term[3] <= square_wide - twice_sum_product;
     end
 
   // branch metrics, second stage
@@ -353,36 +375,39 @@ module mrc_viterbi (
     end
 
   wire signed [18:0] weighted_lead [0:3];
-  wire signed [18:0] weighted_trail_sum = weight * trail_sum_product;
-  wire signed [18:0] weighted_trail_difference = weight * trail_difference_product;
+  wire signed [20:0] weighted_trail [0:3];
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_weighted_lead
       assign weighted_lead[s] = weight * lead_product[s];
+      assign weighted_trail[s] = weight * trail_term[s];
     end
   endgenerate
 
-  // antipodal branches share the weighted square and product
+  wire [20:0] offset = {15'd0, metric_offset};
+
+  // antipodal branches share the weighted square, lead product and trail terms
   generate
     for (s = 0; s < 16; s = s + 1) begin : g_metric
       localparam integer LEAD = s % 4;
       localparam integer TRAIL = s / 4;
 
       wire        [18:0] square_scaled = product_g * ideal_square[s];
-      wire        [18:0] trail_scaled = (TRAIL == 0 || TRAIL == 3) ? weighted_trail_sum : weighted_trail_difference;
-      wire signed [20:0] weighted_square = {2'b00, square_scaled};
-      wire signed [20:0] lead_term = {weighted_lead[LEAD][18], weighted_lead[LEAD], 1'b0};
-      wire signed [20:0] trail_term = {trail_scaled[18], trail_scaled, 1'b0};
-      wire signed [20:0] sum_one = (TRAIL % 2 == 1) ? weighted_square - lead_term - trail_term : weighted_square - lead_term + trail_term;
-      wire signed [20:0] sum_zero = (TRAIL % 2 == 1) ? weighted_square + lead_term + trail_term : weighted_square + lead_term - trail_term;
+      wire        [20:0] weighted_square = {2'b00, square_scaled};
+      wire        [20:0] lead_term = {weighted_lead[LEAD][18], weighted_lead[LEAD], 1'b0};
+      wire        [20:0] trail_one = weighted_trail[TRAIL];
+      wire        [20:0] trail_zero = weighted_trail[3 - TRAIL];
+      // each sum is g*(z - v)^2 + P, never negative and below 2^21, so wrapping arithmetic gives it exactly
+      wire        [20:0] sum_one = weighted_square - lead_term + trail_one + offset;
+      wire        [20:0] sum_zero = weighted_square + lead_term + trail_zero + offset;
 
       always @(posedge metric_clk)
         if (rst | clear) begin
-          metric_one[s] <= 16'sd0;
-          metric_zero[15 - s] <= 16'sd0;
+          metric_one[s] <= 8'd0;
+          metric_zero[15 - s] <= 8'd0;
         end else if (load_metric) begin
-          metric_one[s] <= sum_one[20:5];
-          metric_zero[15 - s] <= sum_zero[20:5];
+          metric_one[s] <= (|sum_one[20:14]) ? 8'd255 : sum_one[13:6];
+          metric_zero[15 - s] <= (|sum_zero[20:14]) ? 8'd255 : sum_zero[13:6];
         end
     end
   endgenerate
@@ -395,25 +420,25 @@ module mrc_viterbi (
       localparam integer P0 = s / 2;
       localparam integer P1 = s / 2 + 8;
 
-      wire signed [15:0] metric_0 = (s % 2 == 1) ? metric_one[P0] : metric_zero[P0];
-      wire signed [15:0] metric_1 = (s % 2 == 1) ? metric_one[P1] : metric_zero[P1];
+      wire [7:0] metric_0 = (s % 2 == 1) ? metric_one[P0] : metric_zero[P0];
+      wire [7:0] metric_1 = (s % 2 == 1) ? metric_one[P1] : metric_zero[P1];
       // metrics are held rather than cleared while the weight is 0, so they are masked here
-      wire [18:0] branch_0 = metric_zero_weight ? 19'd0 : {{3{metric_0[15]}}, metric_0};
-      wire [18:0] branch_1 = metric_zero_weight ? 19'd0 : {{3{metric_1[15]}}, metric_1};
-      wire [18:0] candidate_0 = path_metric[P0] + branch_0;
-      wire [18:0] candidate_1 = path_metric[P1] + branch_1;
-      wire [18:0] difference = path_metric[P1] - path_metric[P0] + branch_1 - branch_0;
+      wire [11:0] branch_0 = metric_zero_weight ? 12'd0 : {4'd0, metric_0};
+      wire [11:0] branch_1 = metric_zero_weight ? 12'd0 : {4'd0, metric_1};
+      wire [11:0] candidate_0 = path_metric[P0] + branch_0;
+      wire [11:0] candidate_1 = path_metric[P1] + branch_1;
+      wire [11:0] difference = path_metric[P1] - path_metric[P0] + branch_1 - branch_0;
       wire [10:0] chosen_a = select[s] ? survivor_a[P1] : survivor_a[P0];
       wire  [3:0] chosen_b = select[s] ? survivor_b[P1] : survivor_b[P0];
       wire  [3:0] chosen_c = select[s] ? survivor_c[P1] : survivor_c[P0];
       wire  [6:0] chosen_d = select[s] ? survivor_d[P1][6:0] : survivor_d[P0][6:0];
 
-      // only a difference of exactly 2^18 would differ from the rule, and the metric spread keeps differences far below it
-      assign select[s] = difference[18];
+      // only a difference of exactly 2^11 would differ from the rule, and the spread bound keeps differences below it
+      assign select[s] = difference[11];
 
       always @(posedge step_clk)
         if (rst | clear) begin
-          path_metric[s] <= 19'd0;
+          path_metric[s] <= 12'd0;
           survivor_a[s] <= 11'd0;
         end else if (load_step) begin
           path_metric[s] <= select[s] ? candidate_1 : candidate_0;

@@ -140,6 +140,75 @@ target allows. It was built and measured for the record and not kept.
 The other units moved by 10 uW or less. The bench, coverage and mutant checks
 passed on the changed RTL (37,657 and 36,856 cycles, loop 15).
 
+Attempt b: metric precision
+---------------------------
+
+The branch metrics were 16-bit values, (g * (A -+ B)) >>> 5, and the path
+metrics 19 bits wide. The branch metric is now the weighted squared distance
+shifted by 6 and saturated at 255, formed in the same expanded form with the
+term g * z², which all branches share, added back as a rounded offset so that
+no metric is negative. Every metric then lies in 0 to 255, every state can be
+reached from every other in four steps, so the spread of the path metrics is
+at most 4 x 255 = 1,020 and two candidates differ by at most 1,275, below
+2^11. The path metrics, adders and comparators are 12 bits wide, still
+modulo. The stage count is unchanged.
+
+Seventeen settings were tried on the five sectors and on stress sectors at
+2.5 and 4 times the workload's noise at three reliability levels (outside the
+project). A shift of 6 with a cap of 255 was the cheapest that held
+everywhere: a shift of 5 doubled the errors at a weight of about 15, a shift
+of 7 lost at a weight of 1, and every 7-bit metric lost at a weight of 15.
+
+.. code-block:: text
+
+   sector    samples  erased  differ differ_erased  errors ref_errors
+   workload    36864      72       1             0      51         52
+   tworead     36864      62       0             0      87         87
+   erased       3072     186      18             0     131        137
+   boundary     3072       0       0             0       0          0
+   noisy        8192       8      49             0     424        417
+
+The differences on the workload and erased sectors lie at or next to a defect
+or the full-scale burst written over every read. The noisy sector runs at a
+weight of 1, where its 49 differences are exactly those of the shift of 6
+alone. The review found no fault in the design, only that the changed model,
+cases and RTL must land together.
+
+.. list-table:: Attempt b, synthesized netlist
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells, registers, area
+     - 49,025, 8,832, 11,706 um²
+     - 48,122, 8,508, 11,502 um²
+   * - workload cells (mW)
+     - 8.733
+     - 8.535
+   * - tworead cells (mW)
+     - 7.633
+     - 7.404
+   * - two-read share
+     - 87.4%
+     - 86.75%
+   * - idle share
+     - 1.82%
+     - 1.86%
+   * - ``u_viterbi``, workload / tworead (mW)
+     - 4.466 / 4.692
+     - 4.280 / 4.466
+
+The narrower add-compare-select saves 0.41 mW, the saturation costs 0.24 mW in
+the second metric stage, and the upper bits of the old metric registers
+seldom toggled. The new latest path, from the filter's output to the trail
+terms, met 1,111 ps less uncertainty by 4 ps in synthesis. Function,
+throughput (37,657 and 36,856 cycles), the loop (15), coverage (100% lines,
+487 of 488 branches) and mutants (28 of 30, 20 of 20) held, so the change was
+kept. The testbench does not see the path-metric width: 11-bit path metrics
+give the same decisions on every case, so only the model's spread test (which
+reaches exactly 1,020) guards the twelfth bit.
+
 Attempt c: the combiner's division tail
 ---------------------------------------
 
