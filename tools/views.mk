@@ -136,6 +136,8 @@ $(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
 # fails at the end if any of them did. The checks judge the final netlist. The power table is
 # built ahead of the sign-off command, which holds the committed copy to it.
 SIGNOFF_FAILURES = $(SIGNOFF_OUT)/full_failures.txt
+# --record, for the run that writes runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CHECKS_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/final
 
@@ -146,11 +148,11 @@ signoff:
 	$(MAKE) --no-print-directory $(STAMPED) synth
 	$(MAKE) --no-print-directory $(STAMPED) -o $(NETLIST) place cts route final
 	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory power_table CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
+	$(MAKE) --no-print-directory -j3 power_table CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    && cp $(SIGNOFF_CHECKS_DIR)/power_table.rst $(VIEWS_DIR)/power_table.rst \
 	    || echo power_table >> $(SIGNOFF_FAILURES)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || echo "signoff run" >> $(SIGNOFF_FAILURES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/full || echo "signoff run" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    || echo checks >> $(SIGNOFF_FAILURES)
