@@ -45,9 +45,15 @@ both through two-flop synchronizers.
 Each reset pin may be asserted and released at any time relative to its
 clock, because it passes a two-flop synchronizer in its own domain. Every
 flip-flop resets synchronously, so the clock must run throughout the reset.
-Either domain may be reset alone. What the ports do during and after each
-reset, and what the register port's requester must do, is stated in the
-Resets section of the Batten-MRC interface.
+Either domain may be reset alone. A core reset stops the sector, returns every
+core register to its reset value and withdraws ``s_axis_tready`` and
+``m_axis_tvalid``. A register request that the core has not yet carried out is
+carried out once after the reset. A fabric reset clears the register port's
+front end, so ``cfg_ack`` falls and an access in flight is carried out once or
+not at all, and the requester must issue it again. The pass-through has no
+reset and keeps running through either reset. What the ports do in each
+case, and what the register port's requester must do, is stated in the Resets
+section of the Batten-MRC interface.
 
 The port budgets count from the mean clock arrival at the block's registers,
 and the chip's clock must be balanced to that point. On the routed block that
@@ -69,8 +75,10 @@ arrival, the insertion delay from the clock pin, is:
      - 129.5 ps
      - 103.8 ps
 
-The block's timing models carry these delays in their arcs, so the level that
-places the block adds only its own latency up to the clock pins.
+The block's timing models carry the insertion delay in their arcs, for the
+slew at the clock pin, so the level that places the block adds only its own
+latency up to the clock pins. The models must then be timed with propagated
+clocks (Hand-off views).
 
 Port budgets
 ------------
@@ -81,7 +89,7 @@ arrival at the registers, with every input driven by a BUFx4_ASAP7_75t_L and
 every output loaded with 5 fF. Every port but the two clocks has a BUFx2
 buffer inside the block next to its pin. The register port and the
 pass-through budgets are on ``fabric_clk``, and the sample and decision ports
-on ``core_clk``.
+on ``core_clk``. ``make views`` holds the slow timing model to these budgets.
 
 Pins
 ----
@@ -90,8 +98,9 @@ The sample input and the decision output are on the north edge, the sample
 input in the west half and the output in the east half. The register port,
 the clocks, the resets and the scan ports are on the south edge, below the
 channels between the SRAMs. ``pt_in`` enters on the west edge and ``pt_out``
-leaves on the east edge. The spans and layers of every group are listed in
-the Floorplan section of the Batten-MRC specification.
+leaves on the east edge. The pins on the north and south edges are on M5, the
+pass-through pins on M4 and the supply pins on M9. The span of every group is
+listed in the Floorplan section of the Batten-MRC specification.
 
 Pass-through pin order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -126,12 +135,17 @@ shape of 0.084 x 0.024 um at the die edge.
    * - 287
      - 47.916
 
-The order of every bit is generated from the routed layout into
-``pt_pin_order.txt`` with the other hand-off views (below). It lists, for each
-bit, the edge, centre and layer of its ``pt_in`` and ``pt_out`` pins. The
-generator stops if a bit is missing, off its edge or out of order. The copy
-in doc/pt_pin_order.txt is that generated file, from the routed layout of the
-signed-off build, committed for the chip team; ``make views`` writes it anew.
+The place of every bit is generated from the routed layout into
+``pt_pin_order.txt`` with the other hand-off views (below). One row for each
+bit, from bit 0 upwards, gives the edge, the centre height and the layer of its
+``pt_in`` and ``pt_out`` pins, in um from the block's lower left corner. The
+generator stops if a bit is missing, off its edge or out of order.
+
+The copy in doc/pt_pin_order.txt is the file generated from the routed layout
+of the sign-off build, committed for the chip team. The views check holds
+every pass-through pin of the abstract to that copy by edge, height and layer,
+and fails on a row out of order. The sign-off command compares the copy with
+the file that ``make views`` writes anew.
 
 Power
 -----
@@ -142,17 +156,30 @@ and a 1.6 um side of the supply ring at the west and east edges of the die.
 The chip's grid connects to them on M9.
 
 The block's static drop may be at most 3% per rail at full load, from its M9
-pins to its cells, with 2.0 mW for each active SRAM. The chip's grid adds its
-own drop up to these pins, so the chip's budget must leave 3% to the block.
-On the routed block, with the power of the sustained workload fed over the M9
-pins, the drop is 0.94% on ``VDD`` and 0.79% on ``VSS``. The block then draws
-34.5 mW at TT. Both figures are estimates (SRAM timing view below).
+pins to its cells, with 2.0 mW for each active SRAM. The drop of the chip's
+grid up to these pins adds to it, so the chip's IR-drop budget must hold the
+block's 3% on top of its own grid's share. On the routed block, with the power
+of the sustained workload fed over the M9 pins, the block's own drop is 0.94%
+on ``VDD`` and 0.79% on ``VSS``. The block then draws 34.5 mW at TT. Both
+figures are estimates (SRAM timing view below).
+
+The table below gives the block's power in the sustained workload, two-read
+recovery and idle runs of the testbench, in total and by part, at TT and at
+SS. Each figure comes from the routed netlist with its extracted parasitics
+and the activity of its run. The SRAMs are counted twice, by their
+typical-only model, which makes that figure an estimate, and at the
+specification's 2.0 mW for each active SRAM.
+
+.. include:: power_table.rst
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into
-``build/views/`` and checks each of them, and fails if a check fails.
+``build/views/``, checks each of them and fails if a check fails. It takes the
+layout from the flow's results unless ``VIEWS_SOURCE`` names another folder
+that holds a routed layout's final odb, def, gds and spef files.
+``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs.
 
 .. list-table::
    :header-rows: 1
@@ -169,46 +196,70 @@ Hand-off views
      - ``batten_mrc.lef``
      - abstract of 203.555 x 132.082 um with pins on M4, M5 and M9 and
        obstructions on M1 to M9
-     - every port bit of the RTL, two supply pins
+     - every port bit of the RTL with the DEF's shapes, two supply pins, and
+       every pass-through pin where the committed pin order puts it
    * - Liberty
      - ``batten_mrc_ss.lib``, ``batten_mrc_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - every port bit of the RTL, both clocks, setup on every input, an arc to
-       every output, and every output faster in the FF model
+     - every port bit of the RTL, both clocks with their setup checks and
+       clock-to-output arcs, setup on every input, an arc to every output,
+       every output faster in the FF model, and every port budget met in the
+       SS model
    * - Netlist
      - ``batten_mrc.v``
-     - routed Verilog netlist with the scan chains and the SRAMs
-     - every port bit of the RTL, read with the constraints and parasitics
+     - routed Verilog netlist with the scan chains and the SRAMs, without
+       taps, fillers and decaps
+     - every cell linked, every port bit of the RTL
    * - SPEF
      - ``batten_mrc.spef``
      - parasitics extracted from the routed layout
      - every driver that drives a load has parasitics
    * - SDC
-     - ``batten_mrc.sdc``
-     - the constraints of the functional mode
-     - read with the netlist, both clocks defined
+     - ``batten_mrc_func.sdc``, ``batten_mrc_shift.sdc``
+     - the constraints of the functional mode and of the scan shift mode
+     - each read on the netlist with its parasitics, with no warning and no
+       name that matches nothing
    * - Pass-through pin order
      - ``pt_pin_order.txt``
-     - height and layer of every ``pt_in`` and ``pt_out`` bit
+     - edge, height and layer of every ``pt_in`` and ``pt_out`` bit
      - all 288 bits in order on both edges
 
-The constraints of the shift mode are in the repository under
-``constraints/``. The resets have setup arcs in the models but no hold arcs,
-because their constraints bound them by a maximum delay alone.
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because with both corners loaded the fast model takes the
+slow clock-to-output delays. The models are written with the functional
+constraints, so they already hold the derates of 5% on cells and nets and of
+10% on the SRAMs, and the level that places the block must not derate them
+again. They leave out the driving cells of the inputs, which that level sets,
+and the timing exceptions that name a path by its end or by a point on it, so
+those paths may be modelled tighter than they are. The resets have setup arcs
+but no hold arcs, because their constraints bound them by a maximum delay
+alone. ``scan_en`` is left free in the models, so it and the scan ports have
+arcs too.
 
-The timing models are written with the functional constraints, so they
-already hold the derates of 5% on cells and nets and of 10% on the SRAMs. The
-level that places the block must not derate them again. The models leave out
-the driving cells of the inputs, which that level sets, and the timing
-exceptions that name a path by its end or by a point on it, so those paths may
-be modelled tighter than they are. ``scan_en`` is left free in the models, so
-the scan ports have arcs too.
+The arcs are measured from the block's clock pins and include its clock trees.
+Each model also gives the insertion delay at its clock pins, by the slew
+there, as minimum and maximum clock tree paths. The models must be timed with
+propagated clocks, because with ideal clocks OpenSTA takes that insertion
+delay off every arc of the model.
 
-The block is one flat level with no hardened partition inside it, so timing
-across a hierarchy of levels does not apply to it: the sign-off timing of the
-block is already flat. The level that places the block times it by these
-models, and the IR-drop limit of 3% is to be shared out between that level
-and the block, since their drops add.
+The check of the port budgets follows their definition. The session that
+writes the slow model also measures the mean clock arrival at the registers,
+from an ideal edge at the clock pin. The check then times the slow model with
+propagated clocks and the period, setup uncertainty, driving cell and load of
+the functional constraints. Each input arrives at the mean arrival plus its
+budget, and each output is captured at the period plus the mean arrival, less
+its budget. It prints the worst margin of each port group and fails on a
+negative one, or on a port with no budget, no arc or a missing clock. The
+resets, which a maximum delay bounds, and ``scan_en``, which case analysis
+holds in both modes, have no budget.
+
+Both SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
+which places every port budget at the register nearest the mean clock arrival
+when the Tcl variable ``clock_tree_built`` is 1, and at the clock pin
+otherwise. The check reads them with ``clock_tree_built`` set to 1.
+
+The block has no hardened partition inside it, so its sign-off timing is
+already flat.
 
 Scan test
 ---------
@@ -234,18 +285,33 @@ and chain 8 on ``fabric_clk``, so no chain mixes clocks. Chain *n* runs from
      - 659
 
 The chains are stitched by location, so their lengths and order change with
-each placement. The flow writes the order of every chain to its results, and
-the tester's chain description must be taken from the delivered layout.
-Each flop's scan input is driven by the inverted output of the flop before
-it, so a bit is inverted at each flop, and a chain of odd length returns its
-input inverted.
+each placement. The flow writes the order of every chain to
+``scan_chains.txt`` beside the routed layout, and the tester's chain
+description must be taken from the delivered layout. Each flop's scan input is
+driven by the inverted output of the flop before it, so a bit is inverted at
+each flop, and a chain of odd length returns its input inverted.
 
-In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en``
-also holds every clock gate open, so every flop shifts on every edge. In the
-functional mode ``scan_en`` must be 0. Capture uses the functional mode.
+A test runs in three steps:
+
+1. ``scan_en`` is set to 1. It also holds every clock gate open, so every flop
+   shifts on every edge.
+2. Both clocks run at 10 ns for as many cycles as the longest chain has flops.
+   ``scan_in`` and ``scan_out`` have 2,500 ps of budget each at this clock.
+3. ``scan_en`` is set to 0 and the clocks capture in the functional mode.
+
+Case analysis holds ``scan_en`` in both modes, so sign-off does not time its
+changes. It reaches every flop and clock gate through a buffer tree, and the
+timing models carry its arcs. It should change at least one shift period
+before the next clock edge.
+
 Only the shift mode is constrained as a test mode, and no test patterns have
 been generated yet. A simulation of the routed netlist in the shift mode
 passed a pattern through all nine chains together without an error.
+
+The SRAMs are in no chain and have no bypass. In the shift mode their clock
+gates are open and their enables come from flops that are shifting, so they
+may be written at random, and a pattern must take their outputs at capture as
+unknown.
 
 SRAM timing view
 ----------------
@@ -256,3 +322,122 @@ the margin of the other cells. Every figure that rests on it is therefore an
 estimate: the timing of paths to and from the SRAMs at SS and FF, the SRAM
 arcs in the block's Liberty views, and the power and static drop, which take
 the SRAMs' power from that view.
+
+Known weaknesses
+----------------
+
+* The block is not signed off. Two-read recovery takes 81.4% of full-load
+  standard-cell power on the sign-off build, against a limit of 65%. Every
+  other target is met.
+* Every figure that rests on the SRAM's typical view is an estimate (SRAM
+  timing view above).
+* The constraints need the sign-off command's helper to place the port
+  budgets, so the chip's tools must be able to read ``/opt/signoff/sdc.tcl``.
+* The timing models leave out the exceptions that name a path by its end or
+  by a point on it, so those paths are modelled tighter than they are.
+* The views check holds only setup in the SS model to the port budgets. Hold
+  at the ports is checked by sign-off on the block, not on the FF model.
+* The check counts the budgets from the mean clock arrival. Sign-off places an
+  input's budget at the late clock arrival of the register nearest that mean,
+  so its margins at inputs are 13 to 20 ps smaller (table below).
+* The scan stitch keeps a chain from ending on a synchronizer's first stage
+  only where that stage's input comes straight from a port or from the other
+  domain. The shift simulation found no chain that ends on one.
+* No test patterns exist, and the SRAMs have no test of their own.
+
+What was run
+------------
+
+The timing, power and IR-drop figures above come from the sign-off build that
+the README describes. ``make views`` was then run on the routed layout of that
+build, with ``VIEWS_SOURCE`` naming its results folder and ``VIEWS_DIR`` and
+``VIEWS_CHECK_DIR`` naming folders of their own. Every view was written and
+every check passed. The worst margin of each port group in the SS model
+compares with the worst slack that sign-off found on the same ports as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Worst margin in the SS model (ps)
+     - Worst slack at sign-off, SS (ps)
+   * - ``s_axis_*`` inputs
+     - 500
+     - 172.9
+     - 157.7
+   * - ``s_axis_tready``
+     - 500
+     - 399.7
+     - 400.7
+   * - ``m_axis_tready``
+     - 450
+     - 200.9
+     - 183.5
+   * - ``m_axis_*`` outputs
+     - 450
+     - 439.1
+     - 439.4
+   * - ``cfg_*`` inputs
+     - 1,100
+     - 629.7
+     - 616.2
+   * - ``cfg_*`` outputs
+     - 1,100
+     - 671.9
+     - 668.1
+   * - ``pt_in``
+     - 1,000
+     - 829.4
+     - 815.1
+   * - ``pt_out``
+     - 1,000
+     - 778.6
+     - 778.4
+   * - ``scan_in``, functional mode
+     - 278
+     - 613.6
+     - 593.3
+   * - ``scan_out``, functional mode
+     - 278
+     - 501.8
+     - 498.5
+
+The mean clock arrival measured for the check, from an ideal edge at the clock
+pin, was 226.8 ps on ``core_clk`` and 147.5 ps on ``fabric_clk`` at SS. It is
+lower than the insertion delay in Clocks and resets, which sign-off measures
+with the clock pins driven by a BUFx4_ASAP7_75t_L.
+
+Each new check was also seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - LEF
+     - the pin order with the rows of bits 100 and 101 swapped
+     - fails, each bit standing in the other's row
+   * - LEF
+     - the pin order with the heights of bits 100 and 101 exchanged
+     - fails, each bit at another height in the abstract than in the order
+   * - Liberty
+     - the SS model without the arcs of ``fabric_clk`` and its clock attribute
+     - fails, ``fabric_clk`` not a clock pin and without setup checks or
+       clock-to-output arcs
+   * - Liberty
+     - the SS model with the setup of ``s_axis_tvalid`` raised by 300 ps
+     - fails, ``s_axis_tvalid`` missing its budget by 127.1 ps
+   * - timing model
+     - an SS library among the FF libraries
+     - stops before the layout is read
+   * - SDC
+     - the shift constraints naming ``scan_out[9]``
+     - fails on both lines that name it
+
+Not run: the views on the flow's own results, which the release run will make
+from its new layout; any timing, DRC or LVS of the views at the level that
+places the block; reading the SDC files in the synthesis or layout tools; and
+any check of the power table, which another run writes.
