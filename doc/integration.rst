@@ -326,7 +326,7 @@ the SRAMs' power from that view.
 Known weaknesses
 ----------------
 
-* The block is not signed off. Two-read recovery takes 81.4% of full-load
+* The block is not signed off. Two-read recovery takes 87.3% of full-load
   standard-cell power on the sign-off build, against a limit of 65%. Every
   other target is met.
 * Every figure that rests on the SRAM's typical view is an estimate (SRAM
@@ -348,13 +348,11 @@ Known weaknesses
 What was run
 ------------
 
-The timing, power and IR-drop figures above come from the sign-off build that
-the README describes. ``make views`` was then run on the routed layout of that
-build, with ``VIEWS_SOURCE`` naming its results folder and ``VIEWS_DIR`` and
-``VIEWS_CHECK_DIR`` naming folders of their own. Every view was written and
-every check passed. The worst margin of each port group in the SS model
-compares with the worst slack that sign-off found on the same ports as
-follows.
+The timing, power and IR-drop figures above come from the sign-off run with
+the record on the closing layout, and the release build from a clean
+checkout rebuilt it (README). ``make views`` wrote every view of that layout
+and every check passed. The worst margin of each port group in the SS model
+is:
 
 .. list-table::
    :header-rows: 1
@@ -362,52 +360,44 @@ follows.
    * - Ports
      - Budget (ps)
      - Worst margin in the SS model (ps)
-     - Worst slack at sign-off, SS (ps)
    * - ``s_axis_*`` inputs
      - 500
-     - 172.9
-     - 157.7
+     - 181.3
    * - ``s_axis_tready``
      - 500
-     - 399.7
-     - 400.7
+     - 434.2
    * - ``m_axis_tready``
      - 450
-     - 200.9
-     - 183.5
+     - 224.1
    * - ``m_axis_*`` outputs
      - 450
-     - 439.1
-     - 439.4
+     - 449.7
    * - ``cfg_*`` inputs
      - 1,100
-     - 629.7
-     - 616.2
+     - 631.0
    * - ``cfg_*`` outputs
      - 1,100
-     - 671.9
-     - 668.1
+     - 650.1
    * - ``pt_in``
      - 1,000
-     - 829.4
-     - 815.1
+     - 788.3
    * - ``pt_out``
      - 1,000
-     - 778.6
-     - 778.4
+     - 760.6
    * - ``scan_in``, functional mode
      - 278
-     - 613.6
-     - 593.3
+     - 635.7
    * - ``scan_out``, functional mode
      - 278
-     - 501.8
-     - 498.5
+     - 538.7
 
-The mean clock arrival measured for the check, from an ideal edge at the clock
-pin, was 226.8 ps on ``core_clk`` and 147.5 ps on ``fabric_clk`` at SS. It is
-lower than the insertion delay in Clocks and resets, which sign-off measures
-with the clock pins driven by a BUFx4_ASAP7_75t_L.
+Sign-off timed the same ports on the block with its parasitics and passed
+them in both modes. Its margins at inputs come out 13 to 20 ps smaller, since
+it places an input's budget at the late clock arrival of the register nearest
+the mean. The mean clock arrival measured for the check, from an ideal edge at
+the clock pin, was 196.8 ps on ``core_clk`` and 126.8 ps on ``fabric_clk`` at
+SS. It is lower than the insertion delay in Clocks and resets, which sign-off
+measures with the clock pins driven by a BUFx4_ASAP7_75t_L.
 
 Each new check was also seen to fail on a bad input:
 
@@ -437,7 +427,7 @@ Each new check was also seen to fail on a bad input:
      - the shift constraints naming ``scan_out[9]``
      - fails on both lines that name it
 
-Not run: the views on the flow's own results, which the release run will make
-from its new layout; any timing, DRC or LVS of the views at the level that
-places the block; reading the SDC files in the synthesis or layout tools; and
-any check of the power table, which another run writes.
+The power table was rebuilt by ``make power_table`` in the same build, and
+the sign-off command held the committed copy to it. Not run: any timing, DRC
+or LVS of the views at the level that places the block, and reading the SDC
+files in the synthesis or layout tools.

@@ -2,9 +2,9 @@ Runs
 ====
 
 Every synthesis and layout run that reached a result is listed here, named by
-its folder under ``build/``. Layout runs A to D were made one after another in
-``flow``, from the placed database to GDS, so only the results of run D remain
-there. Setup is taken at SS and hold at FF. Timing before the clock tree is
+its folder under ``build/``. Layout runs A to F were made one after another in
+``flow``, so only the results of the last remain there. The synthesis runs of
+the power attempts were made in folders of their own. Setup is taken at SS and hold at FF. Timing before the clock tree is
 taken with ideal clocks and the placer's parasitic estimates, and from the
 clock tree on with propagated clocks, estimated parasitics in the flow and
 extracted ones in sign-off. Area counts the standard cells and SRAMs without
@@ -114,6 +114,70 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - none
      - 0 markers outside the stock classes
      - as run D, the same DEF byte for byte
+   * - Fixed outline, run E
+     - ``flow``
+     - GDS
+     - +64.7 ps after placement, +29.2 ps after global routing
+     - 0
+     - +6.2 ps after global routing
+     - 7 gcell edges after global routing
+     - 0 routing violations
+     - as run D
+   * - Baseline of the power attempts, commit b3e8976
+     - ``flow/synth``
+     - netlist, power on 36-window runs
+     - as first synthesis
+     -
+     - not timed
+     -
+     - not run
+     - 11,706 um² (49,025 cells); two-read 87.4% of full-load cell power
+   * - Power attempt a, survivors merged at depth 14 (not kept)
+     - ``survivor``
+     - netlist, power
+     - -137.8 ps, wires by fan-out, before repair
+     - -15,420 ps
+     - not timed
+     -
+     - not run
+     - 11,544 um² (47,800 cells); two-read 86.4%
+   * - Power attempt b, metric precision
+     - ``metric``
+     - netlist, power
+     - -105.7 ps, wires by fan-out, before repair
+     - -23,365 ps
+     - not timed
+     -
+     - not run
+     - 11,502 um² (48,122 cells); two-read 86.75%
+   * - Power attempt c, division tail
+     - ``divider``
+     - detailed routing
+     - +22.0 ps after the clock tree, +25.6 ps after global routing
+     - 0
+     - +6.1 ps after global routing
+     - not recorded
+     - not recorded
+     - 11,678 um² (48,997 cells) synthesized; two-read 87.05%
+   * - Closing layout, run F (attempts b and c)
+     - ``flow``
+     - GDS
+     - +51.1 ps sign-off (functional mode), +31.5 ps after global routing
+     - 0
+     - +5.6 ps sign-off (both modes), 2,254 hold buffers
+     - 7 gcell edges on M6 after global routing
+     - 0 routing violations
+     - 11,500 um² (47,960 cells) synthesized, 55,003 cells routed (51.1%
+       of the core at the floorplan); two-read 87.3% routed
+   * - Sign-off of run F with the record
+     - ``signoff/full``
+     - SIGNOFF PASS, 29 checks
+     - +51.1 ps (functional mode)
+     - 0
+     - +5.6 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - 7,949 um² of standard cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -121,8 +185,10 @@ placed design with timing. Layout runs A and B settled how the SRAMs are
 clocked (Clock tree), runs B and C moved the core edge and spaced the SRAMs
 for the router (Routing), and the whole sign-off of run D is recorded in First
 sign-off. The run with the record and the build from a clean checkout are in
-Sign-off with the record.
+Sign-off with the record. Fixed outline and run F are in Closure after the
+power changes, the power attempts in Power ratios, and the surviving mutants
+in Surviving mutants.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. It was
-last written by the run ``signoff/full`` above.
+last written by the sign-off of run F with the record.

@@ -75,3 +75,75 @@ run D. The run met every target at sign-off without an ECO, so the ECO stage
          note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
    PASS  clocks       16 of 16 items passed, 946 s
    figures: period_ns=1.111 setup_slack_ns=0.051072 hold_slack_ns=0.005644
+
+Sign-off with the record
+------------------------
+
+The whole sign-off command then ran on run F with ``--record``, after ``make
+views`` and ``make power_table`` had written the hand-off, into
+``build/signoff/full`` (34 minutes). Every check passed and the main figures
+went to runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  bench        15 of 15 items passed, 150 s
+   PASS  crossings    6 of 6 items passed, 247 s
+   PASS  coverage     3 of 3 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 255 s
+   PASS  slack        36 of 36 items passed, 353 s
+   PASS  lvs          7 of 7 items passed, 545 s
+   PASS  routing      6 of 6 items passed, 781 s
+   PASS  gatesim      22 of 22 items passed, 980 s
+   PASS  power        4 of 4 items passed, 1027 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   PASS  mutants      2 of 2 items passed, 1109 s
+   PASS  ir           2 of 2 items passed, 1211 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS batten_mrc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Worst slack by mode and corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +51.1
+     - +287.4
+     - +351.5
+     - +20.4
+     - +11.5
+     - +5.6
+   * - shift
+     - +938.3
+     - +992.6
+     - +1,022.8
+     - +20.4
+     - +11.5
+     - +5.6
+
+Static drop was 0.935% on VDD and 0.802% on VSS at 33.2 mW (workload, TT,
+2.0 mW for each active SRAM), the DRC deck left no marker outside the 13
+classes that stock blocks break too (on 59 of 294 windows, as it draws them),
+and LVS traced every net with no open or short. The project's checks on the
+same routed netlist passed, but for the two-read ratio:
+
+.. code-block:: text
+
+   FIGURE idle_power_pct 6.5
+   FIGURE tworead_power_pct 87.3
+   power_ratios: FAIL, tworead at 87.3% of full load, above 65%
+   gated_share: PASS, 99.6% of the own flip-flops are gated (at least 90%)
+   vt_share: PASS, 4.8% of the standard cells are SLVT (at most 25%)
+   reset_xcheck: PASS on the rtl
+   reset_xcheck: PASS on the netlist
+   SCAN PASS 9 chains flushed together in 3041 shifts

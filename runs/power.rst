@@ -265,6 +265,46 @@ Function, throughput (37,657 and 36,856 cycles), the adaptation loop (15),
 coverage (100% lines, 477 of 478 branches) and the mutants (28 of 30, 20 of
 20) held, so the change was kept.
 
+Result
+------
+
+Attempts b and c are kept together (commit 321756f). On their synthesized
+netlist the power check gives:
+
+.. code-block:: text
+
+   run                window ns  cells mW  SRAMs mW  pass mW   all mW
+   workload        294-42135        8.372     6.273    0.563   15.208
+   idle            162-11272        0.157     0.902    0.358    1.417
+   tworead         294-41806        7.228     4.504    0.563   12.295
+   FIGURE idle_power_pct 1.9
+   FIGURE tworead_power_pct 86.3
+
+On the routed netlist of run F with its extracted parasitics and clock trees
+(``make checks`` on the final netlist, runs/closure.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (mW)
+     - Share of full load
+   * - workload
+     - 12.832
+     - 100%
+   * - idle
+     - 0.829
+     - 6.5%
+   * - tworead
+     - 11.206
+     - 87.3%
+
+The clock trees and repair buffers add 4.0 to 4.5 mW to each loaded run, which raises the
+two-read share by a point over the synthesized netlist. The best figure is
+thus 86.3% on the synthesized netlist and 87.3% routed, against 65%, and the
+item stays open in signoff/pending. The earlier routed figure of 81.4% was
+taken over a four-window two-read run.
+
 Not checked
 -----------
 

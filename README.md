@@ -7,7 +7,7 @@ weights every sample by its agreement with the other reads, and detects the
 weighted, normalized sum with a whitening filter and a 16-state Viterbi
 detector. Eight decisions, erasure flags and reliabilities leave per beat for
 the LDPC decoder. It is one flat block on ASAP7 with seven 256x64 SRAMs and
-about 49,000 cells, clocked at 900 MHz.
+about 48,000 cells, clocked at 900 MHz.
 
 ![Routed layout](doc/images/batten_mrc.png)
 
@@ -16,55 +16,67 @@ run below.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit `3bc4fb3`,
-which rebuilt the layout byte for byte and gave SIGNOFF PASS, and from the
-project's own checks named in the last column, run on that routed netlist
-with its parasitics unless the column says otherwise. Power and IR drop rest
-on the SRAM's typical-only model and are estimates.
+Figures come from the sign-off run with the record on the closing layout
+(run F; runs/closure.rst), which gave SIGNOFF PASS with 29 checks, and from
+the project's own checks named in the last column, run on that routed netlist
+with its parasitics unless the column says otherwise. This commit builds that
+layout; the build from a clean checkout is recorded in runs/release.rst. Power and IR drop rest on the
+SRAM's typical-only model and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, 30 ps uncertainty | +64.2 ps slack | sign-off, func SS |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, 30 ps uncertainty | +51.1 ps slack | sign-off, func SS |
 | Fabric clock | 2.0 ns, 50 ps uncertainty | met | sign-off, func SS |
-| Hold at SS, TT and FF | 8 ps uncertainty | +3.8 ps slack (FF) | sign-off, both modes |
-| Scan shift mode | 100 MHz | setup +824 ps, hold +3.8 ps | sign-off, shift |
-| Port budgets | 500, 450, 1,100 and 1,000 ps | met, port registers within 10.7 ps of the mean | sign-off clocks |
+| Hold at SS, TT and FF | 8 ps uncertainty | +5.6 ps slack (FF) | sign-off, both modes |
+| Scan shift mode | 100 MHz | setup +938 ps, hold +5.6 ps | sign-off, shift |
+| Port budgets | 500, 450, 1,100 and 1,000 ps | met, port registers within 9.4 ps of the mean | sign-off clocks |
 | Sector of 36 windows, START to last beat | at most 37,888 cycles | 37,657 | testbench, workload |
 | First to last output beat | at most 36,900 cycles | 36,856 | testbench, workload |
 | Tentative decision to branch metric | at most 20 cycles | 15 | testbench, workload |
-| Cells | about 50,000 | 48,875 synthesized (buffers aside), 56,784 placed | sign-off size, placement |
-| SLVT share | at most 25% of cells | 8.3% (LVT 91.7%) | `make vt_share`, final netlist |
-| Gated flip-flops | at least 90% of the block's own | 99.6% of 8,256 | `make gated_share`, final netlist |
-| Idle standard-cell power | at most 15% of full load | 7.1% (1.8% on the synthesized netlist) | `make power_ratios` |
-| Two-read standard-cell power | at most 65% of full load | 81.4%, open (80.3% on the synthesized netlist) | `make power_ratios` |
-| Static IR drop | at most 3% per rail | 0.94% VDD, 0.79% VSS | sign-off ir |
-| Starting utilization and outline | 52%, 1.6:1 | 51.9%, core 190.566 x 119.07 um | floorplan check |
+| Cells | about 50,000 | 47,819 synthesized (buffers and ties aside), 55,003 routed | sign-off size, routed netlist |
+| SLVT share | at most 25% of cells | 4.8% (LVT 95.2%) | `make vt_share`, final netlist |
+| Gated flip-flops | at least 90% of the block's own | 99.6% of 7,844 | `make gated_share`, final netlist |
+| Idle standard-cell power | at most 15% of full load | 6.5% | `make power_ratios` |
+| Two-read standard-cell power | at most 65% of full load | 87.3%, open | `make power_ratios` |
+| Static IR drop | at most 3% per rail | 0.94% VDD, 0.80% VSS | sign-off ir |
+| Outline and starting utilization | 52%, 1.6:1, die at most 26,900 um² | die 26,886 um², 51.1% of the fixed core | floorplan check, sign-off goals |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, power M8 and M9 | sign-off routing |
 | DRC and LVS | clean | 0 markers beyond the stock classes, LVS clean | sign-off drc, lvs |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | sign-off |
+
+The power of each workload, by part and at TT and SS, is in the integration
+notes (doc/integration.rst, Power).
 
 ## Status
 
 Closed: function and testbench, equivalence, crossings, timing in both modes
 at every corner, electrical rules, clocks, placement, routing, grid, IR drop,
-DRC, LVS, coverage, mutants, throughput goals, the Vt mix and the gated share.
-The hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the
-pass-through pin order) are built by `make views`.
+DRC, LVS, coverage, mutants, the throughput and outline goals, the Vt mix,
+the gated share, the idle power ratio, the scan shift and four-state reset
+checks. The hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, the
+SDC of both modes, the pass-through pin order and the power of the three
+workloads) are built and checked by `make views` and `make power_table`.
 
 Open, listed in signoff/pending:
 
-- Two-read recovery takes 81.4% of full-load standard-cell power against 65%.
-  The detector alone takes 51% of full-load cell power and works on every
-  sample whatever the number of reads, so even without it the ratio would be
-  63% (runs/power.rst). No reduction was tried, since none of the shared
-  chain can fall far enough.
+- Two-read recovery takes 87.3% of full-load standard-cell power against 65%
+  on the routed netlist, over 36-window runs of both loaded workloads. The two
+  reads that are switched off save 0.55 mW each, while the detector, filter,
+  output and combiner tail work on every sample; the detector alone takes
+  4.3 to 4.5 mW. The target needs all shared logic under 0.94 mW. Three
+  attempts at the shared logic were made (runs/power.rst): survivors merged
+  at a fixed depth gave 86.4% on its synthesized netlist and was not kept,
+  since targets with a spectral null need the full depth; 8-bit branch and
+  12-bit path metrics gave 86.75% and a regrouped division 87.05%, and both
+  are kept.
 
-The sign-off command passes, but the project's power check does not, so the
-block is not signed off. The RTL is frozen at commit `7046102`. The die is
-203.555 x 132.082 um (26,886 um²) and the core 190.566 x 119.07 um
-(22,691 um²), with a measured starting utilization of 51.9%. The final Vt mix
-is 91.7% LVT and 8.3% SLVT cells, and 99.6% of the block's own flip-flops are
-behind clock gates.
+The block is not signed off, because two-read recovery misses its target.
+The RTL was frozen at commit `7046102`; the two kept power changes came after
+it, each with its reason in runs/power.rst. The outline is fixed since the
+freeze: die 203.555 x 132.082 um (26,886 um²), core 190.566 x 119.07 um
+(22,691 um²), starting utilization 51.9% at the freeze and 51.1% with the
+present netlist. The final Vt mix is 95.2% LVT and 4.8% SLVT cells, and 99.6%
+of the block's own flip-flops are behind clock gates.
 
 Known weaknesses:
 
@@ -78,6 +90,9 @@ Known weaknesses:
   (a sector after another depth, ABORT or a core reset in mid-sector then a
   new sector, a sector right after a drain, all reads erased on a lane) found
   no run that sees either one (runs/mutants.rst).
+- The testbench does not see the twelfth bit of the path metrics: with 11
+  bits every case gives the same decisions, so only the model's spread test
+  guards that width.
 - The scan stitch keeps chains off a synchronizer's first stage only where
   that stage's input comes straight from a port or the other domain; the scan
   shift check confirms that no chain ends on one, but the stitch does not
@@ -86,8 +101,8 @@ Known weaknesses:
   netlist is the one that counts.
 - The pass-through bus is not held to M6 and the SRAMs' own registers are not
   held to their channels, as the plan proposed; both routed clean without it.
-- The two-read ratio is measured on a four-window sector against the 36-window
-  workload, since the specification names no sector length for it.
+- The delivered constraints source the sign-off command's helper
+  (`/opt/signoff/sdc.tcl`), which the chip's tools must be able to read.
 
 ## Use
 
@@ -102,10 +117,13 @@ the floorplan and scan check, and the early sign-off on the placed design.
 
     make signoff
 
-rebuilds synthesis and layout to GDS from a clean checkout, writes the
-hand-off views, runs the whole sign-off command and the project's own checks
-(power ratios, gated share, Vt mix, four-state reset simulation, scan shift
-simulation), and fails while any of them fails.
+rebuilds synthesis and layout to GDS from a clean checkout, writes and
+checks the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, the
+SDC of both modes and the pass-through pin order) and the power table of the
+three workloads, runs the whole sign-off command and the project's own
+checks (power ratios, gated share, Vt mix, four-state reset simulation, scan
+shift simulation), and fails while any of them fails. `make views` and `make
+power_table` build the hand-off alone from a routed layout.
 
 ## Tools
 
