@@ -178,6 +178,15 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - 7,949 um² of standard cells
+   * - ``make signoff`` from a clean checkout of commit 81296e8, release 1.0
+     - ``release``
+     - GDS, views, power table, SIGNOFF PASS with the record compared
+     - +51.1 ps (functional mode)
+     - 0
+     - +5.6 ps (both modes)
+     - 7 gcell edges on M6 after global routing
+     - 0 markers outside the stock classes
+     - as run F, the same DEF byte for byte
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -187,7 +196,7 @@ for the router (Routing), and the whole sign-off of run D is recorded in First
 sign-off. The run with the record and the build from a clean checkout are in
 Sign-off with the record. Fixed outline and run F are in Closure after the
 power changes, the power attempts in Power ratios, and the surviving mutants
-in Surviving mutants.
+in Surviving mutants, and the release build in Release 1.0.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. It was

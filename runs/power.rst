@@ -299,11 +299,11 @@ On the routed netlist of run F with its extracted parasitics and clock trees
      - 11.206
      - 87.3%
 
-The clock trees and repair buffers add 4.0 to 4.5 mW to each loaded run, which raises the
-two-read share by a point over the synthesized netlist. The best figure is
-thus 86.3% on the synthesized netlist and 87.3% routed, against 65%, and the
-item stays open in signoff/pending. The earlier routed figure of 81.4% was
-taken over a four-window two-read run.
+The clock trees and repair buffers add 4.0 to 4.5 mW to each loaded run, which
+raises the two-read share by a point over the synthesized netlist. The best
+figure is thus 86.3% on the synthesized netlist and 87.3% routed, against 65%,
+and the item stays open in signoff/pending. The earlier routed figure of 81.4%
+was taken over a four-window two-read run.
 
 Not checked
 -----------

@@ -16,11 +16,12 @@ run below.
 
 ## Targets and results
 
-Figures come from the sign-off run with the record on the closing layout
-(run F; runs/closure.rst), which gave SIGNOFF PASS with 29 checks, and from
-the project's own checks named in the last column, run on that routed netlist
-with its parasitics unless the column says otherwise. This commit builds that
-layout; the build from a clean checkout is recorded in runs/release.rst. Power and IR drop rest on the
+Figures come from `make signoff` on a clean checkout of commit `81296e8`,
+release 1.0, which rebuilt the closing layout (run F) byte for byte and gave
+SIGNOFF PASS with 29 checks and the record compared, and from the project's
+own checks named in the last column, run in the same build on the routed
+netlist with its parasitics unless the column says otherwise
+(runs/release.rst, runs/closure.rst). Power and IR drop rest on the
 SRAM's typical-only model and are estimates.
 
 | Target | Specification | Measured | Source |
@@ -46,6 +47,22 @@ SRAM's typical-only model and are estimates.
 
 The power of each workload, by part and at TT and SS, is in the integration
 notes (doc/integration.rst, Power).
+
+## Release 1.0
+
+Release 1.0 is commit `81296e8`, the closing commit of the power attempts.
+`make signoff` on a clean checkout of it, with an empty `build/`, took 44
+minutes. It rebuilt the layout, the hand-off views and the power table, and
+the sign-off command gave SIGNOFF PASS with 29 checks, the record and the
+rebuilt pin order and power table compared. The project's own checks passed
+but for the two-read power ratio, so the build fails on that ratio alone. The
+targets table above is that run's. The final Vt mix is 95.2% LVT and 4.8%
+SLVT cells (4.4% of the cell area), and 99.6% of the block's own flip-flops
+(7,814 of 7,844) are behind clock gates.
+
+Release 1.0 is not signed off: two-read recovery takes 87.3% of full-load
+standard-cell power against the specification's 65%. Its best figure, the
+three attempts and the cause are below and in signoff/pending.
 
 ## Status
 
