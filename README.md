@@ -45,8 +45,20 @@ SRAM's typical-only model and are estimates.
 | DRC and LVS | clean | 0 markers beyond the stock classes, LVS clean | sign-off drc, lvs |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | sign-off |
 
-The power of each workload, by part and at TT and SS, is in the integration
-notes (doc/integration.rst, Power).
+Block power of the three workloads, from the routed netlist with its
+parasitics and each run's activity, at TT (SS in parentheses); the SRAMs are
+counted by their typical-only model, so every total is an estimate:
+
+- Full load, four reads: 19.97 mW (18.30 mW), of which standard cells and
+  clock trees 12.83 mW, pass-through 0.86 mW, SRAMs 6.27 mW.
+- Two-read recovery: 16.57 mW (15.24 mW), of which standard cells and clock
+  trees 11.21 mW, pass-through 0.86 mW, SRAMs 4.50 mW.
+- Idle: 2.10 mW (2.79 mW), of which standard cells and clock trees 0.83 mW,
+  pass-through 0.37 mW, SRAMs 0.90 mW.
+
+At the specification's 2.0 mW for each active SRAM the totals are 27.69,
+22.07 and 1.20 mW at TT. The integration notes (doc/integration.rst, Power)
+give every part and the leakage at both corners.
 
 ## Release 1.0
 
