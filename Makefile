@@ -116,3 +116,6 @@ ci: model-test cases-check bench ci-flow
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR) $(EQUIV_DIR) $(IMAGE_DIR)
+
+# stand-alone constraints of the hand-off, after the sign-off folders above
+include tools/views_sdc.mk
