@@ -292,7 +292,7 @@ ERR_CONFIG. Reserved bits read 0.
      - WEIGHT
      - RW
      - see fields
-     - bits 2:0 WSHIFT (2), bits 11:8 REL_SHIFT (5)
+     - bits 2:0 WSHIFT (2), bits 11:8 REL_SHIFT (5), bits 15:12 REL_LOW (5)
    * - 0x06
      - ADAPT
      - RW
@@ -319,6 +319,17 @@ ERR_CONFIG. Reserved bits read 0.
      - RW
      - see fields
      - bits 5:0 h4 (0)
+   * - 0x0B
+     - SECTOR_ERASURES
+     - RO
+     - 0
+     - bits 15:0 erasures in the output beats since START
+   * - 0x0C
+     - SECTOR_LOW_REL
+     - RO
+     - 0
+     - bits 15:0 unerased samples with reliability at or below REL_LOW in the
+       output beats since START
    * - 0x10 + r
      - SCALE_r
      - RO
@@ -327,6 +338,29 @@ ERR_CONFIG. Reserved bits read 0.
 
 DEPTH_SEL selects a survivor depth of 16, 20, 24 or 32. STATUS bits 8 and up
 are sticky and cleared by writing 1.
+
+Sector quality counts
+~~~~~~~~~~~~~~~~~~~~~
+
+SECTOR_ERASURES and SECTOR_LOW_REL count the samples of the output beats
+transferred since the last START that was taken. A sample counts towards
+SECTOR_ERASURES when its erasure flag is 1, and towards SECTOR_LOW_REL when
+its erasure flag is 0 and its reliability is at or below REL_LOW. Each sample
+counts towards at most one of them, and the closing beat of an ABORT counts
+like any other beat. The counts never wrap (see the specification, Sector
+quality counts).
+
+A beat transferred at a rising edge of ``core_clk`` is added to both counts
+at the next rising edge. A register read takes the counts as they stand at
+the edge at which the core executes it, so it includes every beat
+transferred two or more cycles before that edge. Every beat transferred
+before ``cfg_req`` rises is therefore included, and no beat transferred after
+``cfg_ack`` rises. Once STATUS reads BUSY 0 after a sector, the counts are
+final and stay until the next START or core reset.
+
+REL_LOW is a configuration field, so it can change only while BUSY is 0 and
+stays the same for every beat of a sector. Writing it leaves the counts
+already made as they are.
 
 Commands
 ~~~~~~~~
@@ -385,6 +419,23 @@ Where requests meet
    * - SCALE_r read during a sector
      - the accumulator's value at the access; the order against the
        adaptation is free
+   * - SECTOR_ERASURES or SECTOR_LOW_REL read at the edge at which a beat is
+       added to it
+     - the count before the beat is added; the beat shows in the next read
+   * - START taken
+     - both counts are 0 from the edge at which BUSY rises, and count the
+       beats transferred after it. No beat can be transferred at or before
+       that edge, since ``m_axis_tvalid`` is 0 while BUSY is 0
+   * - START refused (BUSY, WINDOWS = 0 or no read enabled)
+     - the counts are left as they are
+   * - ABORT in mid-sector
+     - the counts are left as they are. The beat on offer and the closing
+       beat are counted when they are transferred, so the closing beat adds 8
+       to SECTOR_ERASURES and nothing to SECTOR_LOW_REL. The counts are final
+       when BUSY falls
+   * - ABORT with the sector's last beat on offer, or before any beat
+     - the counts are left as they are; no closing beat is sent, so none is
+       counted
 
 Resets
 ------
@@ -399,6 +450,10 @@ Resets
        ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the third rising
        edge of ``core_clk`` after ``core_rst_n`` falls (the pin is
        synchronized), and a beat on offer is withdrawn
+   * - core reset in mid-sector
+     - as with the port idle; SECTOR_ERASURES and SECTOR_LOW_REL are 0 and
+       REL_LOW is 5 from that third edge, so the beats already transferred
+       are no longer counted
    * - core reset with a register request pending and not yet executed
      - ``cfg_ack`` stays 0; the request is executed once after the reset ends
    * - core reset after the core executed a request that is not yet
@@ -411,7 +466,8 @@ Resets
      - the handshake completes normally with the read data already returned
    * - fabric reset, port idle
      - ``cfg_ack`` is 0, the pass-through keeps running without reset and its
-       output is unknown for two fabric cycles
+       output is unknown for two fabric cycles. The core side is untouched: a
+       sector runs on and its counts go on counting
    * - fabric reset with a request in flight
      - the access is executed once or not at all, never partially; the
        requester sees ``cfg_ack`` 0 and must issue it again. The requester
@@ -419,6 +475,9 @@ Resets
        request held high through the reset is taken as a new request after it
    * - first cycle after a core reset ends
      - ``s_axis_tready`` is 0; a register request is executed once the
-       handshake with the front end has completed
+       handshake with the front end has completed. A read of either count
+       returns 0, since no sector can have sent a beat in between
    * - first cycle after a fabric reset ends
-     - a request raised then is executed once
+     - a request raised then is executed once. A read of either count returns
+       the count as it stands, the beats transferred during the fabric reset
+       included

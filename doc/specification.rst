@@ -53,6 +53,9 @@ Units
    * - Output
      - ``mrc_output``
      - packs eight decisions a beat, AXI4-Stream master with a four-beat buffer
+   * - Quality counts
+     - ``mrc_quality``
+     - erasures and low-reliability samples of the transferred output beats
    * - Sequencer
      - ``mrc_sequencer``
      - sectors, windows, halves, SRAM slots, drain, start and abort
@@ -492,6 +495,83 @@ and reliability of sample 8k+i go to beat *k* at bit i, bit 8+i and bits
 16+4i+3:16+4i. Erasure flag and reliability are those of the combiner for the
 same sample, delayed to meet its decision.
 
+Sector quality counts
+~~~~~~~~~~~~~~~~~~~~~
+
+Firmware chooses between another re-read and the LDPC decoder from two counts
+of the sector's output, so that it need not count the beats itself.
+SECTOR_ERASURES counts the samples whose erasure flag is 1, and
+SECTOR_LOW_REL the samples whose erasure flag is 0 and whose reliability is
+at or below REL_LOW (WEIGHT bits 15:12). Both count the output beats
+transferred since the last START that was taken, the closing beat of an ABORT
+included. They are cleared by that START and by a core reset. The registers,
+their timing against a read and every case where requests meet are given in
+:doc:`interface`.
+
+``mrc_quality`` adds up each transferred beat's eight erasure flags and
+eight comparisons with REL_LOW, registers the two sums with a valid bit, and
+adds them to the counts one cycle later. Each stage has its own clock gate,
+which opens only while a beat's sums are taken or added, for a START and for a
+reset.
+
+The counts are 16 bits wide and never wrap. WINDOWS is at most 63, so a
+sector's beats hold at most 63 x 1,024 = 64,512 samples, and a closing beat
+adds 8 more. Either count is therefore at most 64,520, below 2^16 = 65,536.
+
+REL_LOW resets to 5. The value comes from the reference model's
+reliabilities on the workload case (36 windows, four reads, REL_SHIFT 6),
+whose 36,864 samples have 72 erasures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reliability
+     - 1 to 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - All unerased samples
+     - 135
+     - 101
+     - 286
+     - 719
+     - 2,026
+     - 8,147
+     - 17,571
+     - 7,807
+   * - Samples with four unerased reads
+     - 68
+     - 38
+     - 75
+     - 350
+     - 1,918
+     - 8,125
+     - 17,456
+     - 7,747
+   * - Samples with three unerased reads
+     - 22
+     - 63
+     - 211
+     - 369
+     - 108
+     - 22
+     - 115
+     - 60
+
+Every sample with only one or two unerased reads (45) lies at 3 or below. With
+REL_LOW at 5 the count takes 0.5% of the samples with four unerased reads,
+31% of those with three, and every sample with fewer, 522 samples in all
+(1.4% of the unerased samples). At 6 it would take 1.5% of the four-read
+samples and rise to 3.4%, because the body of the four-read distribution
+starts there. A value of 5 thus marks the samples that lost a read or whose
+reads disagree, while a clean sector counts few. Reliability is Q >>
+REL_SHIFT, so a lower REL_SHIFT raises every reliability, and REL_LOW must
+then be raised with it, doubled for each step.
+
 Clocks and resets
 -----------------
 
@@ -511,7 +591,9 @@ Crossings
 ---------
 
 Only the register port and the core's reset state cross between the domains.
-Both use levels, never toggles, through two-flop synchronizers.
+Both use levels, never toggles, through two-flop synchronizers. The sector
+quality counts reach the fabric domain as read data of the register port,
+like every other status register.
 
 * The front end captures a request and holds address, data and direction in
   registers without reset, so neither reset can change them while the other

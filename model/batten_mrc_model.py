@@ -43,6 +43,14 @@ FIELDS = (
 )
 CONFIG_ADDRESSES = tuple(range(0x03, 0x0B))
 
+# REL_LOW (WEIGHT bits 15:12) sets only the sector quality counts. The configuration writes of the
+# cases leave those bits at 0, as release 1.0 wrote them, so every count check names its own REL_LOW.
+ADDR_WEIGHT = 0x05
+REL_LOW_BIT = 12
+REL_LOW_RESET = 5
+COUNT_BITS = 16
+CLOSING_BEAT = (1, 0x00FF00)
+
 
 def reset_config(n_reads=4):
     return {
@@ -453,6 +461,43 @@ def pack_beats(decisions, erase, rel):
     return beats
 
 
+# sector quality counts
+
+def weight_register(config, rel_low):
+    return register_value(config, ADDR_WEIGHT) | (rel_low & 0xF) << REL_LOW_BIT
+
+
+def beat_quality(data, rel_low):
+    erasures = 0
+    low = 0
+    for i in range(8):
+        if (data >> (8 + i)) & 1:
+            erasures += 1
+        elif (data >> (16 + 4 * i)) & 0xF <= rel_low:
+            low += 1
+    return erasures, low
+
+
+def quality_counts(beats, rel_low):
+    # SECTOR_ERASURES and SECTOR_LOW_REL after the given beats, the first accepted after START
+    erasures = 0
+    low = 0
+    for _, data in beats:
+        beat_erasures, beat_low = beat_quality(data, rel_low)
+        erasures += beat_erasures
+        low += beat_low
+    if erasures >> COUNT_BITS or low >> COUNT_BITS:
+        raise ValueError("counts %d and %d do not fit %d bits" % (erasures, low, COUNT_BITS))
+    return erasures, low
+
+
+def aborted_beats(beats, accepted):
+    # the beats that leave when ABORT is taken with beat `accepted` on offer
+    if accepted + 1 >= len(beats):
+        return list(beats)
+    return list(beats[:accepted + 1]) + [CLOSING_BEAT]
+
+
 # case files
 
 def read_hex(path):
@@ -495,6 +540,12 @@ def load_case(folder, sector=1, n_reads=4):
     expected = read_hex(os.path.join(folder, "expected%s.hex" % suffix))
     counts = read_hex(os.path.join(folder, "counts%s.hex" % suffix))
     return config, beats_to_reads(beats, config, n_reads), expected, counts
+
+
+def load_quality(folder, sector=1):
+    # REL_LOW of the check, SECTOR_ERASURES and SECTOR_LOW_REL after the sector's last beat
+    suffix = "" if sector == 1 else str(sector)
+    return tuple(read_hex(os.path.join(folder, "quality%s.hex" % suffix)))
 
 
 def write_trace(result, path, n_reads=4):
@@ -550,6 +601,13 @@ def main():
               % (len(words), len(expected), mismatch))
         return 1
     print("PASS: %d beats match" % len(words))
+
+    rel_low, erasures, low = load_quality(arguments.case, arguments.sector)
+    if quality_counts(result.beats, rel_low) != (erasures, low):
+        print("FAIL: model counts %d erasures and %d at or below REL_LOW %d, quality file %d and %d"
+              % (quality_counts(result.beats, rel_low) + (rel_low, erasures, low)))
+        return 1
+    print("PASS: %d erasures and %d samples at or below REL_LOW %d match" % (erasures, low, rel_low))
     return 0
 
 

@@ -365,6 +365,20 @@ def sector(config, generator, channels, order, overrides=None, base=None, bits=N
     }
 
 
+# REL_LOW of each sector's count check. The workload and the first short sector take the reset
+# value, and the others a value inside their own range of reliabilities, so that samples fall on
+# both sides of it and on it.
+REL_LOW = {
+    "workload": (model.REL_LOW_RESET,),
+    "tworead": (11,),
+    "boundary": (14,),
+    "erased": (14,),
+    "short": (model.REL_LOW_RESET, 4),
+    "guard": (6, 7),
+    "probe": (8, 2),
+}
+
+
 CASES = {
     "workload": lambda: [workload_sector()],
     "tworead": lambda: [tworead_sector()],
@@ -386,6 +400,10 @@ def write_lines(path, lines):
 def write_case(folder, sectors):
     os.makedirs(folder, exist_ok=True)
     for index, item in enumerate(sectors):
+        rel_low = item["rel_low"]
+        erasures, low = model.quality_counts(item["result"].beats, rel_low)
+        write_lines(os.path.join(folder, "quality%s.hex" % ("" if index == 0 else str(index + 1))),
+                    ["%08x" % rel_low, "%08x" % erasures, "%08x" % low])
         suffix = "" if index == 0 else str(index + 1)
         beats = item["result"].beats
         write_lines(os.path.join(folder, "config%s.hex" % suffix),
@@ -458,6 +476,11 @@ def readme(cases):
         "     - {tlast, tuser[2:0], tdata[63:0]}, in stream order",
         "   * - ``expected.hex``",
         "     - {tlast, tdata[47:0]}",
+        "   * - ``quality.hex``",
+        "     - REL_LOW of the count check, SECTOR_ERASURES and SECTOR_LOW_REL after the last beat (three lines)",
+        "",
+        "The configuration writes leave WEIGHT bits 15:12 at 0, so the testbench writes WEIGHT again with the",
+        "REL_LOW of ``quality.hex`` before START, unless REL_LOW already holds it.",
         "",
         "The second sector's configuration writes every configuration register.",
         "",
@@ -472,6 +495,9 @@ def readme(cases):
         "     - Input beats",
         "     - Output beats",
         "     - Input order",
+        "     - REL_LOW",
+        "     - Erasures",
+        "     - Low reliability",
         "     - Purpose",
     ]
     orders = {"workload": "interleaved", "tworead": "interleaved", "boundary": "one read after another",
@@ -483,6 +509,7 @@ def readme(cases):
                 "probe": "combined samples seen through a differencing filter"}
     for name, item in columns:
         config = item["config"]
+        erasures, low = model.quality_counts(item["result"].beats, item["rel_low"])
         lines += [
             "   * - %s" % name,
             "     - %s" % format(config["READ_EN"], "04b"),
@@ -492,6 +519,9 @@ def readme(cases):
             "     - %d" % len(item["beats"]),
             "     - %d" % len(item["result"].beats),
             "     - %s" % orders[name.split()[0]],
+            "     - %d" % item["rel_low"],
+            "     - %d" % erasures,
+            "     - %d" % low,
             "     - %s" % purposes[name.split()[0]],
         ]
     lines += [
@@ -535,6 +565,9 @@ def check_reach(cases):
 
 def generate(folder):
     cases = {name: build() for name, build in CASES.items()}
+    for name, sectors in cases.items():
+        for item, rel_low in zip(sectors, REL_LOW[name]):
+            item["rel_low"] = rel_low
     failures = check_reach(cases)
     if failures:
         raise SystemExit("cases do not reach: " + ", ".join(failures))

@@ -261,6 +261,62 @@ def test_register_fields():
                                                         (0x08, 0x00801008), (0x09, 0x3D081008)]
 
 
+def test_quality_counts():
+    # lanes 0 to 7: erased, rel 3, rel 4, rel 5, erased, rel 15, rel 1, rel 6
+    beat = model.pack_beats([0] * 8, [1, 0, 0, 0, 1, 0, 0, 0], [0, 3, 4, 5, 0, 15, 1, 6])[0]
+    assert model.beat_quality(beat[1], 4) == (2, 3)
+    assert model.beat_quality(beat[1], 5) == (2, 4)
+    assert model.beat_quality(beat[1], 0) == (2, 0)
+    assert model.beat_quality(beat[1], 15) == (2, 6)
+    assert model.quality_counts([beat] * 3, 5) == (6, 12)
+    assert model.quality_counts([], 5) == (0, 0)
+
+    # an erased sample counts as an erasure only, whatever its reliability field holds
+    assert model.beat_quality(0xFFFFFFFF_0100, 15) == (1, 7)
+    assert model.beat_quality(model.CLOSING_BEAT[1], 15) == (8, 0)
+
+
+def test_quality_after_abort():
+    beats = [(0, 0x00000000_0300), (0, 0x11111111_0000), (0, 0x22222222_0000), (1, 0x33333333_0000)]
+    assert model.aborted_beats(beats, 0) == [beats[0], model.CLOSING_BEAT]
+    assert model.aborted_beats(beats, 1) == beats[:2] + [model.CLOSING_BEAT]
+    assert model.aborted_beats(beats, 3) == beats
+    assert model.quality_counts(model.aborted_beats(beats, 1), 1) == (10, 14)
+
+
+def test_quality_width():
+    # 63 windows and the closing beat fill at most 64,520 of the 65,536 values
+    longest = [(0, 0x00FF00)] * (63 * 128) + [model.CLOSING_BEAT]
+    assert model.quality_counts(longest, 15) == (64520, 0)
+    assert model.quality_counts([(0, 0x11111111_0000)] * (63 * 128 + 1), 1) == (0, 64520)
+    try:
+        model.quality_counts([(0, 0x00FF00)] * 8192, 15)
+    except ValueError:
+        return
+    raise AssertionError("a count of 65,536 was taken")
+
+
+def test_quality_of_a_sector():
+    samples = [0] * L1
+    for n in range(300, 340):
+        samples[n] = 127
+    config = single_read_config(TA_THR=200, GUARD=2)
+    result = model.run_sector(config, one_read(samples))
+    erased = sum(result.erase[:L1])
+    assert erased > 40
+    for rel_low in range(16):
+        low = sum(1 for n in range(L1) if not result.erase[n] and result.rel[n] <= rel_low)
+        assert model.quality_counts(result.beats, rel_low) == (erased, low)
+    assert model.quality_counts(result.beats, 0) == (erased, 0)
+    assert model.quality_counts(result.beats, 15) == (erased, L1 - erased)
+
+
+def test_weight_register_with_rel_low():
+    reset = model.reset_config(4)
+    assert model.weight_register(reset, model.REL_LOW_RESET) == 0x00005502
+    assert model.weight_register(dict(reset, WSHIFT=7, REL_SHIFT=15), 15) == 0x0000FF07
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     failed = 0
