@@ -7,9 +7,41 @@ logic north of them. Its signals use M1 to M7 and its supply grid M8 and M9,
 so no wire of the chip can cross it. The chip's host-to-media buffer bus
 passes through it instead, by the pass-through. The block sustains one
 combined sample per core cycle. In the sustained workload simulation a sector
-of 36 windows took 37,659 core cycles from START to its last output beat and
-36,857 from its first output beat to its last, against limits of 37,888 and
-36,900.
+of 36 windows took 37,655 core cycles from START to its last output beat and
+36,856 from its first output beat to its last in release 1.1, against limits
+of 37,888 and 36,900.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the sector quality counts: two read-only registers,
+SECTOR_ERASURES at 0x0B and SECTOR_LOW_REL at 0x0C, and the field REL_LOW in
+bits 15:12 of WEIGHT (Batten-MRC interface, Registers and Sector quality
+counts). WEIGHT therefore reads 0x0000_5502 after reset, where release 1.0
+read 0x0000_0502. Nothing else changes for software.
+
+The counts were brought into the released layout by a functional ECO. No cell
+of release 1.0 moved, and the ports, pin shapes, pass-through pin order and
+outline are those of release 1.0, which the sign-off command compared with the
+released layout. The chip's floorplan and routing to the block need no change,
+but every view must be replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - GDS, LEF, netlist
+     - from the ECO layout; the LEF's pins and outline are unchanged
+   * - Liberty, SS and FF
+     - from the ECO layout, with the new paths behind ``cfg_rdata``
+   * - SPEF
+     - sign-off's own extraction at SS, TT and FF, one file for each corner
+   * - SDC
+     - one file for each mode and corner, with every port budget as a number
+       and no file sourced (Hand-off views)
+   * - Power table
+     - the three workloads on the ECO layout (Power)
 
 Clocks and resets
 -----------------
@@ -159,8 +191,9 @@ The block's static drop may be at most 3% per rail at full load, from its M9
 pins to its cells, with 2.0 mW for each active SRAM. The drop of the chip's
 grid up to these pins adds to it, so the chip's IR-drop budget must hold the
 block's 3% on top of its own grid's share. On the routed block, with the power
-of the sustained workload fed over the M9 pins, the block's own drop is 0.94%
-on ``VDD`` and 0.79% on ``VSS``. The block then draws 34.5 mW at TT. Both
+of the sustained workload fed over the M9 pins, the block's own drop in
+release 1.1 is 0.93% on ``VDD`` and 0.80% on ``VSS``. The block then draws
+33.2 mW at TT by sign-off's count. Both
 figures are estimates (SRAM timing view below).
 
 The table below gives the block's power in the sustained workload, two-read
@@ -170,7 +203,7 @@ and the activity of its run. The SRAMs are counted twice, by their
 typical-only model, which makes that figure an estimate, and at the
 specification's 2.0 mW for each active SRAM.
 
-.. include:: power_table.rst
+.. include:: power_table_1_1.rst
 
 Hand-off views
 --------------
@@ -179,7 +212,9 @@ Hand-off views
 ``build/views/``, checks each of them and fails if a check fails. It takes the
 layout from the flow's results unless ``VIEWS_SOURCE`` names another folder
 that holds a routed layout's final odb, def, gds and spef files.
-``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs.
+``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs. The
+sign-off build writes the views of release 1.1 into ``build/views11/`` and
+gathers the delivered files in ``build/handoff11/``.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +246,17 @@ that holds a routed layout's final odb, def, gds and spef files.
        taps, fillers and decaps
      - every cell linked, every port bit of the RTL
    * - SPEF
-     - ``batten_mrc.spef``
-     - parasitics extracted from the routed layout
-     - every driver that drives a load has parasitics
+     - ``batten_mrc_ss.spef``, ``batten_mrc_tt.spef``, ``batten_mrc_ff.spef``
+     - parasitics of each corner as sign-off extracted them
+     - read by the constraint check below
    * - SDC
-     - ``batten_mrc_func.sdc``, ``batten_mrc_shift.sdc``
-     - the constraints of the functional mode and of the scan shift mode
-     - each read on the netlist with its parasitics, with no warning and no
-       name that matches nothing
+     - ``batten_mrc_func_ss.sdc`` and the same for TT and FF, and for
+       ``shift``
+     - the constraints of the functional mode and of the scan shift mode at
+       one corner, every port budget written as a number
+     - each read alone into OpenSTA, with the netlist and the parasitics and
+       Liberty of its corner, reproduces sign-off's slack of every port path
+       and sign-off's delay at every port
    * - Pass-through pin order
      - ``pt_pin_order.txt``
      - edge, height and layer of every ``pt_in`` and ``pt_out`` bit
@@ -253,10 +291,24 @@ negative one, or on a port with no budget, no arc or a missing clock. The
 resets, which a maximum delay bounds, and ``scan_en``, which case analysis
 holds in both modes, have no budget.
 
-Both SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``),
-which places every port budget at the register nearest the mean clock arrival
-when the Tcl variable ``clock_tree_built`` is 1, and at the clock pin
-otherwise. The check reads them with ``clock_tree_built`` set to 1.
+Each constraint file stands alone and states its mode and corner. A port
+budget counts from the clock arrival at the block's register nearest the mean
+arrival of its clock at that corner, as sign-off counts it, so the file holds
+the budget plus that register's late arrival as the ``-max`` delay and its
+early arrival as the ``-min`` delay. The ``-min`` output delays are therefore
+negative. Each file must be used with the Liberty and parasitics of its own
+corner and with propagated clocks. ``make views-sdc`` writes the files from a
+sign-off run's parasitics, and ``make views-sdc-check`` reads each into
+OpenSTA in a fresh session and compares every port path's slack and every
+port delay with that sign-off run, within 0.5 ps. In release 1.0 the
+constraints sourced a Tcl file of the sign-off command instead, and the
+project's own constraints still do.
+
+With the kit's sequential Liberty as it stands, OpenSTA passes no clock edge
+through a clock gate whose ``SE`` is held at 1, so in the shift mode the gated
+registers are left untimed. Sign-off and the constraint check read copies of
+those libraries without the ``when`` condition of the gate's arcs. The chip
+team must do the same to time the shift mode.
 
 The block has no hardened partition inside it, so its sign-off timing is
 already flat.
@@ -274,18 +326,26 @@ and chain 8 on ``fabric_clk``, so no chain mixes clocks. Chain *n* runs from
    * - Chain
      - Clock
      - Flops
-   * - 0 to 6
+   * - 0 to 2, 5 and 6
      - ``core_clk``
-     - 1,022 each
+     - 971 each
+   * - 3
+     - ``core_clk``
+     - 1,012
+   * - 4
+     - ``core_clk``
+     - 975
    * - 7
      - ``core_clk``
-     - 1,019
+     - 964
    * - 8
      - ``fabric_clk``
      - 659
 
-The chains are stitched by location, so their lengths and order change with
-each placement. The flow writes the order of every chain to
+These are the chains of release 1.1. The ECO stitched its 45 new flops into
+chains 3 and 4, which held 971 flops each in release 1.0. The chains are
+stitched by location, so their lengths and order change with each
+placement. The flow writes the order of every chain to
 ``scan_chains.txt`` beside the routed layout, and the tester's chain
 description must be taken from the delivered layout. Each flop's scan input is
 driven by the inverted output of the flop before it, so a bit is inverted at
@@ -331,8 +391,10 @@ Known weaknesses
   other target is met.
 * Every figure that rests on the SRAM's typical view is an estimate (SRAM
   timing view above).
-* The constraints need the sign-off command's helper to place the port
-  budgets, so the chip's tools must be able to read ``/opt/signoff/sdc.tcl``.
+* The stand-alone constraints hold numbers for one layout and its
+  parasitics, so they are rebuilt with every layout. In the shift mode they
+  need the kit's sequential Liberty without the clock gate's ``when``
+  condition (Hand-off views).
 * The timing models leave out the exceptions that name a path by its end or
   by a point on it, so those paths are modelled tighter than they are.
 * The views check holds only setup in the SS model to the port budgets. Hold
@@ -347,6 +409,15 @@ Known weaknesses
 
 What was run
 ------------
+
+For release 1.1, the sign-off run with the record on the ECO layout passed
+every check but the rebuilt power table, whose committed copy was then
+written from the same build (Batten-MRC runs, Release 1.1 ECO). The views of
+the ECO layout were written and checked by ``make views`` into
+``build/views11``, the stand-alone constraints of both modes at SS, TT and FF
+reproduced that sign-off run's port slacks within 0.008 ps and its 9,504 port
+delays exactly, and the project's checks passed but for the two-read power
+ratio. The figures below are those of release 1.0.
 
 The timing, power and IR-drop figures above come from the sign-off run with
 the record on the closing layout, and the release build from a clean

@@ -187,6 +187,24 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 7 gcell edges on M6 after global routing
      - 0 markers outside the stock classes
      - as run F, the same DEF byte for byte
+   * - Release 1.1 ECO on the layout of release 1.0
+     - ``flow/results/asap7/batten_mrc/eco11``
+     - GDS
+     - the ECO's own repair on the sign-off parasitics of release 1.0
+     - 0
+     - 16 hold buffers on the changed nets
+     -
+     - 0 routing violations
+     - 542 cells added, 121 removed, none moved, 916 nets routed again
+   * - Sign-off of the ECO layout with the record
+     - ``signoff/eco``
+     - 29 checks passed, rebuilt power table not yet committed
+     - +26.0 ps (functional mode)
+     - 0
+     - +3.6 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - 8,002 um² of standard cells, 55,417 cells placed
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -196,8 +214,10 @@ for the router (Routing), and the whole sign-off of run D is recorded in First
 sign-off. The run with the record and the build from a clean checkout are in
 Sign-off with the record. Fixed outline and run F are in Closure after the
 power changes, the power attempts in Power ratios, and the surviving mutants
-in Surviving mutants, and the release build in Release 1.0.
+in Surviving mutants, and the release build in Release 1.0. The ECO of
+release 1.1 and its sign-off are in Release 1.1 ECO.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
-with ``--record``, and its record check compares later runs with it. It was
-last written by the sign-off of run F with the record.
+with ``--record``, and its record check compares later runs with it. Its rows of
+``batten_mrc`` were last written by the sign-off of run F with the record, and
+those of ``batten_mrc_eco`` by the sign-off of the ECO layout with the record.
