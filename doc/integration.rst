@@ -18,7 +18,9 @@ Release 1.1 adds the sector quality counts: two read-only registers,
 SECTOR_ERASURES at 0x0B and SECTOR_LOW_REL at 0x0C, and the field REL_LOW in
 bits 15:12 of WEIGHT (Batten-MRC interface, Registers and Sector quality
 counts). WEIGHT therefore reads 0x0000_5502 after reset, where release 1.0
-read 0x0000_0502. Nothing else changes for software.
+read 0x0000_0502. A write of WEIGHT now also sets REL_LOW, so software
+written for release 1.0, which writes 0 to bits 15:12, sets REL_LOW to 0, and
+SECTOR_LOW_REL then stays 0.
 
 The counts were brought into the released layout by a functional ECO. No cell
 of release 1.0 moved, and the ports, pin shapes, pass-through pin order and
@@ -42,6 +44,10 @@ but every view must be replaced:
        and no file sourced (Hand-off views)
    * - Power table
      - the three workloads on the ECO layout (Power)
+   * - Scan chain description
+     - ``batten_mrc_scan_chains.txt``, the order of every chain of the ECO
+       layout; chains 3 and 4 are longer and chain 3 no longer inverts (Scan
+       test)
 
 Clocks and resets
 -----------------
@@ -347,7 +353,8 @@ chains 3 and 4, which held 971 flops each in release 1.0. The chains are
 stitched by location, so their lengths and order change with each
 placement. The flow writes the order of every chain to
 ``scan_chains.txt`` beside the routed layout, and the tester's chain
-description must be taken from the delivered layout. Each flop's scan input is
+description must be taken from the delivered layout. Release 1.1 delivers it
+as ``batten_mrc_scan_chains.txt``. Each flop's scan input is
 driven by the inverted output of the flop before it, so a bit is inverted at
 each flop, and a chain of odd length returns its input inverted.
 

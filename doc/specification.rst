@@ -570,7 +570,10 @@ samples and rise to 3.4%, because the body of the four-read distribution
 starts there. A value of 5 thus marks the samples that lost a read or whose
 reads disagree, while a clean sector counts few. Reliability is Q >>
 REL_SHIFT, so a lower REL_SHIFT raises every reliability, and REL_LOW must
-then be raised with it, doubled for each step.
+then be raised with it, doubled for each step. The reset value suits REL_SHIFT 6, as
+the workload sets it. At REL_SHIFT's reset value of 5 every reliability is
+about doubled, so firmware that keeps REL_SHIFT at 5 should write REL_LOW as
+10 or 11.
 
 Clocks and resets
 -----------------

@@ -76,6 +76,30 @@ A missing input, tool or report section fails each of them too.
        ``fabric_clk is not a clock pin``, ``s_axis_tvalid misses its budget
        by 127.1 ps``, ``a library of the SS corner, not of FF``, a port not
        found)
+   * - stand-alone constraints (``make views-sdc-check``)
+     - the func SS file with the sample inputs' ``-max`` delay moved by 1 ps;
+       the shift FF file without its pass-through lines; the project's own
+       ``constraints/func.sdc``; a sign-off folder without its shift TT
+       timing
+     - fails on each (71 faults of 1.001 ps; 2,305 faults ``no stand-alone
+       set_input_delay -max pt_in[0]``; ``needs another file: source
+       /opt/signoff/sdc.tcl``; ``cannot read .../shift/TT/sta.tsv``)
+   * - ``scripts/eco_frozen.py``
+     - an empty list of removed cells
+     - ``lists no removed cell``, exit 1
+   * - equivalence of the ECO layout (``make eco-equivalence``)
+     - the routed netlist of release 1.0 against the patched RTL; an earlier
+       ECO layout whose copied adders drove one net from both outputs
+     - not equivalent, exit 1, first at ``cfg_rdata[12]``; netlist refused,
+       exit 3
+   * - model's quality counts
+     - the comparison with REL_LOW changed from at or below to below
+     - four model tests and the workload's quality file fail
+   * - patched testbench
+     - six RTL faults in the quality counts: ``<`` for ``<=``, no clear on
+       START, no reset, counting valid without ready, two read-mux entries
+       swapped, REL_LOW reset to 3
+     - each fails at least one run
 
 The equivalence run on the bad netlist reached no verdict rather than a
 counterexample, so it shows that the CI target fails on such a netlist, not

@@ -5,7 +5,8 @@ The sector quality counts were added to the released layout of release 1.0 by
 a functional ECO. ``eco/rtl.patch`` adds ``mrc_quality`` and the REL_LOW
 field and read paths in ``mrc_registers``. The patched copy of the RTL was
 synthesized with the release's own script into 48,525 cells and 8,465
-registers, against 47,960 and 8,420 for release 1.0. The released routed
+registers, against 47,960 and 8,420 for release 1.0, by the synthesis' own
+count (sign-off counts 48,518 cells, and 48,399 with buffers and ties aside). The released routed
 database was then edited in place by ``flow/eco/function.tcl`` (flow variant
 ``eco11``), with the 1.0 sign-off parasitics read for each corner.
 
@@ -43,9 +44,15 @@ changed endpoints:
 
 A matching support does not prove that a cone is unchanged, so the
 equivalence checks are the guard. Sign-off's equiv proved the ECO layout's
-netlist equal to the patched synthesis register by register and its rtl check
-compared it with the patched RTL, and eqcheck proved it equal to the patched
-RTL (EQUIVALENT, exit 0, 49 s).
+netlist equal to the patched synthesis register by register. Its rtl check
+proved 7,176 of the 8,472 registers equal to the patched RTL and left 1,296 of
+26,299 compare points to its random runs of 20,000 cycles, with ``scan_en`` at
+0, as in release 1.0. The project's equivalence checker proved the netlist
+equal to the patched RTL (EQUIVALENT, exit 0, 49 s).
+
+OpenROAD has no command that compares or copies netlists, so the comparison,
+the copies, the placement of the new cells and the stitch are the script's own
+Tcl over the database.
 
 The eleven registers of the serializer and the output were brought in because
 the comparison is structural. Their new cones are equivalent to the old ones,
@@ -104,17 +111,17 @@ Problems met on the way
 
 - The first patch added each beat's sums to the counts in the same cycle.
   Placed next to the counts, the path from the output register and REL_LOW
-  through the comparisons and adders missed setup at SS by about 480 ps after
-  repair. The beat's sums are now registered first and added a cycle later
+  through the comparisons and adders missed setup at SS by 483 ps after
+  repair, in a partial sign-off run of that version. The beat's sums are now registered first and added a cycle later
   (specification, Sector quality counts).
 - The first copy tied both outputs of a full or half adder to one net.
-  Sign-off's equiv failed on the counts and eqcheck refused the netlist (exit
-  3). Each output now has its own net.
+  Sign-off's equiv failed on the counts and the equivalence checker refused
+  the netlist (exit 3). Each output now has its own net.
 - New logic on the bare net of ``m_axis_tready`` failed the port buffer rule.
   Ports are now taken behind their buffer.
 - A new clock gate hung below a leaf buffer put ``u_quality.pending``, which
   samples ``m_axis_tready``, 75.7 ps from the mean arrival against 55.6 ps
-  allowed. New clock gates now hang one buffer above the leaf.
+  allowed, in a partial sign-off run of that version. New clock gates now hang one buffer above the leaf.
 
 Timing before and after
 -----------------------
@@ -136,15 +143,19 @@ mode and hold at FF in either mode:
      - +3.6 ps
 
 The setup loss is on paths of release 1.0 from ``u_registers.read_en[0]`` to
-``u_pass.mean``, whose source net gained the loads of the copied read mux. The
-new paths have at least 370 ps to spare at SS.
+``u_pass.mean``, whose source net gained the loads of the copied read mux.
+The ECO times the start nets on the sign-off parasitics of release 1.0, also
+those that gained loads, and repairs before its own routing, so its timing
+reports before and after the edit are the same (setup +47.5 ps at SS, hold
++5.7 ps at FF). The 25 ps lost on that path was first seen by sign-off.
 
 Sign-off
 --------
 
-The sign-off run with the record (``signoff run signoff/batten_mrc_eco.toml
---record``) on this layout, in the worked tree, before the rebuilt power table
-of release 1.1 was committed:
+Lines of the log of the sign-off run with the record (``signoff run
+signoff/batten_mrc_eco.toml --record``) on this layout, in the working tree,
+before the rebuilt power table of release 1.1 was committed, with the item
+texts of clocks, ir and goals taken from its report:
 
 .. code-block:: text
 

@@ -60,7 +60,7 @@ and are estimates.
 | Sector of 36 windows, START to last beat | at most 37,888 cycles | 37,655 | 37,657 | testbench, workload |
 | First to last output beat | at most 36,900 cycles | 36,856 | 36,856 | testbench, workload |
 | Tentative decision to branch metric | at most 20 cycles | 15 | 15 | testbench, workload |
-| Cells | about 50,000 | 48,399 synthesized (buffers and ties aside), 55,417 placed | 47,819 and 55,003 | sign-off size and placement |
+| Cells | about 50,000 | 48,399 synthesized (buffers and ties aside), 55,417 placed | 47,819 and 54,996 | sign-off size and placement |
 | ECO | no released cell moved, at most 800 cells added | 0 moved, 542 added | | sign-off frozen and goals |
 | SLVT share | at most 25% of cells | 4.8% | 4.8% | `make vt_share`, final netlist |
 | Gated flip-flops | at least 90% of the block's own | 99.6% of 7,889 | 99.6% of 7,844 | `make gated_share`, final netlist |
@@ -174,10 +174,17 @@ Known weaknesses:
   eleven registers of the serializer and the output whose RTL is unchanged,
   and a cone with the same support but another function would be missed;
   the equivalence checks are the guard (runs/eco.rst).
-- Extra mutant draws on the patched design (seeds 2 and 3) left survivors
-  outside the change: sequencer, input error clear, detector clears, the
+- Extra mutant draws on the patched design, with seeds 2 and 3 in partial
+  sign-off runs, left survivors outside the change: in the sequencer
+  (`body_write`, `combine_done`), the input's `err_last` clear, the
+  detector's `depth_32`, `tent_pending` and path-metric clear, the
   pass-through widening and a synchronizer. They are weaknesses of the
-  release 1.0 bench that no default draw shows.
+  release 1.0 bench that the default draw does not show, and they have no
+  better test yet. Each draw's one mutant in `mrc_quality` was caught.
+- The ECO times the start nets on the sign-off parasitics of release 1.0 and
+  repairs before its own routing, so its own timing cannot see loads that it
+  adds to old nets. The 25 ps of setup lost from `u_registers.read_en[0]` to
+  `u_pass.mean` was first seen by sign-off (runs/eco.rst).
 
 ## Use
 
