@@ -69,7 +69,7 @@ eco-bench: $(ECO_STAMP)
 include tools/eco_layout.mk
 
 # hand-off of release 1.1: the views, the stand-alone constraints of each mode and corner checked
-# against the sign-off run, and sign-off's own extraction of each corner
+# against the sign-off run, sign-off's own extraction of each corner and the scan chains' order
 ECO_HANDOFF_DIR := build/handoff11
 ECO_HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v pt_pin_order.txt power_table.rst \
     $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).sdc))
@@ -80,6 +80,7 @@ eco-handoff:
 	rm -rf $(ECO_HANDOFF_DIR)
 	mkdir -p $(ECO_HANDOFF_DIR)
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(ECO_HANDOFF_VIEWS)) $(ECO_HANDOFF_DIR)/
+	cp $(ECO_LAYOUT_RESULTS)/scan_chains.txt $(ECO_HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	for corner in SS TT FF; do \
 	    cp $(SIGNOFF_OUT)/eco/parasitics/$$corner.spef $(ECO_HANDOFF_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
 	done

@@ -3,19 +3,8 @@
 # edits a copy of 6_final.odb, and the flow's final report and GDS merge follow.
 ECO_LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/eco11
 ECO_LAYOUT_SPEF := build/signoff/timing/parasitics
-# Only ends that the edit touches can be repaired, so hold is padded to the flow's own margin.
-ECO_LAYOUT_SETUP_MARGIN ?= 5
-ECO_LAYOUT_HOLD_MARGIN ?= 3
-# The scan outputs are tied off in the patched netlist and driven by the chains in the database.
-ECO_LAYOUT_FREE_PORTS ?= scan_out
-# Registers whose cone changed although its support did not, named here with the reason. None is
-# known: the equivalence check of sign-off finds any that the comparison misses.
-ECO_LAYOUT_EXTRA_REGISTERS ?=
-ECO_LAYOUT_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
-# New cells pull each other four times as hard as they are pulled by start cells. With equal
-# weights the counters' adders spread out between their far sources, and their path was 0.24 ns
-# longer before repair.
-ECO_LAYOUT_PLACE_PULL ?= 4
+# The ECO's own settings are layout settings and stand in flow/eco/config.mk.
+include flow/eco/config.mk
 ECO_LAYOUT_MAKE := $(LAYOUT_MAKE) FLOW_VARIANT=eco11 \
     ECO_SPEF="slow $(abspath $(ECO_LAYOUT_SPEF))/SS.spef fast $(abspath $(ECO_LAYOUT_SPEF))/FF.spef" \
     ECO_SETUP_MARGIN=$(ECO_LAYOUT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_LAYOUT_HOLD_MARGIN) \
@@ -30,7 +19,7 @@ $(ECO_LAYOUT_SPEF)/SS.spef: $(LAYOUT_RESULTS)/6_final.gds
 eco-layout: $(ECO_LAYOUT_RESULTS)/6_final.gds
 
 $(ECO_LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.gds $(ECO_NETLIST) $(ECO_LAYOUT_SPEF)/SS.spef \
-        flow/eco/netlist.tcl flow/eco/function.tcl
+        flow/eco/netlist.tcl flow/eco/function.tcl flow/eco/config.mk
 	rm -rf $(ECO_LAYOUT_RESULTS) $(LAYOUT_WORK)/logs/asap7/$(TOP)/eco11 $(LAYOUT_WORK)/reports/asap7/$(TOP)/eco11
 	mkdir -p $(ECO_LAYOUT_RESULTS)
 	cp $(ECO_NETLIST) $(ECO_LAYOUT_RESULTS)/eco_synth.v
