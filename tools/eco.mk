@@ -56,7 +56,8 @@ signoff-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/eco || echo "signoff run" >> $(ECO_FAILURES)
 	$(MAKE) --no-print-directory eco-handoff || echo "stand-alone constraints" >> $(ECO_FAILURES)
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS_VARIABLES) || echo checks >> $(ECO_FAILURES)
-	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_THREADS=4 || echo equivalence >> $(ECO_FAILURES)
+	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_THREADS=4 ECO_LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics \
+	    || echo equivalence >> $(ECO_FAILURES)
 	$(MAKE) --no-print-directory scan_shift SCAN_RESULTS=$(ECO_LAYOUT_RESULTS) SCAN_DIR=$(ECO_SCAN_DIR) \
 	    RTL="$$(echo $(ECO_SRC)/rtl/*.v)" || echo scan_shift >> $(ECO_FAILURES)
 	@if [ -s $(ECO_FAILURES) ]; then echo "signoff-eco: failed: $$(paste -sd, $(ECO_FAILURES))"; exit 1; fi
