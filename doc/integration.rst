@@ -419,7 +419,10 @@ What was run
 
 For release 1.1, the sign-off run with the record on the ECO layout passed
 every check but the rebuilt power table, whose committed copy was then
-written from the same build (Batten-MRC runs, Release 1.1 ECO). The views of
+written from the same build (Batten-MRC runs, Release 1.1 ECO). The build of
+the release commit from a clean checkout rebuilt the same ECO layout and
+gave SIGNOFF PASS with the record, the rebuilt files and the [frozen] table
+compared (Batten-MRC runs, Release 1.1). The views of
 the ECO layout were written and checked by ``make views`` into
 ``build/views11``, the stand-alone constraints of both modes at SS, TT and FF
 reproduced that sign-off run's port slacks within 0.008 ps and its 9,504 port

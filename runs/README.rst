@@ -205,6 +205,16 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - 8,002 um² of standard cells, 55,417 cells placed
+   * - ``make signoff`` from a clean checkout of commit 8b76c30, release 1.1
+     - ``release11``
+     - release 1.0 rebuilt with SIGNOFF PASS, then the ECO, its views and
+       SIGNOFF PASS on the ECO configuration with the record compared
+     - +26.0 ps (functional mode)
+     - 0
+     - +3.6 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - as the ECO run, the same DEF byte for byte
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -215,7 +225,8 @@ sign-off. The run with the record and the build from a clean checkout are in
 Sign-off with the record. Fixed outline and run F are in Closure after the
 power changes, the power attempts in Power ratios, and the surviving mutants
 in Surviving mutants, and the release build in Release 1.0. The ECO of
-release 1.1 and its sign-off are in Release 1.1 ECO.
+release 1.1 and its sign-off are in Release 1.1 ECO, and its release build in
+Release 1.1.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of

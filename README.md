@@ -44,11 +44,16 @@ number, and reproduce sign-off's port slacks within 0.01 ps. The chip team
 replaces every view, while pins and outline stay as in release 1.0
 (doc/integration.rst, Release 1.1).
 
-Figures of release 1.1 come from the sign-off run with the record on the ECO
-layout and the project's checks in the same build (runs/eco.rst); those of
-release 1.0 from the clean-checkout build of commit `81296e8`
-(runs/release.rst). Power and IR drop rest on the SRAM's typical-only model
-and are estimates.
+Release 1.1 is commit `8b76c30`. `make signoff` on a clean checkout of it,
+with an empty `build/`, rebuilt release 1.0 and gave SIGNOFF PASS on its
+configuration (29 checks, the record compared), then applied the ECO and gave
+SIGNOFF PASS on the ECO configuration: 30 checks, with the [frozen] table,
+the ECO's goals, the record and the rebuilt pin order, power table and
+[frozen] exceptions compared (runs/release_1_1.rst). The release 1.1 column
+below is that run's, and equals the sign-off run with the record on the same
+ECO layout (runs/eco.rst); the release 1.0 column is the clean-checkout build
+of commit `81296e8` (runs/release.rst). Power and IR drop rest on the SRAM's
+typical-only model and are estimates.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
@@ -86,8 +91,9 @@ leakage at both corners, and the power at the specification's 2.0 mW for
 each active SRAM.
 
 Release 1.1 is not signed off: two-read recovery takes 87.4% of full-load
-standard-cell power against the specification's 65%. Every other check of
-the sign-off command and of the project passes on the ECO layout.
+standard-cell power against the specification's 65%. Every check of the
+sign-off command and every other check of the project passes on the ECO
+layout, so `make signoff` fails on that ratio alone.
 
 ## Release 1.0
 
@@ -181,6 +187,12 @@ Known weaknesses:
   pass-through widening and a synchronizer. They are weaknesses of the
   release 1.0 bench that the default draw does not show, and they have no
   better test yet. Each draw's one mutant in `mrc_quality` was caught.
+- In the clean-checkout build of release 1.1, the equivalence step reran the
+  timing groups of the release 1.0 sign-off and redid the ECO, because its
+  prerequisites named another parasitics folder; the redone layout equals the
+  first byte for byte (runs/release_1_1.rst). `tools/eco.mk` passes the same
+  folder to that step since, a change made after the release commit and not
+  yet run from a clean checkout.
 - The ECO times the start nets on the sign-off parasitics of release 1.0 and
   repairs before its own routing, so its own timing cannot see loads that it
   adds to old nets. The 25 ps of setup lost from `u_registers.read_en[0]` to
