@@ -25,6 +25,7 @@
     "rtl/mrc_whiten.v",
     "rtl/mrc_viterbi.v",
     "rtl/mrc_output.v",
+    "rtl/mrc_quality.v",
     "rtl/batten_mrc.v"
   ],
   "inc": [],
@@ -73,7 +74,8 @@
       "+test=boundary",
       "+test=sectors",
       "+test=erased",
-      "+test=stream_errors"
+      "+test=stream_errors",
+      "+test=quality"
     ]
   },
   "spec": "doc/specification.rst",

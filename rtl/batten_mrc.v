@@ -76,6 +76,9 @@ module batten_mrc #(
   wire [3:0]            guard;
   wire [2:0]            wshift;
   wire [3:0]            rel_shift;
+  wire [3:0]            rel_low;
+  wire [15:0]           sector_erasures;
+  wire [15:0]           sector_low_rel;
   wire [9:0]            err_thr;
   wire [3:0]            step_up;
   wire [3:0]            step_down;
@@ -138,6 +141,8 @@ module batten_mrc #(
     .ev_err_last    (err_last),
     .ev_err_overrun (err_overrun),
     .scale_acc      (scale_acc),
+    .sector_erasures (sector_erasures),
+    .sector_low_rel (sector_low_rel),
     .acc_rdata      (acc_rdata),
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
@@ -149,6 +154,7 @@ module batten_mrc #(
     .guard          (guard),
     .wshift         (wshift),
     .rel_shift      (rel_shift),
+    .rel_low        (rel_low),
     .err_thr        (err_thr),
     .step_up        (step_up),
     .step_down      (step_down),
@@ -474,6 +480,19 @@ module batten_mrc #(
     .last_accepted (last_accepted),
     .close_done    (close_done),
     .sector_formed (sector_formed)
+  );
+
+  // sector quality counts of the accepted output beats
+  mrc_quality u_quality (
+    .clk      (core_clk),
+    .rst      (rst),
+    .clear    (start),
+    .scan_en  (scan_en),
+    .accept   (m_axis_tvalid & m_axis_tready),
+    .beat     (m_axis_tdata),
+    .rel_low  (rel_low),
+    .erasures (sector_erasures),
+    .low_rel  (sector_low_rel)
   );
 
 endmodule

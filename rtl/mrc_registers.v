@@ -21,6 +21,8 @@ module mrc_registers #(
   input  wire                  ev_err_last,
   input  wire                  ev_err_overrun,
   input  wire [10*N_READS-1:0] scale_acc,
+  input  wire [15:0]           sector_erasures,
+  input  wire [15:0]           sector_low_rel,
 
   // commands
   output wire                  cmd_start,
@@ -35,6 +37,7 @@ module mrc_registers #(
   output reg  [3:0]            guard,
   output reg  [2:0]            wshift,
   output reg  [3:0]            rel_shift,
+  output reg  [3:0]            rel_low,
   output reg  [9:0]            err_thr,
   output reg  [3:0]            step_up,
   output reg  [3:0]            step_down,
@@ -63,6 +66,8 @@ module mrc_registers #(
   localparam [7:0] ADDR_PR_TARGET = 8'h08;
   localparam [7:0] ADDR_DET_TARGET0 = 8'h09;
   localparam [7:0] ADDR_DET_TARGET1 = 8'h0A;
+  localparam [7:0] ADDR_SECTOR_ERASURES = 8'h0B;
+  localparam [7:0] ADDR_SECTOR_LOW_REL = 8'h0C;
   localparam [7:0] ADDR_SCALE = 8'h10;
   localparam [31:0] ID_VALUE = 32'h4D524300 | N_READS;
 
@@ -192,9 +197,11 @@ module mrc_registers #(
     if (rst) begin
       wshift <= 3'd2;
       rel_shift <= 4'd5;
+      rel_low <= 4'd5;
     end else if (write_weight) begin
       wshift <= acc_wdata[2:0];
       rel_shift <= acc_wdata[11:8];
+      rel_low <= acc_wdata[15:12];
     end
 
   // ADAPT
@@ -335,12 +342,14 @@ module mrc_registers #(
       ADDR_STATUS: read_value = {11'd0, err_config, err_start, err_overrun, err_last, err_read, 6'd0, aborted, done, 6'd0, discard, busy};
       ADDR_CONFIG: read_value = {14'd0, depth_sel, 2'd0, windows, {(8-N_READS){1'b0}}, read_en};
       ADDR_SCAN: read_value = {guard, drop_thr, 5'd0, ta_thr};
-      ADDR_WEIGHT: read_value = {20'd0, rel_shift, 5'd0, wshift};
+      ADDR_WEIGHT: read_value = {16'd0, rel_low, rel_shift, 5'd0, wshift};
       ADDR_ADAPT: read_value = {4'd0, scale_init, 4'd0, step_down, step_up, 2'd0, err_thr};
       ADDR_WHITEN: read_value = {8'd0, wc2, wc1, wc0};
       ADDR_PR_TARGET: read_value = {8'd0, pr2, pr1, pr0};
       ADDR_DET_TARGET0: read_value = {2'd0, h3, 2'd0, h2, 2'd0, h1, 2'd0, h0};
       ADDR_DET_TARGET1: read_value = {26'd0, h4};
+      ADDR_SECTOR_ERASURES: read_value = {16'd0, sector_erasures};
+      ADDR_SECTOR_LOW_REL: read_value = {16'd0, sector_low_rel};
       default: read_value = {22'd0, scale_value};
     endcase
   end
