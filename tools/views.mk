@@ -157,6 +157,6 @@ signoff:
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    || echo checks >> $(SIGNOFF_FAILURES)
 	$(if $(SCAN_NETLIST),$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(SIGNOFF_FAILURES))
-	$(MAKE) --no-print-directory $(STAMPED) signoff-eco || echo "release 1.1" >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "signoff: views, sign-off command and checks passed"

@@ -65,3 +65,21 @@ $(VIEWS_CHECK_DIR)/port_slack.pass: $(VIEWS_SDC_SLACKS) $(VIEWS_SDC_SIGNOFF)/rep
 	    --modes $(VIEWS_MODES) --corners $(VIEWS_SDC_CORNERS) --tolerance-ps $(VIEWS_SDC_TOLERANCE_PS) \
 	    --table $(VIEWS_CHECK_DIR)/port_slack.txt
 	@touch $@
+
+# hand-off: the views, the stand-alone constraints of each mode and corner checked against the
+# sign-off run, sign-off's own extraction of each corner and the scan chains' order
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v pt_pin_order.txt power_table.rst \
+    $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).sdc))
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory views-sdc-check
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	cp $(VIEWS_SOURCE)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	for corner in $(VIEWS_SDC_CORNERS); do \
+	    cp $(VIEWS_SDC_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
