@@ -21,8 +21,6 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/views.mk
-include tools/eco.mk
-include tools/eco_equiv.mk
 
 .PHONY: all synth place cts route final ci ci-flow images check-floorplan clean-flow
 
@@ -113,7 +111,7 @@ signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
 # the test command of continuous integration
-ci: model-test cases-check bench eco-bench ci-flow
+ci: model-test cases-check bench ci-flow
 	$(MAKE) --no-print-directory $(CI_VARIABLES) early
 
 clean-flow:
