@@ -17,6 +17,25 @@ README_PICTURE=doc/images/batten_mrc_1_1.png` from the routed layout of
 release 1.1, the ECO layout below; `doc/images/batten_mrc.png` is that of
 release 1.0.
 
+## Release 1.2
+
+Release 1.2 implements the block again from synthesis, with the sector
+quality counts of release 1.1 in `rtl/`, to recover power and area in its
+layout and to place spare cells for a metal-only ECO. Its RTL is frozen at
+commit `9f2f1dc`, which folds the quality counts of release 1.1 into `rtl/`
+(one module per file) and runs all twelve runs of the release 1.1 testbench
+on the RTL. After the freeze an RTL change needs a reason from the power
+breakdown or a failing report, recorded in runs/. `make signoff` builds
+release 1.2.
+
+## Building a release
+
+| Release | Commit | Command on a clean checkout with an empty `build/` |
+|---|---|---|
+| 1.2 | this branch | `make signoff` |
+| 1.1 | `8b76c30` | `git checkout 8b76c30 && make signoff` (builds release 1.0, then its ECO) |
+| 1.0 | `81296e8` | `git checkout 81296e8 && make signoff` |
+
 ## Release 1.1
 
 Release 1.1 adds the sector quality counts, which firmware reads after each
