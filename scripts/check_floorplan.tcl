@@ -381,6 +381,20 @@ dict for {chain entry} $chains {
         }
     }
 }
+
+# balance of the core_clk chains
+# A shift takes as many cycles as the longest chain has flops, so the core_clk chains are held
+# within 2% of each other.
+set core_lengths {}
+dict for {chain entry} $chains {
+    if {[lindex $entry 0] eq "core_clk"} { lappend core_lengths [lindex $entry 1] }
+}
+if {[llength $core_lengths]} {
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    if {$longest > 1.02 * $shortest} { fault "core_clk chains run from $shortest to $longest flops, more than 2% apart" }
+    puts "check_floorplan: core_clk chains of $shortest to $longest flops"
+}
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$unchained} { fault "$unchained scan flops are in no chain" }
 if {![dict size $scan_flops]} { fault "the design has no scan flops" }
