@@ -18,8 +18,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin, and scan flops enter only through the swap. The platform's list is
-# replaced, so its own entries are repeated.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# replaced, so its own entries are repeated, except that the HB delay cells are let through for
+# hold repair: an HB1 takes less power than the BUFx2 and BUFx4 that padded hold before.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
+    M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
 # The outline was sized at RTL freeze: the synthesized cells (6,860 um2) and the seven SRAMs
