@@ -47,7 +47,8 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)/floorplan_done.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# A denser placement shortens the data wires, whose switching is part of the block's power.
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
