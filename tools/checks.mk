@@ -15,9 +15,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk
 
 STA_RUN = NETLIST=$(CHECKS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks power_ratios gated_share vt_share reset_xcheck
+.PHONY: checks power_ratios gated_share vt_share reset_xcheck release_targets
 
-checks: power_ratios gated_share vt_share reset_xcheck
+checks: power_ratios gated_share vt_share reset_xcheck release_targets
 
 # standard-cell power of three workloads, each over its own window
 POWER_DIR := $(CHECKS_DIR)/power
@@ -32,6 +32,11 @@ POWER_REPORTS := $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/tw
 
 power_ratios: $(POWER_REPORTS) scripts/power_ratios.py
 	$(PYTHON) scripts/power_ratios.py $(POWER_REPORTS)
+
+# release 1.2: full-load cell power, two-read share and hold buffers of the netlist
+release_targets: $(POWER_DIR)/workload.txt $(POWER_DIR)/tworead.txt $(CHECKS_NETLIST) scripts/release_targets.py
+	$(PYTHON) scripts/release_targets.py --workload $(POWER_DIR)/workload.txt --tworead $(POWER_DIR)/tworead.txt \
+	    --netlist $(CHECKS_NETLIST)
 
 $(POWER_DIR)/activity_top.v: $(CHECKS_NETLIST) scripts/activity.py
 	@mkdir -p $(@D)

@@ -16,7 +16,7 @@ VIEWS_PIN_ORDER := doc/pt_pin_order.txt
 VIEWS_MODES := func shift
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef $(VIEWS_MODES:%=_%.sdc)) \
-    $(VIEWS_DIR)/pt_pin_order.txt
+    $(VIEWS_DIR)/pt_pin_order.txt $(VIEWS_DIR)/pin_table.txt
 VIEW_CHECKS := $(addprefix $(VIEWS_CHECK_DIR)/,gds.pass lef.pass liberty.pass $(VIEWS_MODES:%=netlist_%.pass))
 
 .PHONY: views
@@ -68,6 +68,15 @@ $(VIEWS_DIR)/pt_pin_order.txt: $(VIEWS_SOURCE)/6_final.def flow/views/pin_order.
 	    $(LAYOUT) -threads $(VIEWS_THREADS) -exit flow/views/pin_order.tcl \
 	    > $(VIEWS_CHECK_DIR)/pin_order.log 2>&1 || { tail -5 $(VIEWS_CHECK_DIR)/pin_order.log; exit 1; }
 	@grep "^pin_order" $(VIEWS_CHECK_DIR)/pin_order.log
+	mv $@.tmp $@
+
+# outline and every pin shape, which sign-off holds to the committed table of release 1.1
+$(VIEWS_DIR)/pin_table.txt: $(VIEWS_SOURCE)/6_final.def flow/views/pin_table.tcl
+	@mkdir -p $(@D) $(VIEWS_CHECK_DIR)
+	VIEWS_LEFS="$(KIT_LEFS)" VIEWS_DEF=$< VIEWS_OUT=$@.tmp \
+	    $(LAYOUT) -threads $(VIEWS_THREADS) -exit flow/views/pin_table.tcl \
+	    > $(VIEWS_CHECK_DIR)/pin_table.log 2>&1 || { tail -5 $(VIEWS_CHECK_DIR)/pin_table.log; exit 1; }
+	@grep "^pin_table" $(VIEWS_CHECK_DIR)/pin_table.log
 	mv $@.tmp $@
 
 # checks of the views
