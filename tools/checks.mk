@@ -25,12 +25,15 @@ POWER_WINDOW_workload := sector_start_ns sector_end_ns
 POWER_WINDOW_tworead := sector_start_ns sector_end_ns
 POWER_WINDOW_idle := idle_start_ns idle_end_ns
 POWER_REPORTS := $(POWER_DIR)/workload.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/tworead.txt
+POWER_BREAKDOWNS := $(POWER_DIR)/workload.breakdown.txt $(POWER_DIR)/tworead.breakdown.txt
 
-# The dumps are large, so they go once the power is reported. The simulation logs stay.
+# The dumps are large, so they go at the end of the make run that made them. The simulation logs stay.
+# Every target that makes the dumps of the full-load and two-read runs also takes their power
+# breakdowns, so that no later run simulates again for them.
 .INTERMEDIATE: $(foreach run,workload idle tworead,$(POWER_DIR)/$(run).dump.vcd $(POWER_DIR)/$(run).vcd)
 .SECONDARY: $(foreach run,workload idle tworead,$(POWER_DIR)/$(run).sim.log)
 
-power_ratios: $(POWER_REPORTS) scripts/power_ratios.py
+power_ratios: $(POWER_REPORTS) $(POWER_BREAKDOWNS) scripts/power_ratios.py
 	$(PYTHON) scripts/power_ratios.py $(POWER_REPORTS)
 
 # release 1.2: full-load cell power, two-read share and hold buffers of the netlist
@@ -64,8 +67,24 @@ POWER_TABLE := $(CHECKS_DIR)/power_table.rst
 POWER_TABLE_REPORTS := $(foreach corner,txt ss.txt,$(foreach run,workload tworead idle,$(POWER_DIR)/$(run).$(corner)))
 .PHONY: power_table
 power_table: $(POWER_TABLE)
-$(POWER_TABLE): $(POWER_TABLE_REPORTS) scripts/power_table.py
+$(POWER_TABLE): $(POWER_TABLE_REPORTS) $(POWER_BREAKDOWNS) scripts/power_table.py
 	$(PYTHON) scripts/power_table.py $(POWER_TABLE_REPORTS) > $@ || { rm -f $@; exit 1; }
+
+# standard-cell power by item at the typical corner
+# A layout changed by the ECO lists the cells that it copied in, with their synthesized names.
+POWER_ECO_CELLS ?= $(wildcard $(dir $(CHECKS_NETLIST))eco_cells.txt)
+POWER_BREAKDOWN_TABLE := $(CHECKS_DIR)/power_breakdown.rst
+.PHONY: power_breakdown
+power_breakdown: $(POWER_BREAKDOWN_TABLE)
+$(POWER_BREAKDOWN_TABLE): $(POWER_BREAKDOWNS) scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWNS) > $@ || { rm -f $@; exit 1; }
+
+$(POWER_DIR)/%.breakdown.txt: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.txt scripts/power_breakdown.tcl scripts/read_netlist.tcl \
+        constraints/func.sdc $(POWER_ECO_CELLS)
+	WORKLOAD=$* SDC=constraints/func.sdc SPEF=$(CHECKS_SPEF) VCD=$< VCD_SCOPE=activity_top/bench/dut \
+	    POWER_REPORT=$(POWER_DIR)/$*.txt ECO_CELLS=$(POWER_ECO_CELLS) $(STA_RUN) scripts/power_breakdown.tcl \
+	    > $(POWER_DIR)/$*.breakdown.log 2>&1 || { grep -v '^Warning' $(POWER_DIR)/$*.breakdown.log | tail -5; exit 1; }
+	{ cat $(POWER_DIR)/$*.cut.log; grep -E '^(BREAKDOWN|TOTAL|CELLS|DETAIL|CLOCK) ' $(POWER_DIR)/$*.breakdown.log; } > $@
 
 # clock gating and Vt mix of the netlist
 gated_share: $(CHECKS_NETLIST) scripts/gated_share.tcl scripts/read_netlist.tcl
