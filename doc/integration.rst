@@ -380,6 +380,222 @@ gates are open and their enables come from flops that are shifting, so they
 may be written at random, and a pattern must take their outputs at capture as
 unknown.
 
+Spare cells
+-----------
+
+The block holds 480 spare cells, about 1% of its 48,525 synthesized cells, so
+that a later functional change can be made in metal alone. They stand in 22
+groups. Eighteen groups of 16 lie on a grid of six columns and three rows over
+the logic north of the SRAM row, and four groups of 48 lie at the centres that
+the registers, the sequencer, the output and the sector quality counts had at
+global placement, since a change most likely touches these units. The SRAM
+channels and the pass-through fences hold no spares. The grid's groups are
+31.8 um apart from west to east and 25.0 um from south to north, the first
+centred at (22.4, 63.0) um. The unit groups are centred at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Centre (um)
+   * - ``registers``
+     - ``u_registers``
+     - (95.5, 103.6)
+   * - ``sequencer``
+     - ``u_sequencer``
+     - (102.5, 90.4)
+   * - ``output``
+     - ``u_output``
+     - (149.9, 82.4)
+   * - ``quality``
+     - ``u_quality``
+     - (109.7, 101.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Grid group
+     - Unit group
+     - In all
+   * - ``nand``
+     - NAND2x1_ASAP7_75t_L
+     - 3
+     - 9
+     - 90
+   * - ``nor``
+     - NOR2x1_ASAP7_75t_L
+     - 3
+     - 9
+     - 90
+   * - ``inv``
+     - INVx1_ASAP7_75t_L, INVx2_ASAP7_75t_L
+     - 2, 1
+     - 5, 2
+     - 56, 26
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 2
+     - 6
+     - 60
+   * - ``andor``
+     - AO22x1_ASAP7_75t_L
+     - 2
+     - 6
+     - 60
+   * - ``xor``
+     - XOR2x1_ASAP7_75t_L
+     - 1
+     - 5
+     - 38
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - 4
+     - 34
+   * - ``gate``
+     - ICGx1_ASAP7_75t_L
+     - 1
+     - 2
+     - 26
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_L
+     - 2
+     - 6
+     - 60
+
+The kit has no two-input multiplexer. An AO22x1 with an inverter on its
+select serves as one. Every spare is LVT and is named ``spare_GROUP_KINDn``,
+where GROUP is ``registers``, ``sequencer``, ``output``, ``quality`` or
+``cCrR`` for grid column C (0 at the west) and row R (0 at the south), for
+example ``spare_sequencer_nand4`` or ``spare_c2r1_flop0``. Every input is
+tied low to the group's tie cell ``spare_GROUP_tieN`` on the net
+``spare_GROUP_lowN``, one tie for each eight spares, and every output is
+open. The spares are made after global placement and are FIXED on their rows
+before detailed placement, so the placer works around them. The
+combinational spares, the tie cells and the tie nets are dont_touch, so
+repair neither sizes nor removes them. Spare flops and clock gates are not,
+because the tree builder stops on a dont_touch flop. Their clock pins are
+tied, so they join no clock tree, no scan chain and no timed path.
+
+On the routed layout the spares, ties included, take 60.4 um2, 0.75% of the
+8,073 um2 of standard cells. By OpenSTA on their tied inputs they leak
+0.545 uW at TT and 4.87 uW at SS, against 77.5 uW and 685.5 uW for all
+standard cells. Their leakage stays in every power figure. Some of the
+project's checks leave them out, each for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What is left out
+     - Reason
+   * - floorplan and scan chain checks
+     - spare flops with a tied clock pin
+     - they join no chain until a change clocks them, and are held to the
+       chains from then on
+   * - gated share
+     - spare flops with a tied clock pin
+     - the change that uses one decides its gate, and it is counted from then
+       on
+   * - Vt mix
+     - all spares
+     - they are LVT and serve no path, so they would only lower the SLVT share
+   * - constraint check
+     - unclocked clock pins of spare flops
+     - they are the only unclocked registers allowed
+
+``scripts/spare_cells.py`` lists the spares of a DEF, one a line, with group,
+kind, master, place and state (free, used or tie), and gives the totals by
+master and by group. Given the DEF of global placement with ``--placed``, it
+fails if a spare has moved, changed its master or gone. It also fails on a
+spare that is not FIXED and on a free spare with an open input or an input
+off its tie net::
+
+    python3 scripts/spare_cells.py build/flow/results/asap7/batten_mrc/base/6_final.def \
+        --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        --placed build/flow/results/asap7/batten_mrc/base/3_3_place_gp.def --list spare_cells.tsv
+
+``scripts/spare_leakage.tcl`` gives their leakage at one corner, in OpenSTA
+with ``NETLIST`` and ``CHECK_CORNER`` set.
+
+A metal-only change uses the free spares nearest to the logic that it
+changes:
+
+1. Clear dont_touch on each chosen spare and on its tie net, since the
+   database refuses to connect either while it is set.
+2. Move the inputs that the change needs from the tie net to their new nets,
+   and connect the output. Unused inputs stay on the tie.
+3. A spare flop takes its clock from the leaf clock net of the registers
+   beside it or from a spare clock gate, and ``scan_en`` on its ``SE``. The
+   SDFHx1 has only the inverted output ``QN``. A spare clock gate takes
+   ``scan_en`` on its ``SE``, like every other gate. Full scan is required,
+   so a spare flop that is put to use is stitched into a chain of its clock,
+   and the scan chain description changes with it.
+4. Only the changed nets are routed again, by incremental global routing and
+   detailed routing. The change's own sign-off configuration can hold the
+   cells to the released layout with ``base_layers`` in its [frozen] table.
+
+After the change the list shows the spares in use as used.
+
+The figures above come from the flow run that introduced the spares, from
+the synthesized netlist of 48,525 cells to the GDS. On that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equivalence of the netlist after global placement with the RTL
+     - equivalent, spares included, with registers free
+   * - sign-off equiv, lvs and drc on the routed layout
+     - passed, spare flops and clock gates included
+   * - sign-off structure and placement on the routed layout
+     - passed
+   * - early sign-off on the DEF of global placement
+     - SIGNOFF PARTIAL, its four checks passed
+   * - floorplan, constraint and layout checks
+     - passed
+   * - scan shift simulation of the routed netlist
+     - passed, nine chains
+   * - gated share and Vt mix of the routed netlist
+     - passed, 99.6% gated and 4.2% SLVT
+   * - spare cell list against the DEF of global placement
+     - passed, no spare moved, resized or removed
+
+The sign-off DRC deck runs on 59 of the die's 294 windows of 10 um. Its run
+and a second draw (``--seed 2``) together held 14 of the 22 groups, about 360
+of the 540 spares and ties. The router found no violation on the whole die.
+The timing, power and IR-drop checks of the sign-off command were not run on
+this layout. No change has used a spare yet, so the steps above are untried.
+
+Each check that the spares brought was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - spare cell list
+     - the routed DEF with one spare PLACED, one resized and moved, and one
+       input taken off its tie net
+     - fails on each of the three
+   * - constraint check
+     - the placed database with a register's clock pin tied low
+     - fails on that register's unclocked clock pin
+   * - floorplan check
+     - the placed DEF with a spare flop clocked and in no chain
+     - fails, one scan flop in no chain
+   * - scan chain check
+     - the netlist with that spare flop clocked
+     - fails, one scan flop in no chain
+   * - floorplan check
+     - the chain list with a spare flop added to chain 0
+     - fails, since a spare flop stands in a chain
+
 SRAM timing view
 ----------------
 

@@ -25,12 +25,30 @@ foreach query $::unmatched {
 }
 
 # gaps
+# Spare flops have their clock pins tied low until a change puts them to use, so they are the only
+# unclocked registers allowed.
 with_output_to_variable gaps { check_setup -verbose }
+set section ""
+set unclocked 0
+set listed 0
 foreach line [split $gaps \n] {
-    if {[string match Warning* $line]} {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.} $line -> unclocked]} {
+        set section unclocked
+    } elseif {[string match Warning* $line]} {
+        set section other
         puts $report "gap: $line"
         incr failed
+    } elseif {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        incr listed
+        if {![string match spare_*/CLK $pin]} {
+            puts $report "gap: unclocked register pin $pin"
+            incr failed
+        }
     }
+}
+if {$listed != $unclocked} {
+    puts $report "gap: $unclocked unclocked register pins, but $listed listed"
+    incr failed
 }
 puts $report $gaps
 close $report

@@ -308,9 +308,19 @@ proc reached_from {block port} {
 }
 set clock_pins [dict create core_clk [reached_from $block core_clk] fabric_clk [reached_from $block fabric_clk]]
 set enable_pins [reached_from $block scan_en]
+# A spare flop joins no chain while its clock pin is tied low. Once a change clocks it, it is held
+# to the chains like every other flop.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clocked [expr {[dict exists [dict get $clock_pins core_clk] "[$inst getName]/CLK"]
+        || [dict exists [dict get $clock_pins fabric_clk] "[$inst getName]/CLK"]}]
+    if {[string match spare_* [$inst getName]] && !$clocked} {
+        incr spare_flops
+    } else {
+        dict set scan_flops [$inst getName] 0
+    }
 }
 set listed [open $::env(SCAN_CHAINS)]
 set chains {}
@@ -398,6 +408,6 @@ if {[llength $core_lengths]} {
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$unchained} { fault "$unchained scan flops are in no chain" }
 if {![dict size $scan_flops]} { fault "the design has no scan flops" }
-puts "check_floorplan: [dict size $chains] chains over [dict size $scan_flops] scan flops"
+puts "check_floorplan: [dict size $chains] chains over [dict size $scan_flops] scan flops, $spare_flops spare flops left out"
 
 finish

@@ -72,7 +72,10 @@ proc clock_driver {pin} {
     return $result
 }
 
+# Spare flops whose clock pin is tied low are left out: the change that puts one to use decides
+# whether it is gated, and it is counted from then on.
 set gated 0
+set spare_flops 0
 array set ungated {}
 foreach flop $own_flops {
     set clock_pins [get_pins -of_objects $flop -filter "is_register_clock==1"]
@@ -80,7 +83,9 @@ foreach flop $own_flops {
         error "flip-flop [get_full_name $flop] has [llength $clock_pins] clock pins"
     }
     set driver [clock_driver [lindex $clock_pins 0]]
-    if {$driver eq "gate"} {
+    if {[string match "spare_*" [get_full_name $flop]] && [string match "cell TIE*" $driver]} {
+        incr spare_flops
+    } elseif {$driver eq "gate"} {
         incr gated
     } else {
         # grouped by the instance above the flop, for the report
@@ -92,9 +97,10 @@ foreach flop $own_flops {
     }
 }
 
-set total [llength $own_flops]
+set total [expr {[llength $own_flops] - $spare_flops}]
 set share [expr {100.0 * $gated / $total}]
-puts [format "own flip-flops %d, behind a clock gate %d, pass-through flip-flops left out %d" $total $gated $pass_flops]
+puts [format "own flip-flops %d, behind a clock gate %d, pass-through flip-flops left out %d, spare flip-flops left out %d" \
+          $total $gated $pass_flops $spare_flops]
 if {[array size ungated] > 0} {
     puts "flip-flops without a gate:"
     foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing [array get ungated]] {

@@ -197,7 +197,11 @@ def main():
     instances, aliases = read_netlist(options.netlist)
     drivers, loads = connections(instances)
     domain = clock_domains(instances, loads)
-    flops = [name for name, instance in instances.items() if is_flop(instance.cell)]
+    # A spare flop joins no chain while its clock pin is tied low. Once a change clocks it, it is
+    # held to the chains like every other flop.
+    spares = {name for name, instance in instances.items()
+              if is_flop(instance.cell) and name.startswith("spare_") and name not in domain}
+    flops = [name for name, instance in instances.items() if is_flop(instance.cell) and name not in spares]
     sync_names = synchronizer_instances(options.rtl)
     problems = []
     if options.rtl and not sync_names:
@@ -245,7 +249,7 @@ def main():
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, {unchained[0]} among them")
     first_stages = sorted(name for name in flops if first_stage(name, sync_names))
-    print(f"scan_chains: {len(flops)} scan flops, {len(chained)} in chains;"
+    print(f"scan_chains: {len(flops)} scan flops, {len(chained)} in chains, {len(spares)} spare flops left out;"
           f" {len(first_stages)} synchronizer first stages, none allowed at a chain end")
 
     for problem in problems:

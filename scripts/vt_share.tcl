@@ -9,8 +9,14 @@ foreach vt $flavours {
 }
 
 # the suffix of an ASAP7 cell name gives its Vt
+# Spare cells are left out: they are LVT and serve no path, so they would only lower the SLVT share.
+set spare_cells 0
 foreach cell $leaf_cells {
     if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        continue
+    }
+    if {[string match "spare_*" [get_full_name $cell]]} {
+        incr spare_cells
         continue
     }
     set kind [get_property $cell ref_name]
@@ -40,6 +46,7 @@ foreach vt $flavours {
               $area($vt) [expr {100.0 * $area($vt) / $total_area}]]
 }
 puts [format "%-6s %8d %7.1f %11.1f %7.1f" all $total_count 100.0 $total_area 100.0]
+puts "spare cells left out $spare_cells"
 
 set slvt_pct [expr {100.0 * $count(SLVT) / $total_count}]
 puts [format "FIGURE slvt_cell_pct %.1f" $slvt_pct]
