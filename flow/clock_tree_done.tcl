@@ -65,6 +65,33 @@ foreach entry $sram_gates {
     puts [format "sram clock: %s on %s, wanted %.1f ps, trunk %.1f ps, %.1f um away" \
         [$gate getName] $driver $wanted [dict get $arrivals $driver] $distance]
 }
+# pass-through input stage at the mean
+# pt_in has a hold budget of 0 ps from the fabric registers' mean arrival. The west stage stands
+# at the far end of the fabric tree, one level deeper than the rest, and was clocked about 20 ps
+# after the mean at FF. Each leaf buffer that drives west-stage flops alone is moved one level up
+# the tree, which brings that stage to the mean.
+set raised 0
+foreach leaf [$block getInsts] {
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set output [$leaf findITerm Y]
+    set input [$leaf findITerm A]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set sinks 0
+    set others 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        if {[string match {u_pass_through/west_stage*} [[$iterm getInst] getName]]} { incr sinks } else { incr others }
+    }
+    if {$sinks == 0 || $others > 0} continue
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    set upper [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr raised
+}
+puts "clock_tree_done: $raised leaf buffers of the pass-through's west stage moved one level up"
+
 estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_clock_tree.txt
 
