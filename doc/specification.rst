@@ -616,7 +616,7 @@ Test
 Full scan with every flip-flop in a chain: chains 0 to 7 on ``core_clk`` and
 chain 8 on ``fabric_clk``, so that no chain mixes clocks. The flow swaps the
 flip-flops for scan flip-flops after the floorplan and stitches them by
-location after the first global placement. Clock gates take ``scan_en`` on
+clock branch after the first global placement. Clock gates take ``scan_en`` on
 their test enable. In the shift mode both clocks run at 10 ns and ``scan_en``
 is 1. In the functional mode ``scan_en`` is 0.
 
@@ -1090,31 +1090,43 @@ same drive and threshold voltage, under its own name, with its scan enable on
 as they are and take ``scan_en`` on their test enable. In the placement run
 8,832 flops were swapped.
 
-After the first global placement the flops are stitched by location. The
-flops of each clock are found by following its pin through buffers, inverters
-and clock gates, and the flow stops unless the two clocks together reach every
-scan flop. The ``core_clk`` flops are sorted from west to east and cut into
-eight strips of equal count, chains 0 to 7, and the ``fabric_clk`` flops form
-chain 8. Within a chain, the western half of its flops is taken northwards in
-bands of 5.4 um, alternating direction from band to band, and the eastern half
-southwards, so every chain starts and ends near the south edge, where its
-ports are. Every scan port has a BUFx2 buffer next to its pin.
+After the first global placement the flops are stitched by clock branch. A
+branch is the set of flops on one clock net at that point: the gated net of
+one clock gate, or the ungated net of a clock pin. The flops of each clock are
+found by following its pin through buffers, inverters and clock gates, and the
+flow stops unless the two clocks together reach every scan flop. The tree
+builder balances the branches against each other only to its skew limit, so a
+scan input that follows a flop of another branch needs hold buffers. The
+``core_clk`` branches are therefore laid end to end from west to east by
+their centroids and cut into eight chains of equal count, chains 0 to 7, so
+that a cut splits at most one branch, and the ``fabric_clk`` flops form chain
+8. Each piece of a branch is swept in bands of 5.4 um, alternating direction
+from band to band, and the pieces of a chain are arranged from the south edge,
+where its ports are. The floorplan check holds the ``core_clk`` chains within
+2% of each other. Every scan port has a BUFx2 buffer next to its pin.
 
-.. list-table:: Chains in the placement run
+.. list-table:: Chains of release 1.2
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0 to 6
+     - Branches
+   * - 0 to 5
      - ``core_clk``
-     - 1,022 each
-   * - 7
+     - 976 each
+     - 11 to 27
+   * - 6 and 7
      - ``core_clk``
-     - 1,019
+     - 975 each
+     - 12 and 11
    * - 8
      - ``fabric_clk``
      - 659
+     - 3
+
+Of the 8,456 links from a flop to the next, 142 cross from one branch to
+another, against 3,222 when the chains were stitched by location alone.
 
 Each flop's scan input is driven by the inverted output (QN) of the flop
 before it, so data is inverted at every flop, and a chain of odd length
@@ -1122,14 +1134,7 @@ delivers its scan input inverted at its scan output.
 
 A chain must not end on a flop that samples a port or the other domain, such
 as a synchronizer's first stage. The flow takes as such a flop any whose data
-input is reached from a port or from a flop of the other domain through
-buffers and inverters alone, and moves the last flop of the chain that is not
-one of them to the end. A first stage whose data input passes through its
-synchronous reset gate, as in the register port's level synchronizers, is not
-recognized by this rule. In the CI flow run no chain ends on a synchronizer.
-
-In layout run D the chains have the lengths of the table above, and none of
-them ends on one of the six synchronizer first stages. A simulation of run
-D's routed netlist in the shift mode passed a pattern through all nine chains
-together in 3,194 shifts without an error. Chains 7 and 8, of odd length,
-delivered their input inverted.
+input is reached from a port or from a flop of the other domain through any
+logic, and moves the last flop of the chain that is not one of them to the
+end. A simulation of the routed netlist in the shift mode passes a pattern
+through all nine chains (``make scan_shift``).
