@@ -12,7 +12,10 @@ ITEMS = (("clock_buffers", "Clock buffers and wires"),
          ("logic", "Logic"),
          ("hold_buffers", "Hold buffers"),
          ("repair_buffers", "Other repair buffers"),
+         ("spare_cells", "Spare cells, switching"),
          ("leakage", "Leakage"))
+# breakdowns of layouts without spare cells have no such item
+OPTIONAL = ("spare_cells",)
 NUMBER = r"-?\d+(?:\.\d+)?"
 
 
@@ -65,7 +68,7 @@ def read_breakdown(path):
             fail(f"unparsed line in {path}: {line}")
     if run is None:
         fail(f"{path} holds no breakdown")
-    missing = [key for key, _ in ITEMS if key != "logic" and key not in items]
+    missing = [key for key, _ in ITEMS if key != "logic" and key not in OPTIONAL and key not in items]
     missing += [key for key in ("cell_mw", "pass_through_mw") if key not in totals]
     if not any(key.startswith("logic_") for key in items):
         missing.append("logic_*")

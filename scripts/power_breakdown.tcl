@@ -116,13 +116,16 @@ foreach cell [get_cells $pass_through/*] {
 if {[dict size $pass_cells] == 0} {
     error "no cell found in $pass_through"
 }
+# spare cells are tied off and only leak
 set gates [dict create]
 foreach cell [get_cells -hierarchical -filter "is_clock_gate==1" *] {
+    if {[string match spare_* [get_full_name $cell]]} continue
     dict set gates [get_full_name $cell] 1
 }
 set flops [dict create]
 foreach cell [all_registers -cells -edge_triggered] {
     set name [get_full_name $cell]
+    if {[string match spare_* $name]} continue
     if {![dict exists $macros $name] && ![dict exists $gates $name]} {
         dict set flops $name $cell
     }
@@ -265,7 +268,10 @@ foreach cell $cells {
     if {[dict exists $pass_cells $name]} continue
     lassign [dict get $rows $name] internal switching leakage
     set leakage_w [expr {$leakage_w + $leakage}]
-    if {[dict exists $clock_cells $name]} {
+    if {[string match spare_* $name]} {
+        set item spare_cells
+        add spare_cells [expr {$internal + $switching}]
+    } elseif {[dict exists $clock_cells $name]} {
         if {[dict get $clock_cells $name] eq "gate"} {
             set item clock_gates
             add clock_gates $internal
@@ -382,7 +388,7 @@ set order {clock_buffers clock_gates flop_clock_pins flop_data}
 foreach name [lsort [array names item_w logic_*]] {
     lappend order $name
 }
-lappend order hold_buffers repair_buffers leakage
+lappend order hold_buffers repair_buffers spare_cells leakage
 foreach name $order {
     if {![info exists item_w($name)]} {
         set item_w($name) 0.0
