@@ -92,6 +92,39 @@ foreach leaf [$block getInsts] {
 }
 puts "clock_tree_done: $raised leaf buffers of the pass-through's west stage moved one level up"
 
+# root buffers of the gated branches sized by their loads
+# The tree builder puts its root cell, a BUFx16f, below every clock gate, also where the gate's
+# branch holds a dozen flops. A root that drives 16 flops or fewer becomes a BUFx8, and one that
+# drives up to 32 flops or a few buffers a BUFx12; in a branch that runs, its clock power falls
+# with the cell's own.
+set resized {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    foreach iterm [$gated getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set root [$iterm getInst]
+        if {[[$root getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} continue
+        set flops 0
+        set buffers 0
+        foreach load [[[$root findITerm Y] getNet] getITerms] {
+            if {[[$load getMTerm] getIoType] ne "INPUT"} continue
+            if {[string match BUF* [[[$load getInst] getMaster] getName]]} { incr buffers } else { incr flops }
+        }
+        if {!$buffers && $flops <= 16} {
+            set size BUFx8_ASAP7_75t_L
+        } elseif {(!$buffers && $flops <= 32) || (!$flops && $buffers <= 8)} {
+            set size BUFx12_ASAP7_75t_L
+        } else {
+            continue
+        }
+        $root swapMaster [[ord::get_db] findMaster $size]
+        dict incr resized $size
+    }
+}
+puts "clock_tree_done: gated root buffers resized: $resized"
+
 estimate_parasitics -placement
 clock_report $::env(REPORTS_DIR)/4_clock_tree.txt
 
