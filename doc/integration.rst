@@ -332,29 +332,24 @@ and chain 8 on ``fabric_clk``, so no chain mixes clocks. Chain *n* runs from
    * - Chain
      - Clock
      - Flops
-   * - 0 to 2, 5 and 6
+   * - 0 to 5
      - ``core_clk``
-     - 971 each
-   * - 3
+     - 976 each
+   * - 6 and 7
      - ``core_clk``
-     - 1,012
-   * - 4
-     - ``core_clk``
-     - 975
-   * - 7
-     - ``core_clk``
-     - 964
+     - 975 each
    * - 8
      - ``fabric_clk``
      - 659
 
-These are the chains of release 1.1. The ECO stitched its 45 new flops into
-chains 3 and 4, which held 971 flops each in release 1.0. The chains are
-stitched by location, so their lengths and order change with each
-placement. The flow writes the order of every chain to
-``scan_chains.txt`` beside the routed layout, and the tester's chain
-description must be taken from the delivered layout. Release 1.1 delivers it
-as ``batten_mrc_scan_chains.txt``. Each flop's scan input is
+These are the chains of release 1.2. The flops are stitched by clock branch:
+each chain takes the flops of one clock gate's branch in one piece, in
+location order, and crosses to another branch only where a piece ends, so
+that a flop's scan input seldom follows a flop of another branch. Their
+order changes with each placement. The flow writes the order of every chain
+to ``scan_chains.txt`` beside the routed layout, and the tester's chain
+description must be taken from the delivered layout, as
+``batten_mrc_scan_chains.txt``. Each flop's scan input is
 driven by the inverted output of the flop before it, so a bit is inverted at
 each flop, and a chain of odd length returns its input inverted.
 
@@ -401,16 +396,16 @@ centred at (22.4, 63.0) um. The unit groups are centred at:
      - Centre (um)
    * - ``registers``
      - ``u_registers``
-     - (95.5, 103.6)
+     - (95.5, 103.3)
    * - ``sequencer``
      - ``u_sequencer``
-     - (102.5, 90.4)
+     - (102.0, 91.4)
    * - ``output``
      - ``u_output``
-     - (149.9, 82.4)
+     - (169.4, 116.2)
    * - ``quality``
      - ``u_quality``
-     - (109.7, 101.5)
+     - (110.7, 112.1)
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +620,9 @@ Known weaknesses
 * The check counts the budgets from the mean clock arrival. Sign-off places an
   input's budget at the late clock arrival of the register nearest that mean,
   so its margins at inputs are 13 to 20 ps smaller (table below).
-* The scan stitch keeps a chain from ending on a synchronizer's first stage
-  only where that stage's input comes straight from a port or from the other
-  domain. The shift simulation found no chain that ends on one.
+* The scan stitch keeps a chain from ending on a flop whose data input sees a
+  port or a flop of the other clock through any logic, a synchronizer's first
+  stage among them, and the shift simulation found no chain that ends on one.
 * No test patterns exist, and the SRAMs have no test of their own.
 
 What was run

@@ -1115,11 +1115,11 @@ where its ports are. The floorplan check holds the ``core_clk`` chains within
    * - 0 to 5
      - ``core_clk``
      - 976 each
-     - 11 to 27
+     - 13 to 31
    * - 6 and 7
      - ``core_clk``
      - 975 each
-     - 12 and 11
+     - 14 and 9
    * - 8
      - ``fabric_clk``
      - 659
