@@ -209,8 +209,3 @@ foreach term [$block getBTerms] {
 
 # the floorplan as sized, before the scan flops take their place
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def
-
-# settings of the layout tool's own, from the build
-if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
-    source $::env(LAYOUT_TOOL_SETTINGS)
-}
