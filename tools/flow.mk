@@ -30,15 +30,12 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 # The register tree's skew and slew limits are laypnr's own options of clock_tree_synthesis.
 CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
-# laypnr's own settings are sourced by the floorplan hook.
-LAYOUT_TOOL_SETTINGS := tools/layout_settings.tcl
 LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
     WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-    LAYOUT_TOOL_SETTINGS=$(CURDIR)/$(LAYOUT_TOOL_SETTINGS) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # A change of the flow's own scripts or settings starts the layout afresh.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SCRIPTS) $(LAYOUT_TOOL_SETTINGS)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SCRIPTS)
 	rm -rf $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES))
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(NETLIST) $@

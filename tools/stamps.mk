@@ -8,7 +8,7 @@ LAYOUT_STAMP := $(STAMP_DIR)/layout.stamp
 
 SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc
 SYNTH_SETTINGS = $(SYNTHESIS) top $(TOP) $(KIT_SLOW_LIBS) $(KIT_LEFS)
-LAYOUT_INPUTS := $(FLOW_SCRIPTS) $(LAYOUT_TOOL_SETTINGS)
+LAYOUT_INPUTS := $(FLOW_SCRIPTS)
 LAYOUT_SETTINGS = $(LAYOUT_MAKE)
 
 shell_quote = '$(subst ','\'',$(1))'
