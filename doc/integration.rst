@@ -8,8 +8,47 @@ so no wire of the chip can cross it. The chip's host-to-media buffer bus
 passes through it instead, by the pass-through. The block sustains one
 combined sample per core cycle. In the sustained workload simulation a sector
 of 36 windows took 37,655 core cycles from START to its last output beat and
-36,856 from its first output beat to its last in release 1.1, against limits
+36,856 from its first output beat to its last in releases 1.1 and 1.2, against limits
 of 37,888 and 36,900.
+
+Release 1.2
+-----------
+
+Release 1.2 is built again from synthesis, with the sector quality counts of
+release 1.1 in the RTL, so the registers, ports and behaviour are those of
+release 1.1. Its layout was changed to recover power and hold buffers, and it
+holds spare cells for a later metal-only change (Spare cells). The outline,
+every pin shape and the pass-through pin order are those of release 1.1: the
+sign-off command holds the layout's pin table to the committed table of
+release 1.1, ``doc/pin_table_1_1.txt``. The chip's floorplan and routing to
+the block need no change, but every view must be replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - GDS, LEF, netlist
+     - from the new layout; the LEF's pins and outline are unchanged, and the
+       netlist holds the spare cells, named ``spare_*``
+   * - Liberty, SS and FF
+     - from the new layout
+   * - SPEF
+     - sign-off's own extraction at SS, TT and FF, one file for each corner
+   * - SDC
+     - one file for each mode and corner, with every port budget as a number
+       (Hand-off views)
+   * - Power table
+     - the three workloads on the new layout (Power)
+   * - Scan chain description
+     - ``batten_mrc_scan_chains.txt``; the chains are stitched by clock
+       branch, so their order and lengths are new (Scan test)
+
+Cells and clock trees take 12.19 mW at full load and TT, against 12.88 mW in
+release 1.1, and 10.64 mW in two-read recovery, against 11.26 mW. The block's
+total in the sustained workload at TT is 19.34 mW by the SRAMs' model,
+against 20.02 mW (Power). Each view of release 1.2 is built by ``make
+signoff`` and gathered in ``build/handoff``.
 
 Release 1.1
 -----------
@@ -198,8 +237,8 @@ pins to its cells, with 2.0 mW for each active SRAM. The drop of the chip's
 grid up to these pins adds to it, so the chip's IR-drop budget must hold the
 block's 3% on top of its own grid's share. On the routed block, with the power
 of the sustained workload fed over the M9 pins, the block's own drop in
-release 1.1 is 0.93% on ``VDD`` and 0.80% on ``VSS``. The block then draws
-33.2 mW at TT by sign-off's count. Both
+release 1.2 is 0.81% on ``VDD`` and 0.91% on ``VSS``. The block then draws
+32.5 mW at TT by sign-off's count. Both
 figures are estimates (SRAM timing view below).
 
 The table below gives the block's power in the sustained workload, two-read
@@ -209,7 +248,7 @@ and the activity of its run. The SRAMs are counted twice, by their
 typical-only model, which makes that figure an estimate, and at the
 specification's 2.0 mW for each active SRAM.
 
-.. include:: power_table_1_1.rst
+.. include:: power_table.rst
 
 Hand-off views
 --------------
@@ -219,8 +258,8 @@ Hand-off views
 layout from the flow's results unless ``VIEWS_SOURCE`` names another folder
 that holds a routed layout's final odb, def, gds and spef files.
 ``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs. The
-sign-off build writes the views of release 1.1 into ``build/views11/`` and
-gathers the delivered files in ``build/handoff11/``.
+sign-off build writes the views of release 1.2 into ``build/views/`` and
+gathers the delivered files in ``build/handoff/`` (``make handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -628,17 +667,17 @@ Known weaknesses
 What was run
 ------------
 
-For release 1.1, the sign-off run with the record on the ECO layout passed
-every check but the rebuilt power table, whose committed copy was then
-written from the same build (Batten-MRC runs, Release 1.1 ECO). The build of
-the release commit from a clean checkout rebuilt the same ECO layout and
-gave SIGNOFF PASS with the record, the rebuilt files and the [frozen] table
-compared (Batten-MRC runs, Release 1.1). The views of
-the ECO layout were written and checked by ``make views`` into
-``build/views11``, the stand-alone constraints of both modes at SS, TT and FF
-reproduced that sign-off run's port slacks within 0.008 ps and its 9,504 port
-delays exactly, and the project's checks passed but for the two-read power
-ratio. The figures below are those of release 1.0.
+For release 1.2, the sign-off run with the record on its layout passed every
+check but the rebuilt power table, whose committed copy was then written from
+the same build (Batten-MRC runs). ``make views`` wrote every view of that
+layout into ``build/views`` and every check passed, and the project's checks
+passed but for the two-read power ratio and the full-load power goal. The
+release build from a clean checkout is recorded in the README and in
+Batten-MRC runs, Release 1.2. The figures below are those of release 1.0.
+
+Release 1.1 was checked in the same way on its ECO layout, with its views in
+``build/views11`` and its stand-alone constraints reproducing its sign-off
+run's port slacks within 0.008 ps (Batten-MRC runs, Release 1.1).
 
 The timing, power and IR-drop figures above come from the sign-off run with
 the record on the closing layout, and the release build from a clean

@@ -215,6 +215,33 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - as the ECO run, the same DEF byte for byte
+   * - Release 1.2 recovery runs ``S0`` to ``H1``
+     - ``exp``
+     - GDS, each measured for power
+     - +22.8 to +35.0 ps after global routing
+     - 0
+     - 554 to 3,111 hold buffers
+     -
+     - 0 routing violations
+     - 53,171 to 55,430 cells routed (runs/recovery_1_2.rst)
+   * - Release 1.2 layout, run ``G1``
+     - ``flow``
+     - GDS
+     - +28.6 ps after global routing
+     - 0
+     - 683 hold buffers
+     -
+     - 0 routing violations
+     - 48,518 cells synthesized, 53,352 placed with 540 spare and tie cells
+   * - Sign-off of run ``G1`` with the record
+     - ``signoff/full``
+     - 28 checks passed, rebuilt power table not yet committed
+     - +46.4 ps (functional mode)
+     - 0
+     - +7.3 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - 7,827 um² of standard cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -226,9 +253,12 @@ Sign-off with the record. Fixed outline and run F are in Closure after the
 power changes, the power attempts in Power ratios, and the surviving mutants
 in Surviving mutants, and the release build in Release 1.0. The ECO of
 release 1.1 and its sign-off are in Release 1.1 ECO, and its release build in
-Release 1.1.
+Release 1.1. The breakdown of release 1.1's power is in Power breakdown, the
+layout changes of release 1.2 with their power figures in Power and area
+recovery of release 1.2, and its release build in Release 1.2.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of
-``batten_mrc`` were last written by the sign-off of run F with the record, and
-those of ``batten_mrc_eco`` by the sign-off of the ECO layout with the record.
+``batten_mrc`` were last written by the sign-off of run ``G1`` with the record,
+and those of ``batten_mrc_eco`` by the sign-off of the release 1.1 ECO layout
+with the record; that configuration is at the release commit of release 1.1.
