@@ -32,7 +32,10 @@ the block need no change, but every view must be replaced:
      - from the new layout; the LEF's pins and outline are unchanged, and the
        netlist holds the spare cells, named ``spare_*``
    * - Liberty, SS and FF
-     - from the new layout
+     - from the new layout; the clock insertion delay to the registers is
+       34 ps shorter on ``core_clk`` and 23 ps shorter on ``fabric_clk`` at
+       SS than in release 1.0, so the chip's clock balance for the block is
+       redone (Clocks and resets)
    * - SPEF
      - sign-off's own extraction at SS, TT and FF, one file for each corner
    * - SDC
@@ -144,13 +147,18 @@ arrival, the insertion delay from the clock pin, is:
      - TT
      - FF
    * - ``core_clk``
-     - 252.5 ps
-     - 187.0 ps
-     - 149.8 ps
+     - 218.6 ps
+     - 160.8 ps
+     - 128.4 ps
    * - ``fabric_clk``
-     - 174.5 ps
-     - 129.5 ps
-     - 103.8 ps
+     - 151.6 ps
+     - 113.1 ps
+     - 91.6 ps
+
+These are the figures of the release 1.2 layout in the sign-off run of its
+release build. The layout of release 1.0 had 252.5, 187.0 and 149.8 ps on
+``core_clk`` and 174.5, 129.5 and 103.8 ps on ``fabric_clk``, so the chip's
+clock balance for the block changes with the views of release 1.2.
 
 The block's timing models carry the insertion delay in their arcs, for the
 slew at the clock pin, so the level that places the block adds only its own
@@ -669,65 +677,76 @@ What was run
 
 For release 1.2, the sign-off run with the record on its layout passed every
 check but the rebuilt power table, whose committed copy was then written from
-the same build (Batten-MRC runs). ``make views`` wrote every view of that
-layout into ``build/views`` and every check passed, and the project's checks
-passed but for the two-read power ratio and the full-load power goal. The
-release build from a clean checkout is recorded in the README and in
-Batten-MRC runs, Release 1.2. The figures below are those of release 1.0.
+the same build (Batten-MRC runs). The release build, ``make signoff`` on a
+clean checkout of commit eb36fb6, then rebuilt the same layout, wrote every
+view of it into ``build/views`` with every check passing, gave SIGNOFF PASS
+with the rebuilt pin order, pin table and power table compared, wrote the
+stand-alone constraints of both modes at SS, TT and FF and reproduced that
+run's port slacks with them within 0.003 ps, and gathered the hand-off in
+``build/handoff`` (Batten-MRC runs, Release 1.2). The project's checks passed
+but for the two-read power ratio and the full-load power goal.
 
 Release 1.1 was checked in the same way on its ECO layout, with its views in
 ``build/views11`` and its stand-alone constraints reproducing its sign-off
 run's port slacks within 0.008 ps (Batten-MRC runs, Release 1.1).
 
-The timing, power and IR-drop figures above come from the sign-off run with
-the record on the closing layout, and the release build from a clean
-checkout rebuilt it (README). ``make views`` wrote every view of that layout
-and every check passed. The worst margin of each port group in the SS model
-is:
+The worst margin of each port group in the SS model, from the views check of
+the release 1.2 build and of release 1.0:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget (ps)
-     - Worst margin in the SS model (ps)
+     - Worst margin in the SS model, release 1.2 (ps)
+     - Release 1.0 (ps)
    * - ``s_axis_*`` inputs
      - 500
+     - 180.3
      - 181.3
    * - ``s_axis_tready``
      - 500
+     - 390.7
      - 434.2
    * - ``m_axis_tready``
      - 450
+     - 255.3
      - 224.1
    * - ``m_axis_*`` outputs
      - 450
+     - 315.8
      - 449.7
    * - ``cfg_*`` inputs
      - 1,100
+     - 563.6
      - 631.0
    * - ``cfg_*`` outputs
      - 1,100
+     - 635.7
      - 650.1
    * - ``pt_in``
      - 1,000
+     - 823.0
      - 788.3
    * - ``pt_out``
      - 1,000
+     - 739.8
      - 760.6
    * - ``scan_in``, functional mode
      - 278
+     - 585.5
      - 635.7
    * - ``scan_out``, functional mode
      - 278
+     - 481.7
      - 538.7
 
 Sign-off timed the same ports on the block with its parasitics and passed
 them in both modes. Its margins at inputs come out 13 to 20 ps smaller, since
 it places an input's budget at the late clock arrival of the register nearest
 the mean. The mean clock arrival measured for the check, from an ideal edge at
-the clock pin, was 196.8 ps on ``core_clk`` and 126.8 ps on ``fabric_clk`` at
-SS. It is lower than the insertion delay in Clocks and resets, which sign-off
+the clock pin, was 196.8 ps on ``core_clk`` and 127.8 ps on ``fabric_clk`` at
+SS in release 1.2 (196.8 and 126.8 ps in release 1.0). It is lower than the insertion delay in Clocks and resets, which sign-off
 measures with the clock pins driven by a BUFx4_ASAP7_75t_L.
 
 Each new check was also seen to fail on a bad input:

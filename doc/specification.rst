@@ -1076,6 +1076,41 @@ Sign-off measured a clock skew of 22 ps and a worst slew of 31.9 ps at a
 register clock pin at TT, against its limit of 60 ps. The slew at FF was not
 reported.
 
+The layout of release 1.2 keeps these steps, sizes the root buffer below
+each clock gate by its load, and clocks the pass-through's west stage one
+level higher in the ``fabric_clk`` tree. Its 483 clock buffers (47 of them
+BUFx16f) give the figures below, from the flow's reports and the sign-off run
+of the release build of commit eb36fb6; ``registers`` counts the clock pins
+that the flow's report takes as registers.
+
+.. list-table:: Clock trees of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``fabric_clk``
+   * - registers
+     - 7,806
+     - 659
+   * - insertion delay after the tree, SS and FF
+     - 234.0 ps, 136.5 ps
+     - 164.1 ps, 99.4 ps
+   * - spread after the tree, SS and FF
+     - 39.0 ps, 21.2 ps
+     - 31.1 ps, 20.1 ps
+   * - spread after global routing, SS and FF
+     - 38.6 ps, 28.4 ps
+     - 37.8 ps, 26.4 ps
+   * - insertion delay at sign-off, SS, TT and FF
+     - 218.6 ps, 160.8 ps, 128.4 ps
+     - 151.6 ps, 113.1 ps, 91.6 ps
+   * - farthest port register from the mean at sign-off, SS
+     - 18.6 ps
+     - 18.6 ps
+
+Sign-off measured a clock skew of 35.5 ps and a worst slew of 38.6 ps at a
+register clock pin at TT.
+
 After global routing the SRAM clocks arrive 34 to 61 ps before the registers'
 mean at SS and 20 to 36 ps before it at FF. The defect map leads most and
 sample buffer 1 least. Each gate takes the nearest net within 15 ps of the

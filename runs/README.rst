@@ -242,6 +242,16 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - 7,827 um² of standard cells
+   * - ``make signoff`` from a clean checkout of commit eb36fb6, release 1.2
+     - ``release12``
+     - layout rebuilt with the DEF of run ``G1``, views, SIGNOFF PASS with 30
+       checks, the record, goals and rebuilt tables compared
+     - +46.4 ps (functional mode)
+     - 0
+     - +7.3 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - as run ``G1``
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

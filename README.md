@@ -44,10 +44,16 @@ Outline, pins and pass-through pin order are those of release 1.1; sign-off
 holds the layout's pin table to the committed table of release 1.1
 (`doc/pin_table_1_1.txt`).
 
-The figures below come from the sign-off run with the record on the layout
-of release 1.2, run `G1` (runs/README.rst), and from the project's checks on
-the same build. Power and IR drop rest on the SRAM's typical-only model and
-are estimates.
+Release 1.2 is commit `eb36fb6`. `make signoff` on a clean checkout of it,
+beside the locked limits and with an empty `build/`, took 67 minutes: it
+rebuilt the layout (its routed DEF equal to that of run `G1`, which wrote the
+record), the hand-off views and the power table, and the sign-off command
+gave SIGNOFF PASS with 30 checks, the lock, the record, the seven goals and
+the rebuilt pin order, pin table of release 1.1 and power table compared.
+Every project check passed but `power_ratios` and the full-load power goal
+of `release_targets` (runs/release_1_2.rst). The figures below come from that
+run. Power and IR drop rest on the SRAM's typical-only model and are
+estimates.
 
 | Target | Specification or release goal | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
@@ -60,8 +66,8 @@ are estimates.
 | First to last output beat | at most 36,900 cycles | 36,856 | 36,856 | testbench, workload |
 | Tentative decision to branch metric | at most 20 cycles | 15 | 15 | testbench, workload |
 | Cells | about 50,000 | 48,399 synthesized (buffers and ties aside), 53,352 placed | 48,399 synthesized, 55,417 placed | sign-off size and placement |
-| Placed cells, spares included | at most 55,417 (release 1.1) | 53,352 | 55,417 | sign-off goal |
-| Hold buffers in the final netlist | at most 1,000 | 683 | 3,372 | `make release_targets` |
+| Placed cells | at most 55,417 (release 1.1), spares aside | 52,812 without the 540 spare and tie cells, 53,352 with them | 55,417 | sign-off goal on the count with them |
+| Hold buffers in the final netlist | at most 1,000 | 683 | 3,372 (2,270 counted after the clock tree alone) | `make release_targets` |
 | Cells and clock trees at full load, four reads, TT | at most 11.6 mW | 12.19 mW, missed | 12.88 mW | `make release_targets` |
 | Two-read standard-cell power | at most 65% of full load; release goal under 87.4% | 87.3%, 65% open | 87.4%, open | `make power_ratios`, `make release_targets` |
 | Idle standard-cell power | at most 15% of full load | 6.1% | 6.5% | `make power_ratios` |
@@ -75,7 +81,8 @@ are estimates.
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | sign-off |
 
 Cells and clock trees at full load and TT, by item, in release 1.1 and 1.2
-(same measurement, runs/power_breakdown.rst and runs/recovery_1_2.rst):
+(same measurement, runs/power_breakdown.rst and runs/recovery_1_2.rst; the
+release build's breakdowns of release 1.2 gave the same figures):
 
 | Item | Release 1.1, full load (mW) | Release 1.2, full load (mW) | Change | Release 1.1, two-read (mW) | Release 1.2, two-read (mW) |
 |---|---|---|---|---|---|
@@ -119,7 +126,7 @@ fails on these two checks alone.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.2 | this branch | `make signoff` |
+| 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` (also `make signoff` at the head of this branch) |
 | 1.1 | `8b76c30` | `git checkout 8b76c30 && make signoff` (builds release 1.0, then its ECO) |
 | 1.0 | `81296e8` | `git checkout 81296e8 && make signoff` |
 
