@@ -39,7 +39,7 @@ power_ratios: $(POWER_REPORTS) $(POWER_BREAKDOWNS) scripts/power_ratios.py
 # release 1.2: full-load cell power, two-read share and hold buffers of the netlist
 release_targets: $(POWER_DIR)/workload.txt $(POWER_DIR)/tworead.txt $(CHECKS_NETLIST) scripts/release_targets.py
 	$(PYTHON) scripts/release_targets.py --workload $(POWER_DIR)/workload.txt --tworead $(POWER_DIR)/tworead.txt \
-	    --netlist $(CHECKS_NETLIST)
+	    --netlist $(CHECKS_NETLIST) $(RELEASE_TARGETS_ARGS)
 
 $(POWER_DIR)/activity_top.v: $(CHECKS_NETLIST) scripts/activity.py
 	@mkdir -p $(@D)

@@ -5,6 +5,8 @@ export SIM_THREADS SIM_TIMEOUT
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 CHECKS_DIR ?= build/checks
+# testbench of the activity runs
+CHECKS_TB ?= tb/batten_mrc_tb.sv
 KIT_CELL_VERILOG := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 
 # cell models
@@ -19,9 +21,9 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_VERILOG)
 
 # activity of the testbench's runs on the netlist
 $(CHECKS_DIR)/power/%.dump.vcd $(CHECKS_DIR)/power/%.sim.log &: $(CHECKS_DIR)/power/activity_top.v $(CHECKS_NETLIST) \
-        $(CELL_MODELS) tb/batten_mrc_tb.sv tb/models/fakeram_256x64.v tools/activity_sim.sh
+        $(CELL_MODELS) $(CHECKS_TB) tb/models/fakeram_256x64.v tools/activity_sim.sh
 	tools/activity_sim.sh $* $(CHECKS_DIR)/power/$*.sim.log $(CHECKS_DIR)/power/$*.dump.vcd \
-	    $(CHECKS_DIR)/power/activity_top.v tb/batten_mrc_tb.sv tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
+	    $(CHECKS_DIR)/power/activity_top.v $(CHECKS_TB) tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 
 # unknown control outputs after each reset
 RESET_XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
