@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.2 targets that the sign-off command does not measure."""
+"""Release targets that the sign-off command does not measure."""
 import argparse
 import re
 import sys
@@ -45,7 +45,12 @@ def main():
     parser.add_argument("--workload", required=True)
     parser.add_argument("--tworead", required=True)
     parser.add_argument("--netlist", required=True)
+    # a later release on the same layout: full-load power near that of the release it changes
+    parser.add_argument("--base-mw", type=float)
+    parser.add_argument("--within-mw", type=float)
     args = parser.parse_args()
+    if (args.base_mw is None) != (args.within_mw is None):
+        fail("--base-mw and --within-mw go together")
 
     full_load = cell_power(args.workload, "workload")
     two_read = cell_power(args.tworead, "tworead")
@@ -60,6 +65,10 @@ def main():
         ("two-read share", f"{share:.1f}%", f"under {TWOREAD_SHARE_PCT}%", share < TWOREAD_SHARE_PCT),
         ("hold buffers", f"{holds} of {cells} cells", f"at most {HOLD_BUFFERS}", holds <= HOLD_BUFFERS),
     ]
+    if args.base_mw is not None:
+        change = full_load - args.base_mw
+        rows.append(("full-load change", f"{change:+.2f} mW", f"within {args.within_mw} mW",
+                     abs(change) <= args.within_mw))
     for name, value, limit, passed in rows:
         print(f"release_targets: {name:28} {value:>22}  {limit:18} {'pass' if passed else 'MISSED'}")
     missed = [name for name, _, _, passed in rows if not passed]
