@@ -222,3 +222,59 @@ record of the power ratios.
      - minor
      - Measured: 1.86% against 15%.
      - ``make power_ratios``
+
+Release 1.3 plan review
+-----------------------
+
+The review of the release 1.3 plan, which adds STATUS.ERR_ADDR to the
+release 1.2 layout as a metal-only ECO on its spare cells, found the three
+cases below, and each fix was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - With ``rtl/`` and ``tb/`` moved to the new function, the release 1.2
+       configuration at the head checks the rebuilt release 1.2 layout
+       against RTL and a testbench that have ERR_ADDR. Its RTL and gate
+       simulation checks then fail: a write to 0xFF followed by a STATUS
+       read differs in ``cfg_rdata[21]``.
+     - serious
+     - The RTL and the flow scripts stay frozen at release 1.2, so ``make
+       signoff`` at the head rebuilds release 1.2 unchanged. The change to
+       the RTL, the reference model and the testbench is a set of patches in
+       ``eco/`` that the build applies to a copy, and the release 1.3
+       configuration names that copy. Tests of unchanged logic go into
+       ``tb/`` and run on both layouts.
+     - the routed-DEF comparison of the rebuilt release 1.2 layout in the
+       release run of 1.3
+   * - R13-2
+     - The ERR_ADDR flip-flop is a spare scan flip-flop with no reset pin. On
+       any existing gated branch it sees no clock edge on a write to an
+       unmapped address, or none in reset (the read-data gate ties its reset
+       term low), so it never sets or never clears.
+     - serious
+     - The set term joins the enable of the sticky bits' clock gate, whose
+       enable already holds the STATUS write and the reset, so the flip-flop
+       gets an edge at set, clear and reset. The patched RTL describes the
+       same gating.
+     - ``test=registers`` (ERR_ADDR set, W1C and core-reset checks) on the
+       routed netlist of the ECO, and its equivalence with the patched RTL
+   * - R13-3
+     - A better test for a surviving mutant exposes a real fault whose fix
+       the spare cells cannot carry. Fixed in the RTL, it breaks the
+       equivalence with the layout; left unfixed, its test fails gate
+       simulation on both layouts, and the release has no defined end.
+     - minor
+     - The fault is specified and fixed in the ECO patch if the spare cells
+       can carry it. Otherwise its run is listed as failing in
+       signoff/pending with the reason, the fix is kept as a patch for the
+       next re-spin, and the release ends open on that row alone.
+     - the mutant run of the release 1.3 configuration, drawn over the
+       patched RTL, and signoff/pending

@@ -247,10 +247,11 @@ one at a time.
 Registers
 ---------
 
-Addresses count 32-bit registers. Unmapped addresses read 0 and ignore
-writes. Configuration registers (CONFIG to DET_TARGET1) can be written only
-while STATUS.BUSY is 0. A write to them while BUSY is 1 is ignored and sets
-ERR_CONFIG. Reserved bits read 0.
+Addresses count 32-bit registers. Unmapped addresses read 0. Configuration
+registers (CONFIG to DET_TARGET1) can be written only while STATUS.BUSY is 0.
+A write to them while BUSY is 1 is ignored and sets ERR_CONFIG. A write to an
+address that holds no writable register is ignored and sets ERR_ADDR (Address
+errors). Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +277,7 @@ ERR_CONFIG. Reserved bits read 0.
      - 0
      - bit 0 BUSY (RO), bit 1 DISCARD (RO), bit 8 DONE, bit 9 ABORTED, bit 16
        ERR_READ, bit 17 ERR_LAST, bit 18 ERR_OVERRUN, bit 19 ERR_START, bit 20
-       ERR_CONFIG
+       ERR_CONFIG, bit 21 ERR_ADDR
    * - 0x03
      - CONFIG
      - RW
@@ -336,8 +337,32 @@ ERR_CONFIG. Reserved bits read 0.
      - 0
      - bits 9:0 accumulator of read r (r below N_READS)
 
-DEPTH_SEL selects a survivor depth of 16, 20, 24 or 32. STATUS bits 8 and up
-are sticky and cleared by writing 1.
+DEPTH_SEL selects a survivor depth of 16, 20, 24 or 32.
+
+STATUS bits 8, 9 and 16 to 21 are sticky. Each is set by its own event and
+stays set until a STATUS write with a 1 in that bit, or a core reset, clears
+it. A 0 leaves the bit as it is, so a write clears only the bits that it
+holds as 1. BUSY, DISCARD and the reserved bits ignore writes.
+
+Address errors
+~~~~~~~~~~~~~~
+
+Only CONTROL, STATUS and the configuration registers (0x03 to 0x0A) can be
+written. A write to any other address is refused: ID (0x00),
+SECTOR_ERASURES (0x0B), SECTOR_LOW_REL (0x0C), each SCALE_r (0x10 to
+0x10 + N_READS - 1), and every unmapped address, 0x0D to 0x0F and 0x10 +
+N_READS to 0xFF. A refused write changes no register, is acknowledged like
+any other access and sets ERR_ADDR, whether BUSY is 0 or 1. Writes to
+CONTROL, STATUS and the configuration registers never set ERR_ADDR, and a
+configuration write while BUSY is 1 sets ERR_CONFIG alone. Reads never set
+it.
+
+ERR_ADDR is set at the edge at which the core executes the write, before
+``cfg_ack`` rises, so a STATUS read issued after the write's handshake
+returns it. START, ABORT and the end of a sector leave it as it is.
+
+ERR_ADDR is new in release 1.3. Release 1.2 ignored such a write without a
+trace, and its STATUS bit 21 reads 0.
 
 Sector quality counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +435,8 @@ Where requests meet
    * - a status event and a W1C write of the same bit in one cycle
      - the bit is set
    * - a configuration write while a sector runs
-     - ignored, ERR_CONFIG set; the sector keeps its configuration
+     - ignored, ERR_CONFIG set and ERR_ADDR left as it is; the sector keeps
+       its configuration
    * - START while the last window's beats are still arriving for the
        previous sector
      - refused, since BUSY is 1
@@ -436,6 +462,29 @@ Where requests meet
    * - ABORT with the sector's last beat on offer, or before any beat
      - the counts are left as they are; no closing beat is sent, so none is
        counted
+   * - a refused write and a W1C write of ERR_ADDR
+     - they never meet in one cycle, because the port executes one access at
+       a time. The later access decides: ERR_ADDR is 1 after a refused write
+       and 0 after a STATUS write with bit 21 set
+   * - a refused write in the cycle of another bit's status event
+     - both bits set
+   * - a refused write while a sector runs
+     - ERR_ADDR set; the sector goes on unchanged
+   * - fabric reset, with ERR_ADDR set or with a refused write or a W1C of
+       ERR_ADDR in flight
+     - ERR_ADDR keeps its value, since the reset does not reach the core. An
+       access cut by the reset is executed once or not at all, so ERR_ADDR
+       may show either outcome, and a STATUS read after the reset tells which
+   * - core reset
+     - ERR_ADDR is 0 from the third rising edge of ``core_clk`` after
+       ``core_rst_n`` falls, like every other sticky bit
+   * - core reset with a refused write pending and not yet executed
+     - the write is executed once after the reset, so ERR_ADDR is 1 after it
+   * - core reset after the core executed a refused write that is not yet
+       acknowledged
+     - the reset clears ERR_ADDR. If the acknowledge had already left the
+       core, ERR_ADDR stays 0, else the write is executed again and ERR_ADDR
+       is 1; which of the two happens is free, as for every access (Resets)
 
 Resets
 ------

@@ -575,6 +575,36 @@ the workload sets it. At REL_SHIFT's reset value of 5 every reliability is
 about doubled, so firmware that keeps REL_SHIFT at 5 should write REL_LOW as
 10 or 11.
 
+Registers
+---------
+
+``mrc_registers`` holds the configuration registers and STATUS in the core
+domain. Their map, the access rules and the outcome wherever requests meet
+are given in :doc:`interface`. Each configuration register has its own clock
+gate, which opens on a write to it while BUSY is 0. The sticky STATUS bits
+share one clock gate, whose enable is a STATUS write or any of their events.
+Like every gate it also opens in reset.
+
+STATUS bit 21, ERR_ADDR, records a write to an address that holds no writable
+register, which is every address but CONTROL, STATUS and the configuration
+registers (0x03 to 0x0A). Such a write sets the bit and also joins the enable
+of the sticky bits' clock gate, so that the flip-flop gets an edge when it is
+set, when a STATUS write clears it and in reset. In the layout of release 1.3
+the bit is a spare scan flip-flop. Like every flip-flop of the block it has
+no reset pin and takes its reset value only at an edge of its gated clock. A
+refused write changes no other register, and reads never set the bit.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ERR_ADDR and changes nothing else. In release 1.2 a write to
+such an address was ignored without a trace, and STATUS bit 21 read 0. The
+bit is added to the routed layout of release 1.2 by a metal-only ECO on its
+spare cells. ``rtl/`` therefore stays that of release 1.2, from which the
+build makes the release 1.2 layout unchanged, and the change to the RTL, the
+reference model and the testbench is kept as patches in ``eco/``. The build
+applies them to a copy for the ECO and its sign-off.
+
 Clocks and resets
 -----------------
 
