@@ -10,7 +10,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h4D52_4300 | N_READS;
    localparam logic [31:0] READ_EN_ALL = (32'h1 << N_READS) - 1;
-@@ -1262,6 +1263,8 @@
+@@ -1328,6 +1329,8 @@
      reg_write(8'h80, 32'hFFFF_FFFF);
      reg_write(8'hFF, 32'hFFFF_FFFF);
      reg_write(ADDR_CONTROL, 32'hFFFF_FFFC);
@@ -19,7 +19,7 @@
      expect_reset_values("read-only and unmapped writes");
  
      // refused starts
-@@ -1278,8 +1281,8 @@
+@@ -1344,8 +1347,8 @@
      reg_expect(ADDR_CONFIG, CONFIG_RESET & ~32'h0000_3F00, "reserved CONFIG bits written");
      for (int address = 8'h0B; address < 8'h20; address++) reg_write(address[7:0], 32'hFFFF_FFFF);
      reg_write(8'hFF, 32'hFFFF_FFFF);
@@ -30,7 +30,7 @@
      expect_status(32'h0, "W1C of ERR_START");
      reg_write(ADDR_CONFIG, CONFIG_RESET & ~READ_EN_ALL);
      reg_write(ADDR_CONTROL, CMD_START);
-@@ -1375,6 +1378,119 @@
+@@ -1441,6 +1444,119 @@
      slot_check = 1'b0;
      reg_write(ADDR_CONTROL, CMD_ABORT);
      expect_status(DISCARD | ABORTED, "ABORT while busy");

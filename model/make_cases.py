@@ -318,6 +318,58 @@ def probe_sectors():
     return [first, second]
 
 
+# The spread sectors follow their own five-tap target without the channel. In the first one the
+# samples are noiseless and the taps large, so that a wrong branch saturates its metric and the two
+# candidates of a compare can lie 5 x 255 apart, more than 11 bits of path metric can order. Its
+# middle half is one run of ones, 5 above the target, which leaves the path metrics at 2,563 after
+# the sector, in the upper half of their modulo range. The second one has two taps four samples
+# apart and reads of low reliability, and its sample 2 is a one, so that an old path metric kept by
+# one state at START would turn its first decisions. It puts lone flags five words apart on every
+# lane of every read, under a guard of 4 alone.
+TAPS_SPREAD = {"h0": 19, "h1": 22, "h2": 18, "h3": 17, "h4": 24}
+TAPS_SPREAD2 = {"h0": 20, "h1": 0, "h2": 0, "h3": 0, "h4": 20}
+
+
+def target_samples(bits, config):
+    taps = [config["h%d" % k] for k in range(5)]
+    out = []
+    for n in range(len(bits)):
+        levels = [2 * bits[n - k] - 1 if n >= k else -1 for k in range(5)]
+        out.append(sum(tap * level for tap, level in zip(taps, levels)))
+    return out
+
+
+def spread_sectors():
+    first = make_config(TAPS_SPREAD, WINDOWS=1, DEPTH_SEL=0, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=2)
+    length = first["WINDOWS"] * model.WINDOW
+    generator = Generator(0x5EC7_000B)
+    bits = generator.bits(length)
+    for n in range(length // 4, 3 * length // 4):
+        bits[n] = 1
+    ideal = target_samples(bits, first)
+    for n in range(length // 4, 3 * length // 4):
+        ideal[n] += 5
+    overrides = {r: [(n, max(-128, min(127, value))) for n, value in enumerate(ideal)] for r in range(N_READS)}
+    channels = [(0, 0, 0, [])] * N_READS
+    one = sector(first, generator, channels, interleaved, overrides, bits=bits)
+
+    second = make_config(TAPS_SPREAD2, **SCAN_A, WINDOWS=1, DEPTH_SEL=1, GUARD=4, REL_SHIFT=7)
+    generator = Generator(0x5EC7_000C)
+    bits = generator.bits(length)
+    bits[2] = 1
+    ideal = target_samples(bits, second)
+    overrides = {r: [] for r in range(N_READS)}
+    for r in range(N_READS):
+        overrides[r] += [(n, max(-128, min(127, (64 * value + generator.normal(128) + 32) >> 6)))
+                         for n, value in enumerate(ideal)]
+        for k in range(24):
+            start = 8 * (2 + 5 * k + r) + (k % 8)
+            pattern = lone_flag(("ta", "dr", "ta_negative")[k % 3])
+            overrides[r] += [(start + i, value) for i, value in enumerate(pattern)]
+    two = sector(second, generator, channels, interleaved, overrides, bits=bits)
+    return [one, two]
+
+
 def sector(config, generator, channels, order, overrides=None, base=None, bits=None):
     length = config["WINDOWS"] * model.WINDOW
     if bits is None:
@@ -376,6 +428,7 @@ REL_LOW = {
     "short": (model.REL_LOW_RESET, 4),
     "guard": (6, 7),
     "probe": (8, 2),
+    "spread": (15, 2),
 }
 
 
@@ -387,6 +440,7 @@ CASES = {
     "short": short_sectors,
     "guard": guard_sectors,
     "probe": probe_sectors,
+    "spread": spread_sectors,
 }
 
 
@@ -460,7 +514,8 @@ def readme(cases):
         "Test cases",
         "==========",
         "",
-        "Every case holds one sector, and ``short``, ``guard`` and ``probe`` hold a second one for a back-to-back run.",
+        "Every case holds one sector, and ``short``, ``guard``, ``probe`` and ``spread`` hold a second one for a",
+        "back-to-back run.",
         "The second sector's files carry the suffix 2. Every file is hexadecimal with one value a line.",
         "",
         ".. list-table::",
@@ -501,12 +556,14 @@ def readme(cases):
         "     - Purpose",
     ]
     orders = {"workload": "interleaved", "tworead": "interleaved", "boundary": "one read after another",
-              "erased": "interleaved", "short": "interleaved", "guard": "interleaved", "probe": "interleaved"}
+              "erased": "interleaved", "short": "interleaved", "guard": "interleaved", "probe": "interleaved",
+              "spread": "interleaved"}
     purposes = {"workload": "power workload and throughput", "tworead": "two-read recovery",
                 "boundary": "guard across windows and at the sector end",
                 "erased": "erasures, zero weight sums, filter saturation", "short": "back-to-back sectors",
                 "guard": "span edges on every lane for each guard stage",
-                "probe": "combined samples seen through a differencing filter"}
+                "probe": "combined samples seen through a differencing filter",
+                "spread": "path metrics over their whole spread, lone flags under a guard of 4"}
     for name, item in columns:
         config = item["config"]
         erasures, low = model.quality_counts(item["result"].beats, item["rel_low"])

@@ -1,67 +1,215 @@
 Surviving mutants
 =================
 
-The mutant check of the sign-off command leaves two of its 30 drawn mutants
-alive. A second search for a testbench run that sees either one found none,
-and the reasoning below shows why none can. The check was run again on the
-unchanged testbench (``signoff run signoff/batten_mrc.toml --only
-lock,design,bench,coverage,mutants``, commit 69e54ae), in 4 minutes:
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic. Besides its default draw, two further draws
+were made on release 1.2 with ``--seed 2`` and ``--seed 3``. Each draw was run
+on the testbench as it stood at release 1.2 and again after the tests below
+were added, with
 
 .. code-block:: text
 
-   PASS  mutants  2 of 2 items passed, 236 s
-   all: 28 of 30 caught (survivors 23 and 25); control: 20 of 20 caught
+   signoff run signoff/batten_mrc.toml --only lock,design,bench,coverage,mutants -j 6 [--seed N]
 
-Erased flag of a weight lane
-----------------------------
+in ``build/signoff/mut_{default,seed2,seed3}_{before,after}``. Every run
+passed lock, design, bench, coverage and mutants, and coverage stayed at 100%
+of lines and 485 of 486 branches.
 
-Survivor 23 holds the erased flag of lane 2 of read 2's weight unit
-(``mrc_weight.v``, line 81) at 0. Where that lane's thermal-asperity or
-dropout flag is 1, the base weight then becomes the scaled residual instead of
-0. Nothing downstream reads it:
+.. list-table::
+   :header-rows: 1
 
-* The flags that make the erased flag also make that lane's two defect-map
-  bits in the same step, and both travel to their SRAMs through registers
-  with the same enables. The defect map and the weight SRAM are written in
-  the same cycle at the same address.
-* The serializer reads both words in the same slot 0 into the same word set,
-  and takes the erased flag and the weight of a sample from the same lane.
-* An erased read is left out of the effective weight, the weight sum, the
-  product sum and the scale update, so its base weight is never used.
-* No register or port shows an SRAM word.
+   * - Draw
+     - Before: caught, survivors
+     - After: caught, survivors
+   * - default
+     - 28 of 30 and 20 of 20; 24, 27
+     - 28 of 30 and 20 of 20; 24, 27
+   * - ``--seed 2``
+     - 27 of 30 and 17 of 20; 22, 26, 30, 93, 99, 103
+     - 27 of 30 and 17 of 20; 22, 26, 30, 93, 99, 103
+   * - ``--seed 3``
+     - 28 of 30 and 14 of 20; 29, 30, 90, 91, 93, 102, 105, 108
+     - 30 of 30 and 17 of 20; 90, 105, 108
 
-The check's own proof of equivalence leaves the SRAMs out, so it cannot see
-that every weight word is paired with its flag word.
+Numbers from 90 up are control mutants. The same number in two draws names
+two different mutants.
 
-Survivors' stored bits
-----------------------
+Killed mutants
+--------------
 
-Survivor 25 removes the reset and sector-start clear of ``survivor_a``
-(``mrc_viterbi.v``, line 415), which holds bits 4 to 14 of every state's
-survivor. Bits 0 to 3 are implied by the state number.
+Each mutant below was made again by hand in a copy of ``rtl/`` outside the
+project. The testbench of release 1.2 passes on every copy, and the present
+testbench fails on each of them in the runs named and passes on the design.
 
-* The add-compare-select never reads the survivors. Only the decision and the
-  tentative decision do.
-* Each step shifts the register exchange by one place, so after k steps since
-  the last reset or clear every bit below k + 4 comes from the current sector.
-* The step count has its own reset and clear, which the mutant leaves alone.
-* The tentative decision reads bit 8 of state 0 after at least 9 steps, when
-  bits up to 12 are current. The decision reads bit D - 2 of a predecessor
-  after at least D - 1 steps, when bits up to D + 2 are current, at every
-  depth (16, 20, 24 and 32).
+.. list-table::
+   :header-rows: 1
 
-The nearest old bit is thus five places above any bit that is read.
+   * - Draw, mutant
+     - Change
+     - Test, run
+   * - ``--seed 3``, 29
+     - ``mrc_pass_widen.v`` line 20: span 13 of the first level of the radius-4
+       stage in read 1's thermal-asperity guard takes ``value[15]`` alone
+     - second sector of the ``spread`` case, ``sectors``
+   * - ``--seed 3``, 30
+     - ``mrc_viterbi.v`` line 440: during a reset or clear the path metric of
+       state 10 is loaded with its candidate instead of 0
+     - ``spread`` case back to back, ``sectors``
+   * - ``--seed 3``, 91
+     - ``mrc_sequencer.v`` line 195: ``body_write`` on every pass write but
+       the one of word 125
+     - window schedule check, every run
+   * - ``--seed 3``, 93
+     - ``mrc_input.v`` line 209: ``err_last`` is neither reset nor cleared
+     - ABORT against an overrun beat, ``stream_errors``
+   * - ``--seed 3``, 102
+     - ``mrc_sequencer.v`` line 215: ``body_ready`` of the half last written
+       by the pass is set on every write of words 125 and 127 and on every
+       release
+     - window schedule check, ``boundary`` and ``backpressure``
 
-Runs that were tried
---------------------
+The tests are these:
 
-A copy of the testbench, outside the project, ran the original design and
-both mutants on the 11 runs of the bench and on a sector after another
-depth (0 then 1, 3 then 0), ABORT after 100 beats then a new sector, a core
-reset after 150 beats then a new sector, a sector right after a drain and a
-sector under random back-pressure. All 36 runs passed, and every change on
-the core ports and the register port matched the original's, while the
-mutants were seen to act inside (6 to 124 weight writes differed in bits 11:8
-for survivor 23, and ``survivor_a`` differed after ABORT, after the reset and
-from power-on for survivor 25). The reasoning assumes that the SRAM returns
+* The ``spread`` case has two sectors of one window, made by
+  ``model/make_cases.py``. The first follows a target of five large taps
+  (19, 22, 18, 17, 24) on noiseless samples, and its middle half is a run of
+  ones 5 above the target, so the sector ends with every path metric at 2,563.
+  The second has the taps 20, 0, 0, 0, 20, reliabilities of 1 to 3 and a one
+  at sample 2. Mutant 30 leaves 2,563 in state 10 at the second START, which
+  turns 15 of the second sector's decisions. The second sector also puts one lone thermal-asperity flag of each sign and one lone
+  dropout flag on every lane of every read, five words apart, under a guard of
+  4 alone. Only that guard setting shows mutant 29. With any other guard that
+  uses the radius-4 stage, the stages around it cover the missing position
+  again.
+* The window schedule check runs in every sector that the testbench starts
+  with ``case_sector``. A window's pass runs one step a slot in slots 1 to 7,
+  so its step 127 comes at least 145 cycles after step 0 and writes word 125
+  eight cycles later, and combining waits for that write (the specification,
+  Sector sequence). The first output beat of each window must therefore leave
+  at least 153 cycles after the window's last input beat. In the runs the
+  design kept 197 cycles or more. Mutant 91 starts combining window 0 after the pass has
+  written word 0, and its first beat leaves 57 to 81 cycles after the last
+  input beat. Mutant 102 starts a later window early whenever the combiner
+  waits at the tail of the window before, as it does with slow input, and its
+  first beat leaves 75 to 89 cycles after.
+* In the ABORT against an overrun beat, read 0 has its 128 beats in an open
+  window and one more beat of read 0 with ``tlast`` is swept across the cycle
+  in which ABORT clears the input, in two sweeps of ten offsets three cycles
+  apart against the SRAM frame. The beat must set ERR_OVERRUN and ERR_LAST
+  together or neither of them. With mutant 93, a beat taken in the cycle before
+  the clear sets ERR_LAST alone.
+
+The sectors run grew from 5 to 9 us of simulated time and the stream_errors
+run from 6 to 11 us. All twelve runs together take 244 us of simulated time
+against 235 us before, and 4.6 s of wall time in the sign-off's bench check
+against 4.2 s, well within its 40 s.
+
+The twelfth path-metric bit
+---------------------------
+
+The specification, Detector, bounds the difference of two compared
+candidates by 5 x 255 = 1,275, so 11 bits of path metric cannot order them
+all. No case showed it before, because none came near that bound. The first
+``spread`` sector reaches it: its largest candidate difference is exactly
+1,275 and 747 of its compares differ by 1,024 or more, while its path metric
+spread stays at the bound of 1,020. With 11 bits, the reference model changes
+346 of its 1,024 decisions, and a copy of the RTL with 11-bit path metrics
+fails the sectors run at output beat 0.
+
+Survivors that no port can see
+------------------------------
+
+The survivors were searched once more with the sign-off's own mutated
+netlist and a copy of the testbench outside the project. Each survivor and
+the original ran the twelve runs and a further run with sectors back to back
+at depths 32, 16, 24, 20 and 32, ABORT while the pipeline advances and while
+it is stalled, each followed by a new sector, a core reset while the pipeline
+advances followed by new sectors, and both resets together at eight offsets
+with a read raised in the first fabric cycle after them. Every change on the
+core ports and the register port was compared with the original's. Only
+mutant 22 of ``--seed 2`` changed anything, and only the cycle of an
+acknowledge, as described below. The reasoning assumes that the SRAM returns
 on a read the word last written at that address.
+
+Erased flag of a weight lane (default, 24)
+   ``mrc_weight.v`` line 81 holds the erased flag of lane 2 of read 2's
+   weight unit at 0. Where that lane's thermal-asperity or dropout flag is 1,
+   the base weight becomes the scaled residual instead of 0. The flags that
+   make the erased flag also make the lane's two defect-map bits in the same
+   step, and both reach their SRAMs through registers with the same enables,
+   in the same cycle and at the same address. The serializer reads both words
+   in the same slot 0 into the same word set and takes a sample's erased flag
+   and weight from the same lane. An erased read is left out of the effective
+   weight, the weight sum, the product sum and the scale update, so its base
+   weight is never used, and no register or port shows an SRAM word.
+
+Stored survivor bits of state 4 (default, 27)
+   ``mrc_viterbi.v`` line 440: a reset or clear no longer takes priority over
+   a step in ``survivor_a`` of state 4, which holds bits 4 to 14 of that
+   state's survivor, so those bits are never cleared. Each step shifts the
+   register exchange by one place, so after k steps since a sector start every
+   bit below k + 4 comes from the current sector, and the step count keeps its
+   own clear. The tentative decision reads bit 8 of state 0 after at least 9
+   steps, when bits up to 12 are current. The decision reads bit D - 2 of a
+   predecessor after at least D - 1 steps, when bits up to D + 2 are current,
+   at every depth. The nearest old bit is thus five places above any bit that
+   is read.
+
+Reset value of the front end's view of the core (``--seed 2``, 22)
+   ``mrc_sync.v`` line 15: the second stage of the synchronizer that brings
+   the core's ``up`` level to the front end resets to 1. It shows 1 only in
+   the first fabric cycle after a fabric reset, when the front end has no
+   pending access, so it can only delay the front end's confirmation by one
+   fabric cycle. Where the core was in reset as the fabric reset ended, the
+   search saw the acknowledge of the next access one fabric cycle (2 ns)
+   later, with the same data. The interface specification, Register port,
+   gives an access's duration only as about twelve fabric cycles, so no test
+   may rely on that cycle.
+
+Reset value of a scanner's partial sums (``--seed 2``, 26)
+   ``mrc_defect_scan.v`` line 114: bit 36 of ``base_part`` in read 3's
+   scanner resets and clears to 1. The register is loaded in every step of the
+   pass one cycle before the moving sum reads it, and the step pipeline is
+   cleared with it, so its reset value is never read.
+
+Half 0 taken at the end of an odd window's load (``--seed 2``, 30)
+   ``mrc_sequencer.v`` line 136: when a window in half 1 is loaded, half 0 is
+   also marked as not free. Half 0 then always holds the window before, whose
+   words 126 and 127 are written only by the pass of the window just loaded,
+   so half 0 has not yet been released and is not free anyway.
+
+Path metric of state 12 at a clear during a step (``--seed 2``, 93)
+   ``mrc_viterbi.v`` line 440: where a step and a reset or clear meet, the path
+   metric of state 12 takes the step's value instead of 0. Only the clear of an
+   ABORT can meet a step. The pipeline then stays empty until the next START,
+   whose clear meets no step and sets the metric to 0. A core reset lasts at
+   least four cycles, and no step is made after its first.
+
+Stage 6 gate of read 0's weight unit at reset (``--seed 2``, 99)
+   ``mrc_clock_gate.v`` line 11: the gate in front of read 0's weight and
+   defect registers at position 7 no longer opens for reset. The registers
+   keep their values through a reset, but START clears them, and they reach
+   the SRAMs only in a pass, after a START.
+
+Stored survivor bits of state 12 at START (``--seed 2``, 103)
+   ``mrc_viterbi.v`` line 456: ``survivor_c`` of state 12, bits 19 to 22 of
+   the survivor, is no longer cleared at START. By the argument given for
+   mutant 27, its old bits leave the survivor before the decision at depth 24
+   or 32 reads bit D - 2, and no other read of it exists.
+
+Tentative decision without its valid bit (``--seed 3``, 90)
+   ``mrc_viterbi.v`` line 227: a tentative decision is taken on every advance
+   once 8 steps have been made, without waiting for a valid metric. A stage is
+   invalid only in the first two advances after a sector start, when the step
+   count is still below 8.
+
+Depth-32 survivor columns always clocked (``--seed 3``, 105)
+   ``mrc_viterbi.v`` line 66: the survivor and history columns for depths
+   above 24 are clocked at every depth. They are read only at depth 32, so
+   the change costs power and nothing else.
+
+Reads after the last window (``--seed 3``, 108)
+   ``mrc_sequencer.v`` line 227: the combiner's ``available`` no longer
+   looks at ``combine_done``. After the last window is released, the combiner
+   points at the other half, whose ready bits were cleared at its own release
+   and are set again only by a pass, and no pass follows in that sector.

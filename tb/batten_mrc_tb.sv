@@ -389,6 +389,50 @@ module batten_mrc_tb;
     end
   end
 
+  // window schedule
+  //
+  // A window's pass starts after the window's last beat and takes one step a slot in slots 1 to 7, so
+  // step 127 comes at least 145 cycles after step 0 and writes word 125 eight cycles after that.
+  // Combining waits for that write, so no beat of a window can leave within 153 cycles of the
+  // window's last input beat.
+  localparam int WINDOW_PASS_CYCLES = 153;
+  localparam int WINDOW_MAX = 64;
+
+  bit window_check = 1'b0;
+  int window_beats = 0;
+  int window_inputs = 0;
+  int window_outputs = 0;
+  longint window_loaded [0:WINDOW_MAX-1];
+  longint window_least = -1;
+
+  always @(posedge core_clk) begin
+    int window;
+    if (window_check) begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        window_inputs++;
+        if (window_inputs % window_beats == 0 && window_inputs / window_beats <= WINDOW_MAX) begin
+          window_loaded[window_inputs / window_beats - 1] = core_cycle;
+        end
+      end
+      if (armed && m_axis_tvalid && m_axis_tready) begin
+        if (window_outputs % 128 == 0) begin
+          window = window_outputs / 128;
+          if (window >= WINDOW_MAX) begin
+            window_check = 1'b0;
+          end else if (window_inputs < (window + 1) * window_beats) begin
+            fail($sformatf("first beat of window %0d left before the window's last input beat", window));
+          end else if (core_cycle - window_loaded[window] < WINDOW_PASS_CYCLES) begin
+            fail($sformatf("first beat of window %0d left %0d cycles after the window's last input beat", window,
+                           core_cycle - window_loaded[window]));
+          end else if (window_least < 0 || core_cycle - window_loaded[window] < window_least) begin
+            window_least = core_cycle - window_loaded[window];
+          end
+        end
+        window_outputs++;
+      end
+    end
+  end
+
   // watchdog
 
   initial begin
@@ -910,6 +954,25 @@ module batten_mrc_tb;
 
   // sector runs
 
+  // the stream holds whole windows in order, so every window_beats accepted beats close a window
+  task automatic window_check_begin(input logic [39:0] config_list [0:CONFIG_MAX-1], input int count);
+    logic [31:0] config_value = case_register(config_list, count, ADDR_CONFIG);
+    int enabled = 0;
+    for (int r = 0; r < N_READS; r++) if (config_value[r]) enabled++;
+    window_beats = 128 * enabled;
+    window_inputs = 0;
+    window_outputs = 0;
+    window_least = -1;
+    window_check = 1'b1;
+  endtask
+
+  task automatic window_check_end(input string label);
+    if (window_check && window_least >= 0) begin
+      note($sformatf("%s: first beat of a window at least %0d cycles after its last input beat", label, window_least));
+    end
+    window_check = 1'b0;
+  endtask
+
   // from idle the input is offered before START, so that an early acceptance is caught
   task automatic case_sector_begin(input string label, input int ready_mode, input int gap_percent,
                                    input int pause_permille);
@@ -925,6 +988,7 @@ module batten_mrc_tb;
     if ((status & ~DISCARD) != 0) fail($sformatf("%s: STATUS %08h before START", label, status));
     discarding = status[1];
     sink_restart(SINK_COMPARE, ready_mode);
+    window_check_begin(case_config, case_config_count);
     source_gap_percent = gap_percent;
     source_pause_permille = pause_permille;
     if (!discarding) begin
@@ -943,6 +1007,7 @@ module batten_mrc_tb;
     int limit = sector_limit(case_input_count, case_expected_count, slowdown);
     wait_inputs(case_input_count, limit, label);
     wait_outputs(case_expected_count, limit, label);
+    window_check_end(label);
     sink_set(SINK_QUIET, READY_ALWAYS);
     wait_core(64);
     expect_status(DONE, {label, " after the last beat"});
@@ -1197,6 +1262,7 @@ module batten_mrc_tb;
 
   task automatic test_sectors();
     two_sectors("short");
+    two_sectors("spread");
   endtask
 
   // long idle after set-up, with the pass-through held, for idle activity
@@ -1736,6 +1802,58 @@ module batten_mrc_tb;
     sink_set(SINK_QUIET, READY_ALWAYS);
     wait_core(64);
     expect_status(DONE | ERR_READ | ERR_LAST | ERR_OVERRUN, "short with bad beats");
+    abort_against_overrun();
+  endtask
+
+  // ABORT against an overrun beat with tlast
+  //
+  // Read 0 has its 128 beats and the window waits for the other reads, so one more beat of read 0
+  // overruns and, with tlast, sets ERR_OVERRUN and ERR_LAST together. The beat is swept across the
+  // cycle in which ABORT clears the input. Taken before it, the beat sets both bits, and taken after
+  // it, neither. One bit alone means that one of the two events outlived the clear. The input is
+  // never ready in the last slot of a frame, so the sweep is made twice, three cycles apart against
+  // the frame.
+  localparam int OVERRUN_SWEEP = 10;
+
+  task automatic abort_against_overrun();
+    int both = 0;
+    int neither = 0;
+    reg_write(ADDR_CONFIG, 32'h0003_0100 | READ_EN_ALL);
+    for (int step = 0; step < 2 * OVERRUN_SWEEP; step++) begin
+      int offset = step % OVERRUN_SWEEP;
+      logic [31:0] status;
+      stream_reset();
+      for (int i = 0; i <= 128; i++) stream_push(random_beat(i >= 127, 0));
+      stream_count = 128;
+      clear_status();
+      reg_write(ADDR_CONTROL, CMD_START);
+      source_on = 1'b1;
+      slot_check = 1'b1;
+      wait_inputs(128, 4000, "read 0 of an open window");
+      slot_check = 1'b0;
+      wait_core(3 * (step / OVERRUN_SWEEP));
+      fork
+        begin
+          wait_core(offset);
+          @(negedge core_clk);
+          stream_count = 129;
+        end
+        reg_write(ADDR_CONTROL, CMD_ABORT);
+      join
+      wait_inputs(129, 400, "overrun beat against ABORT");
+      source_on = 1'b0;
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~(ERR_OVERRUN | ERR_LAST)) != (DISCARD | ABORTED)) begin
+        fail($sformatf("STATUS %08h after ABORT against an overrun beat", status));
+      end
+      case (status & (ERR_OVERRUN | ERR_LAST))
+        ERR_OVERRUN | ERR_LAST: both++;
+        32'h0: neither++;
+        default: fail($sformatf("STATUS %08h: one error bit of an overrun beat with tlast", status));
+      endcase
+    end
+    note($sformatf("overrun beat against ABORT: both error bits %0d times, neither %0d times", both, neither));
+    if (both == 0 || neither == 0) fail("the overrun beat did not cross the ABORT");
   endtask
 
   // sector quality counts
