@@ -11,6 +11,52 @@ of 36 windows took 37,655 core cycles from START to its last output beat and
 36,856 from its first output beat to its last in releases 1.1 and 1.2, against limits
 of 37,888 and 36,900.
 
+Release 1.3
+-----------
+
+Release 1.3 adds one bit, ERR_ADDR in STATUS bit 21: a register write to an
+address that holds no writable register sets it, writing 1 to it clears it,
+and a core reset clears it (doc/interface.rst, Registers). Every other
+behaviour is that of release 1.2. The change is made in metal alone on the
+routed layout of release 1.2, with 15 of its spare cells: no cell is added,
+removed, moved or resized, and the outline, every pin shape, the
+pass-through pin order and the base layers are those of release 1.2 (and of
+release 1.1). The chip's floorplan and routing to the block need no change.
+
+Masks to make again: V1, M2, V2, M3, V3 and M4. The change's vias land on M1
+within the cells' pins, so the M1 mask is unchanged, as are V4 and every layer
+above it (``make eco-masks`` compares the two GDS files layer by layer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+   * - GDS, netlist
+     - from the ECO layout; the netlist connects the used spares, which keep
+       their ``spare_*`` names
+   * - LEF
+     - the same pins, obstructions and outline as release 1.2; only the
+       supply pins stand first in the file
+   * - Liberty, SS and FF
+     - from the ECO layout; the ports' timing is that of release 1.2 within
+       1 ps, and the clock insertion delays are those of release 1.2
+   * - SPEF
+     - sign-off's own extraction of the ECO layout at SS, TT and FF
+   * - SDC
+     - one file for each mode and corner, rebuilt for the ECO layout
+   * - Power table
+     - the three workloads on the ECO layout (Power)
+   * - Scan chain description
+     - chain 3 has 977 flops: the spare flop that holds ERR_ADDR follows
+       ``u_registers/err_config`` (Scan test)
+
+Spares used, by group: 13 of the 48 in ``registers`` (6 NOR2, 2 NAND2,
+3 inverters, 1 AO22 and 1 scan flop) and 2 of the 16 in ``c3r1`` (1 NOR2 and
+1 XOR2). The other 20 groups are untouched. 465 spares and their 60 tie cells
+stay free (Spare cells). Each view of release 1.3 is built by ``make signoff``
+and gathered in ``build/handoff13``.
+
 Release 1.2
 -----------
 
@@ -258,6 +304,11 @@ specification's 2.0 mW for each active SRAM.
 
 .. include:: power_table.rst
 
+The same measurement on the ECO layout of release 1.3 gives the same figures
+to the table's last digit: the 15 spares that it uses switch only around
+register accesses and status events. The hand-off of release 1.3 carries it as
+``doc/power_table_1_3.rst``, which the ECO's sign-off holds to the build.
+
 Hand-off views
 --------------
 
@@ -389,7 +440,10 @@ and chain 8 on ``fabric_clk``, so no chain mixes clocks. Chain *n* runs from
      - ``fabric_clk``
      - 659
 
-These are the chains of release 1.2. The flops are stitched by clock branch:
+These are the chains of release 1.2. In release 1.3 chain 3 has 977 flops:
+the spare flop that holds ERR_ADDR, ``spare_registers_flop0``, follows
+``u_registers/err_config`` and leads to ``u_registers/err_start``, all three
+on the sticky status bits' gated clock. The flops are stitched by clock branch:
 each chain takes the flops of one clock gate's branch in one piece, in
 location order, and crosses to another branch only where a piece ends, so
 that a flop's scan input seldom follows a flop of another branch. Their
@@ -611,7 +665,10 @@ The sign-off DRC deck runs on 59 of the die's 294 windows of 10 um. Its run
 and a second draw (``--seed 2``) together held 14 of the 22 groups, about 360
 of the 540 spares and ties. The router found no violation on the whole die.
 The timing, power and IR-drop checks of the sign-off command were not run on
-this layout. No change has used a spare yet, so the steps above are untried.
+this layout. Release 1.3 is the first change made with them (Release 1.3 and
+Batten-MRC runs, Release 1.3 ECO); the steps above are those it took, with
+the changed nets routed alone while every other net was held as special
+wiring, so that no other wire moved.
 
 Each check that the spares brought was seen to fail on a bad input:
 
@@ -674,6 +731,13 @@ Known weaknesses
 
 What was run
 ------------
+
+For release 1.3, the sign-off run with the record on the ECO layout passed
+every check, with the views of ``build/views13`` and the power table of
+release 1.3 built beforehand; the project's checks of that layout passed but
+for the two-read power ratio and the full-load goal of release 1.2, and the
+mask comparison, the equivalence check, the scan shift and the changed nets'
+timing against sign-off passed (Batten-MRC runs, Release 1.3 ECO).
 
 For release 1.2, the sign-off run with the record on its layout passed every
 check but the rebuilt power table, whose committed copy was then written from

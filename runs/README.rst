@@ -252,6 +252,24 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - as run ``G1``
+   * - Release 1.3 ECO on the release 1.2 layout
+     - ``flow/results/asap7/batten_mrc/eco13``
+     - GDS, 15 spares connected, 37 nets routed again on M2 to M4
+     - changed nets +236 ps or more before routing (estimate)
+     - 0
+     - changed nets +19 ps or more
+     -
+     - 0 routing violations
+     - no cell added, removed, moved or resized
+   * - Sign-off of the ECO layout with the record
+     - ``signoff/eco``
+     - SIGNOFF PASS, 30 checks, the [frozen] table and 11 goals
+     - +46.4 ps (functional mode)
+     - 0
+     - +7.3 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - 7,827 um² of standard cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -265,10 +283,12 @@ in Surviving mutants, and the release build in Release 1.0. The ECO of
 release 1.1 and its sign-off are in Release 1.1 ECO, and its release build in
 Release 1.1. The breakdown of release 1.1's power is in Power breakdown, the
 layout changes of release 1.2 with their power figures in Power and area
-recovery of release 1.2, and its release build in Release 1.2.
+recovery of release 1.2, and its release build in Release 1.2. The ECO of
+release 1.3 is in Release 1.3 ECO.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of
 ``batten_mrc`` were last written by the sign-off of run ``G1`` with the record,
-and those of ``batten_mrc_eco`` by the sign-off of the release 1.1 ECO layout
-with the record; that configuration is at the release commit of release 1.1.
+and those of ``batten_mrc_eco`` by the sign-off of the release 1.3 ECO layout
+with the record. Those of release 1.1's ECO configuration, of the same name,
+are at its release commit.

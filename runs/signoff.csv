@@ -26,16 +26,16 @@ batten_mrc_eco,bench_sector_cycles,37655
 batten_mrc_eco,bench_sector_end_ns,42144
 batten_mrc_eco,bench_sector_start_ns,308
 batten_mrc_eco,bench_stream_cycles,36856
-batten_mrc_eco,cell_area_um2,8001.66
+batten_mrc_eco,cell_area_um2,7827.32
 batten_mrc_eco,core_area_um2,22690.7
 batten_mrc_eco,die_area_um2,26886
 batten_mrc_eco,excepted_endpoints,316
 batten_mrc_eco,exceptions,18
-batten_mrc_eco,hold_slack_ns,0.003557
+batten_mrc_eco,hold_slack_ns,0.007306
 batten_mrc_eco,max_delays_ns,3.111
 batten_mrc_eco,period_ns,1.111
-batten_mrc_eco,power_mw,33.1925
-batten_mrc_eco,setup_slack_ns,0.02601
-batten_mrc_eco,synth_cells,48518
-batten_mrc_eco,timed_endpoints,35956
-batten_mrc_eco,wire_length_um,398246
+batten_mrc_eco,power_mw,32.5342
+batten_mrc_eco,setup_slack_ns,0.046404
+batten_mrc_eco,synth_cells,48152
+batten_mrc_eco,timed_endpoints,35960
+batten_mrc_eco,wire_length_um,374330

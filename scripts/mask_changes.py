@@ -44,6 +44,7 @@ def main():
     parser.add_argument("changed")
     parser.add_argument("--lyp", required=True)
     parser.add_argument("--allowed", required=True, help="layer names with commas, such as M2,V2")
+    parser.add_argument("--only", default=r"^[MV][1-9] ", help="pattern of the layer names compared")
     args = parser.parse_args()
 
     names = layer_names(args.lyp)
@@ -59,7 +60,11 @@ def main():
 
     touched = []
     outside = []
+    compared = 0
     for layer, datatype in sorted(sources):
+        if not re.search(args.only, names.get(f"{layer}/{datatype}", "")):
+            continue
+        compared += 1
         regions = []
         for layout, top in ((base, base_top), (changed, changed_top)):
             index = layout.find_layer(layer, datatype)
@@ -77,7 +82,9 @@ def main():
         if name.split()[0] not in allowed:
             outside.append(name)
 
-    print(f"mask_changes: layers changed: {', '.join(touched) if touched else 'none'}")
+    if not compared:
+        fail(f"no layer matches {args.only}")
+    print(f"mask_changes: {compared} layers compared, changed: {', '.join(touched) if touched else 'none'}")
     if outside:
         fail(f"changed outside {args.allowed}: {', '.join(outside)}")
     print("mask_changes: PASS")

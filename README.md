@@ -13,6 +13,63 @@ about 48,000 cells, clocked at 900 MHz.
 
 The picture is made by `make picture` from the routed layout of release 1.2.
 
+## Release 1.3
+
+Release 1.3 adds STATUS bit 21, ERR_ADDR: a register write to an address that
+holds no writable register (ID, the two quality counts, each SCALE_r and
+every unmapped address) sets it, writing 1 to it clears it, and a core reset
+clears it (doc/interface.rst, Address errors). Release 1.2 ignored such a
+write without a trace. The change is a metal-only ECO on the routed layout of
+release 1.2: 15 of its spare cells carry it (13 in group `registers`, 2 in
+grid group `c3r1`), no cell is added, removed, moved or resized, and only the
+37 nets whose pins change are routed again, on M2 to M4 with V1 to V3
+(runs/eco_1_3.rst). The masks to make again are V1, M2, V2, M3, V3 and M4;
+M1 and every layer from V4 up, the base layers, the pins, the pin order and
+the outline are those of release 1.2.
+
+`rtl/`, the flow and `signoff/batten_mrc.toml` stay those of release 1.2, so
+`make signoff` first rebuilds the release 1.2 layout unchanged and signs it
+off. The change to the RTL, the reference model and the testbench is kept as
+patches in `eco/`, which the build applies to a copy; the ECO's own
+configuration, `signoff/batten_mrc_eco.toml`, names that copy and holds the
+ECO layout to release 1.2 in its [frozen] table. The testbench of `tb/` gained
+tests for the mutants that earlier draws left alive, and runs on both
+layouts.
+
+The ECO's sign-off run with the record (`signoff run
+signoff/batten_mrc_eco.toml --record`) gave SIGNOFF PASS with 30 checks: the
+[frozen] table with all 19 items, no cell added, removed, moved or resized,
+37 nets rerouted against the 37 that the change touches, equivalence with the
+synthesis of the patched RTL, the bench, gate simulation, coverage and
+mutants over the patched RTL, timing, DRC, LVS and IR drop. The figures below
+come from that run and the project's checks on the same layout; the release
+build's figures are in runs/release_1_3.rst.
+
+| Target | Specification or release goal | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS, functional mode | +30 ps | +46.4 ps | +46.4 ps | sign-off goal |
+| Hold at FF, both modes | +3 ps | +7.3 ps | +7.3 ps | sign-off goals |
+| Scan shift mode, setup at SS | 100 MHz | +909.7 ps | +911.6 ps | sign-off, shift |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | | sign-off [frozen] goals |
+| Nets rerouted | at most the 37 the change touches | 37 | | sign-off [frozen] goal, runs/eco_1_3.rst |
+| Layers | M2 to M4 with V1 to V3 | V1, M2, V2, M3, V3, M4 changed; M1 and V4 up equal | | sign-off [frozen] layers, `make eco-masks` |
+| Pins, pin order, outline | those of release 1.1 | unchanged | unchanged | sign-off [frozen], rebuilt pin table |
+| Equivalence | with the synthesized patched RTL | passed; equivalent in the project's own check too | | sign-off equiv, `make eco-equivalence` |
+| Gated flip-flops | at least 90% | 99.6% of 7,890 | 99.6% of 7,889 | `make gated_share` |
+| SLVT share | at most 25% | 3.3% | 3.3% | `make vt_share` |
+| Cells and clock trees, full load, TT | within 0.05 mW of 12.19 mW | 12.19 mW (+0.00) | 12.19 mW | `make release_targets` |
+| Two-read standard-cell power | reported; 65% open | 87.3% | 87.3% | `make power_ratios` |
+| Scan chains | every chain shifts | 9 chains, chain 3 of 977 flops | 9 chains | `make scan_shift` |
+| Four-state reset | RTL and netlist | passed | passed | `make reset_xcheck` |
+| Coverage and mutants | 90%; 26 of 30, 14 of 20 | 100% and 99.8%; 28 of 30, 20 of 20 | the same | sign-off, over the patched RTL |
+| Sector and stream | at most 37,888 and 36,900 cycles | 37,655 and 36,856 | the same | testbench, workload |
+
+Release 1.3 is not signed off either: two-read recovery takes 87.3% of
+full-load standard-cell power against 65%, and full-load cell power stays at
+12.19 mW against the 11.6 mW goal of release 1.2. The project's checks of
+the ECO layout fail on these two alone. No better test found a fault in the
+design.
+
 ## Release 1.2
 
 Release 1.2 implements the block again from synthesis, with the sector
@@ -126,7 +183,8 @@ fails on these two checks alone.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` (also `make signoff` at the head of this branch) |
+| 1.3 | the head of this branch | `make signoff` (builds release 1.2, then its ECO) |
+| 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` |
 | 1.1 | `8b76c30` | `git checkout 8b76c30 && make signoff` (builds release 1.0, then its ECO) |
 | 1.0 | `81296e8` | `git checkout 81296e8 && make signoff` |
 
@@ -180,6 +238,13 @@ corner, the pin order, the pin table, the scan chain description and the
 power of the three workloads) are built and checked by the sign-off build and
 gathered in `build/handoff`.
 
+Closed in release 1.3: ERR_ADDR in specification, model, patched RTL and
+bench; the metal-only ECO with its [frozen] table, cell and net goals and the
+mask comparison; everything closed in release 1.2, again on the ECO layout;
+the full-load power target of release 1.3; the better tests for the
+survivors of the extra mutant draws that a port can see. The hand-off of
+release 1.3 is gathered in `build/handoff13`.
+
 Open:
 
 - Two-read recovery takes 87.3% of full-load standard-cell power against
@@ -204,15 +269,14 @@ Known weaknesses:
   erased flag of a weight lane stuck at 0 changes only the base weight of an
   erased sample, which is written with its defect flags in the same cycle and
   never enters the combiner, since an erased read is left out of the weight
-  and product sums. The missing clear of the survivors' stored bits 4 to 14
-  leaves old bits that are shifted out at least five places before any
-  tentative decision or decision reads them, at every depth. A further search
-  (a sector after another depth, ABORT or a core reset in mid-sector then a
-  new sector, a sector right after a drain, all reads erased on a lane) found
-  no run that sees either one (runs/mutants.rst).
-- The testbench does not see the twelfth bit of the path metrics: with 11
-  bits every case gives the same decisions, so only the model's spread test
-  guards that width.
+  and product sums. The missing clear of one state's stored survivor bits 4 to
+  14 leaves old bits that are shifted out at least five places before any
+  tentative decision or decision reads them, at every depth. The extra draws
+  with seeds 2 and 3 leave eight more that no port can see, and one that only
+  delays an acknowledge by a fabric cycle. A search of all of them on the
+  mutated netlist (sectors after another depth, ABORT or a core reset while
+  the pipeline advances, then new sectors, both resets together) found no
+  other change at the ports (runs/mutants.rst).
 - The four-state reset check is X-optimistic on the RTL; its run on the
   netlist is the one that counts.
 - The pass-through bus is not held to M6 and the SRAMs' own registers are not
@@ -227,15 +291,19 @@ Known weaknesses:
   passes, so a mutant drawn there would survive. The exact cycle of a read
   against a count update is not visible at the ports either; the quality run
   checks its bounds and order.
-- Extra mutant draws on the design of release 1.1, with seeds 2 and 3 in
-  partial sign-off runs, left survivors in the sequencer (`body_write`,
-  `combine_done`), the input's `err_last` clear, the detector's `depth_32`,
-  `tent_pending` and path-metric clear, the pass-through widening and a
-  synchronizer. They are weaknesses of the bench that the default draw does
-  not show, and they have no better test yet; the bench is locked for
-  release 1.2.
-- The spares have not yet been used, so the steps of a metal-only change in
-  the integration notes are untried.
+- The ECO's timing estimate before routing, with wires estimated from
+  placement, was optimistic for hold by up to 2.2 ps on the changed nets and
+  by 8.7 ps on the core reset net, against sign-off's extraction
+  (runs/eco_1_3.rst). The changed nets had 19 ps of hold or more, so no
+  repair was needed.
+- The project's equivalence check of the ECO layout proves it only with the
+  spare flop renamed to its register in a copy of the netlist; under its own
+  name the search gave no answer in its 600 s. Sign-off's equivalence passes
+  on the netlist as it is.
+- Sign-off's DRC deck runs on 59 of the die's 294 windows. Whether those hold
+  the changed nets was not checked; the router found no violation with every
+  other net in place as special wiring.
+- 465 spares stay free. Groups `registers` and `c3r1` have 35 and 14 left.
 - The power measurements of the recovery steps are one activity run of each
   workload on each layout; differences under 0.1 mW between layouts of
   different settings are within the spread that small moves of placement and
@@ -254,14 +322,22 @@ the floorplan and scan check, and the early sign-off on the placed design.
 
     make signoff
 
-builds release 1.2 from a clean checkout: synthesis, the layout to GDS, its
-hand-off views and power table with the power breakdowns, the whole sign-off
-command on `signoff/batten_mrc.toml`, the project's own checks (power ratios,
-release targets, gated share, Vt mix, four-state reset simulation), the scan
-shift simulation, the stand-alone constraints checked against the sign-off
-run, and the hand-off in `build/handoff`. It fails while any of them fails.
-`make views`, `make power_table` and `make power_breakdown` build parts of
-the hand-off and the records alone from a routed layout.
+builds releases 1.2 and 1.3 from a clean checkout. For release 1.2 it runs
+synthesis, the layout to GDS, its hand-off views and power table with the
+power breakdowns, the whole sign-off command on `signoff/batten_mrc.toml`,
+the project's own checks (power ratios, release targets, gated share, Vt mix,
+four-state reset simulation), the scan shift simulation, the stand-alone
+constraints checked against the sign-off run, and the hand-off in
+`build/handoff`. For release 1.3 it then applies the patches of `eco/` to a
+copy, synthesizes it, makes the ECO layout from the release 1.2 database,
+and runs the same steps on it with `signoff/batten_mrc_eco.toml`, together
+with the mask comparison, the equivalence check and the changed nets' timing
+against sign-off, gathering `build/handoff13`. It fails while any of them
+fails. `make views`, `make power_table` and `make power_breakdown` build parts
+of the hand-off and the records alone from a routed layout.
+
+The continuous-integration command also runs the patched model's self-tests
+and the lock, design and bench checks of the ECO configuration.
 
 ## Tools
 
