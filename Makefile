@@ -150,3 +150,11 @@ eco-masks: $(ECO_LAYOUT_RESULTS)/6_final.gds scripts/mask_changes.py
 	python3 scripts/mask_changes.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_LAYOUT_RESULTS)/6_final.gds \
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(ECO_MASK_LAYERS) > $(ECO_WORK)/mask_changes.txt; \
 	    status=$$?; cat $(ECO_WORK)/mask_changes.txt; exit $$status
+
+# the README's picture of the ECO's area, committed: M2 to M4 with the shapes that differ from
+# release 1.2 in red
+ECO_PICTURE := doc/images/eco_1_3.png
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_RESULTS)/6_final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_LAYOUT_RESULTS)/6_final.gds $(ECO_PICTURE) \
+	    --box 83 86 120 106 --width 900

@@ -27,6 +27,14 @@ grid group `c3r1`), no cell is added, removed, moved or resized, and only the
 M1 and every layer from V4 up, the base layers, the pins, the pin order and
 the outline are those of release 1.2.
 
+![M2 to M4 around the change, with the shapes that differ from release 1.2 in red](doc/images/eco_1_3.png)
+
+The picture, made by `make eco-picture` from the two GDS files, shows
+37 x 20 um around the change, which holds all 788 shapes that differ: the
+`registers` spare group and the sticky status bits at the top left, the read
+data register of bit 21 and grid group `c3r1` at the bottom right. Red marks
+every shape on M2 to M4 and V1 to V3 that was added or taken off.
+
 `rtl/`, the flow and `signoff/batten_mrc.toml` stay those of release 1.2, so
 `make signoff` first rebuilds the release 1.2 layout unchanged and signs it
 off. The change to the RTL, the reference model and the testbench is kept as
