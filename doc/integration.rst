@@ -53,8 +53,10 @@ above it (``make eco-masks`` compares the two GDS files layer by layer).
 
 Spares used, by group: 13 of the 48 in ``registers`` (6 NOR2, 2 NAND2,
 3 inverters, 1 AO22 and 1 scan flop) and 2 of the 16 in ``c3r1`` (1 NOR2 and
-1 XOR2). The other 20 groups are untouched. 465 spares and their 60 tie cells
-stay free (Spare cells). Each view of release 1.3 is built by ``make signoff``
+1 XOR2), which leaves 35 and 14 free there. The other 20 groups are
+untouched, with 48 free in each of ``sequencer``, ``output`` and ``quality``
+and 16 in each grid group. 465 spares and their 60 tie cells stay free
+(Spare cells). Each view of release 1.3 is built by ``make signoff``
 and gathered in ``build/handoff13``.
 
 Release 1.2
