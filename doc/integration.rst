@@ -735,11 +735,17 @@ What was run
 ------------
 
 For release 1.3, the sign-off run with the record on the ECO layout passed
-every check, with the views of ``build/views13`` and the power table of
-release 1.3 built beforehand; the project's checks of that layout passed but
-for the two-read power ratio and the full-load goal of release 1.2, and the
-mask comparison, the equivalence check, the scan shift and the changed nets'
-timing against sign-off passed (Batten-MRC runs, Release 1.3 ECO).
+every check. The release build, ``make signoff`` on a clean checkout of
+commit bcf6622, then rebuilt release 1.2 with the same routed DEF and gave
+SIGNOFF PASS on it, made the same ECO layout, wrote every view of it into
+``build/views13`` with every check passing, gave SIGNOFF PASS on the ECO
+configuration with the record and the rebuilt pin order, pin table and power
+table compared, wrote the stand-alone constraints of both modes at SS, TT and
+FF and reproduced that run's port slacks with them, and gathered the hand-off
+in ``build/handoff13``. The project's checks of both layouts passed but for
+the two-read power ratio and the full-load goal of release 1.2, and the mask
+comparison, the equivalence check, the scan shift and the changed nets'
+timing against sign-off passed (Batten-MRC runs, Release 1.3).
 
 For release 1.2, the sign-off run with the record on its layout passed every
 check but the rebuilt power table, whose committed copy was then written from

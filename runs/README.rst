@@ -270,6 +270,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - 7,827 um² of standard cells
+   * - ``make signoff`` from a clean checkout of commit bcf6622, release 1.3
+     - ``release13``
+     - release 1.2 rebuilt with the same DEF and SIGNOFF PASS with 30 checks,
+       then the ECO layout with the same DEF as the record's and SIGNOFF PASS
+       with 31 checks, the record, the [frozen] table, goals and rebuilt
+       tables compared
+     - +46.4 ps (functional mode)
+     - 0
+     - +7.3 ps (both modes)
+     -
+     - 0 markers outside the stock classes
+     - no cell added, removed, moved or resized
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -284,7 +296,7 @@ release 1.1 and its sign-off are in Release 1.1 ECO, and its release build in
 Release 1.1. The breakdown of release 1.1's power is in Power breakdown, the
 layout changes of release 1.2 with their power figures in Power and area
 recovery of release 1.2, and its release build in Release 1.2. The ECO of
-release 1.3 is in Release 1.3 ECO.
+release 1.3 is in Release 1.3 ECO, and its release build in Release 1.3.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of

@@ -44,14 +44,20 @@ ECO layout to release 1.2 in its [frozen] table. The testbench of `tb/` gained
 tests for the mutants that earlier draws left alive, and runs on both
 layouts.
 
-The ECO's sign-off run with the record (`signoff run
-signoff/batten_mrc_eco.toml --record`) gave SIGNOFF PASS with 30 checks: the
-[frozen] table with all 19 items, no cell added, removed, moved or resized,
-37 nets rerouted against the 37 that the change touches, equivalence with the
-synthesis of the patched RTL, the bench, gate simulation, coverage and
-mutants over the patched RTL, timing, DRC, LVS and IR drop. The figures below
-come from that run and the project's checks on the same layout; the release
-build's figures are in runs/release_1_3.rst.
+Release 1.3 is commit `bcf6622`. `make signoff` on a clean checkout of it,
+beside the locked limits and with an empty `build/`, took 133 minutes. It
+rebuilt the release 1.2 layout with the same routed DEF as release 1.2's and
+gave SIGNOFF PASS on `signoff/batten_mrc.toml` (30 checks, record compared).
+It then made the ECO layout, with the same routed DEF as the run that wrote
+the record, and gave SIGNOFF PASS on `signoff/batten_mrc_eco.toml` (31
+checks): the [frozen] table with all 19 items, no cell added, removed, moved
+or resized, 37 nets rerouted against the 37 that the change touches,
+equivalence with the synthesis of the patched RTL, the bench, gate
+simulation, coverage and mutants over the patched RTL, timing, DRC, LVS, IR
+drop, the record and the rebuilt pin order, pin table and power table. Every
+project check passed in both configurations but `power_ratios` and the
+full-load goal of release 1.2 (runs/release_1_3.rst). The figures below come
+from that run.
 
 | Target | Specification or release goal | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -191,7 +197,7 @@ fails on these two checks alone.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.3 | the head of this branch | `make signoff` (builds release 1.2, then its ECO) |
+| 1.3 | `bcf6622` | `git checkout bcf6622 && make signoff` (builds release 1.2, then its ECO; also `make signoff` at the head of this branch) |
 | 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` |
 | 1.1 | `8b76c30` | `git checkout 8b76c30 && make signoff` (builds release 1.0, then its ECO) |
 | 1.0 | `81296e8` | `git checkout 81296e8 && make signoff` |
