@@ -318,6 +318,12 @@ Known weaknesses:
   the changed nets was not checked; the router found no violation with every
   other net in place as special wiring.
 - 465 spares stay free. Groups `registers` and `c3r1` have 35 and 14 left.
+- Each new ERR_ADDR check of the patched bench was seen to fail on a copy of
+  the patched RTL with a fault planted for it, but for three: that `cfg_ack`
+  rises for a write pending during a core reset, that such a write is never
+  acknowledged twice, and that a STATUS read gives no extra `cfg_ack`. They
+  follow the pattern of the bench's existing checks of the register port and
+  had no fault of their own planted.
 - The power measurements of the recovery steps are one activity run of each
   workload on each layout; differences under 0.1 mW between layouts of
   different settings are within the spread that small moves of placement and
