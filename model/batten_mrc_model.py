@@ -51,6 +51,13 @@ REL_LOW_RESET = 5
 COUNT_BITS = 16
 CLOSING_BEAT = (1, 0x00FF00)
 
+# STATUS
+ADDR_CONTROL = 0x01
+ADDR_STATUS = 0x02
+ERR_CONFIG = 1 << 20
+ERR_ADDR = 1 << 21
+STICKY = 0x3 << 8 | 0x3F << 16
+
 
 def reset_config(n_reads=4):
     return {
@@ -113,6 +120,23 @@ def check_config(config, n_reads=4):
 
 def sat8(value):
     return -128 if value < -128 else 127 if value > 127 else value
+
+
+def write_status(address, busy):
+    # STATUS bits that a register write sets, leaving out ERR_START, which depends on the data
+    if not 0 <= address <= 0xFF:
+        raise ValueError("address 0x%x outside the register map" % address)
+    if address in CONFIG_ADDRESSES:
+        return ERR_CONFIG if busy else 0
+    if address in (ADDR_CONTROL, ADDR_STATUS):
+        return 0
+    return ERR_ADDR
+
+
+def sticky_after_write(sticky, address, data, busy):
+    if address == ADDR_STATUS:
+        sticky &= ~(data & STICKY)
+    return sticky | write_status(address, busy)
 
 
 # defect scan

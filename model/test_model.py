@@ -317,6 +317,37 @@ def test_weight_register_with_rel_low():
     assert model.weight_register(dict(reset, WSHIFT=7, REL_SHIFT=15), 15) == 0x0000FF07
 
 
+def test_write_status():
+    # every write to a register that cannot be written sets ERR_ADDR, whatever BUSY is
+    refused = [0x00, 0x0B, 0x0C, 0x0D, 0x0E, 0x0F, 0x10, 0x11, 0x12, 0x13, 0x14, 0x20, 0x80, 0xFF]
+    for address in refused:
+        assert model.write_status(address, 0) == 0x00200000, hex(address)
+        assert model.write_status(address, 1) == 0x00200000, hex(address)
+    for address in (0x01, 0x02):
+        assert model.write_status(address, 0) == 0 and model.write_status(address, 1) == 0
+    for address in range(0x03, 0x0B):
+        assert model.write_status(address, 0) == 0
+        assert model.write_status(address, 1) == 0x00100000
+    assert sum(model.write_status(address, 0) != 0 for address in range(256)) == 246
+    for address in (-1, 0x100):
+        try:
+            model.write_status(address, 0)
+        except ValueError:
+            continue
+        raise AssertionError("write_status took address %d" % address)
+
+
+def test_status_write_one_to_clear():
+    sticky = 0x00300300
+    assert model.sticky_after_write(sticky, 0x02, 0x00000000, 0) == sticky
+    assert model.sticky_after_write(sticky, 0x02, 0x00200000, 0) == 0x00100300
+    assert model.sticky_after_write(sticky, 0x02, 0xFFDFFFFF, 0) == 0x00200000
+    assert model.sticky_after_write(sticky, 0x02, 0xFFFFFFFF, 1) == 0
+    assert model.sticky_after_write(0, 0xFF, 0x00200000, 0) == 0x00200000
+    assert model.sticky_after_write(0x00200000, 0x01, 0x00000001, 1) == 0x00200000
+    assert model.sticky_after_write(0x00200000, 0x05, 0x00000502, 1) == 0x00300000
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     failed = 0
