@@ -69,9 +69,11 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {pt_out[*]}]
 # resets
 # Each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain.
 # The zero input delay only makes the pin a startpoint: the functional bound of one cycle of that domain
-# replaces the clock's requirement and keeps the wire short, and hold does not apply.
+# replaces the clock's requirement and keeps the wire short, and hold does not apply. The bounds are
+# those of the functional mode: 1,000 ps, the functional core period, for the core reset and
+# 2,000 ps, the fabric period, for the fabric reset.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports fabric_rst_n]
@@ -79,8 +81,9 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 
 # crossings
 # No chain mixes the clocks, so in shift too they meet only at the register port's handshake and
-# the core's reset state, behind two-flop synchronizers. The functional bounds are kept.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the core's reset state, behind two-flop synchronizers. The functional bounds are kept: 1,000 ps,
+# the functional core period, into the core clock and 2,000 ps into the fabric clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.111 ns
+     - core clock, 1.000 ns
    * - ``core_rst_n``
      - in
      - 1
@@ -175,7 +175,7 @@ In the shift mode the functional ports keep these budgets.
      - 1,000 ps
    * - ``scan_*``, functional mode
      - chain's clock
-     - 278 ps, a quarter of the core period
+     - 250 ps, a quarter of the core period
    * - ``scan_*``, shift mode
      - chain's clock
      - 2,500 ps at the 10 ns shift clock

@@ -10,8 +10,10 @@ detected by a 16-state Viterbi detector. Eight decisions, their erasure flags
 and their reliabilities leave on every output beat to the LDPC decoder.
 
 The block is one flat level, ``batten_mrc``, on ASAP7. The core clock runs at
-900 MHz (1.111 ns), the channel's 3.6 GS/s sample clock divided by four, and
-the block sustains one combined sample per core cycle. ``N_READS`` is 4 and
+1.0 GHz (1.000 ns), the channel's 4.0 GS/s sample clock divided by four, and
+the block sustains one combined sample per core cycle. Release 1.3 ran the
+same function at 900 MHz (1.111 ns), and a part closed at 1.0 GHz also serves
+a 900 MHz chip. ``N_READS`` is 4 and
 may be set from 3 to 5. Ports, registers and the register port are specified
 in :doc:`interface`. This document owns every number that verification needs.
 
