@@ -111,7 +111,7 @@ signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
 # the test command of continuous integration
-ci: model-test cases-check bench eco-model-test eco-bench ci-flow
+ci: model-test cases-check bench ci-flow
 	$(MAKE) --no-print-directory $(CI_VARIABLES) early
 
 clean-flow:
@@ -119,42 +119,3 @@ clean-flow:
 
 # stand-alone constraints of the hand-off, after the sign-off folders above
 include tools/views_sdc.mk
-
-# release 1.3: the patches of eco/ applied to a copy of the RTL, testbench and model
-ECO_WORK := build/eco
-ECO_SRC := $(ECO_WORK)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_STAMP := $(ECO_SRC)/patched.stamp
-.PHONY: eco-src
-eco-src: $(ECO_STAMP)
-$(ECO_STAMP): $(RTL) $(wildcard tb/*.sv tb/models/*.v model/*.py) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	find $(ECO_SRC) -name '*.orig' -delete
-	touch $@
-include tools/eco.mk
-
-# the patched model's self-tests
-.PHONY: eco-model-test
-eco-model-test: $(ECO_STAMP)
-	python3 $(ECO_SRC)/model/test_model.py
-
-# the masks that the ECO changed, from both GDS files; M1 is compared here, since the vias of the
-# change land on it within the cells' pins
-ECO_MASK_LAYERS := V1,M2,V2,M3,V3,M4
-.PHONY: eco-masks
-eco-masks: $(ECO_LAYOUT_RESULTS)/6_final.gds scripts/mask_changes.py
-	@mkdir -p $(ECO_WORK)
-	python3 scripts/mask_changes.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_LAYOUT_RESULTS)/6_final.gds \
-	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(ECO_MASK_LAYERS) > $(ECO_WORK)/mask_changes.txt; \
-	    status=$$?; cat $(ECO_WORK)/mask_changes.txt; exit $$status
-
-# the README's picture of the ECO's area, committed: M2 to M4 with the shapes that differ from
-# release 1.2 in red
-ECO_PICTURE := doc/images/eco_1_3.png
-.PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT_RESULTS)/6_final.gds scripts/eco_picture.py
-	python3 scripts/eco_picture.py $(LAYOUT_RESULTS)/6_final.gds $(ECO_LAYOUT_RESULTS)/6_final.gds $(ECO_PICTURE) \
-	    --box 83 86 120 106 --width 900
