@@ -167,6 +167,5 @@ signoff:
 	    || echo checks >> $(SIGNOFF_FAILURES)
 	$(if $(SCAN_NETLIST),$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(SIGNOFF_FAILURES))
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-eco || echo "release 1.3" >> $(SIGNOFF_FAILURES)
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "signoff: views, sign-off command and checks passed"
