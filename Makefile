@@ -13,6 +13,7 @@ KIT_SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+KIT_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS))
 export FLOW_HOME
 
 FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.sdc) flow/config.mk constraints/func.sdc constraints/shift.sdc
