@@ -79,6 +79,22 @@ layout-checks: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	        || { tail -5 $(CHECK_DIR)/$${mode}_sdc.log; exit 1; }; \
 	done
 
+# failing endpoints by class on a placed or clock-tree database, in the layout tool
+# make timing-classes CLASSES_DB=<odb> CLASSES_STAGE=place|cts [CLASSES_LABEL=<text>] [CLASSES_THREADS=<n>]
+CLASSES_THREADS ?= $(THREADS)
+CLASSES_REPORT ?= $(CHECK_DIR)/timing_classes_$(CLASSES_STAGE).txt
+
+.PHONY: timing-classes
+timing-classes:
+	@test -f "$(CLASSES_DB)" || { echo "timing-classes: no database CLASSES_DB=$(CLASSES_DB)"; exit 1; }
+	@mkdir -p $(dir $(CLASSES_REPORT))
+	@echo "timing classes: $(LAYOUT) on $(CLASSES_DB), report in $(CLASSES_REPORT)"
+	@KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLASSES_DB=$(CLASSES_DB) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_REPORT=$(CLASSES_REPORT) CLASSES_LABEL="$(CLASSES_LABEL)" \
+	    $(LAYOUT) -threads $(CLASSES_THREADS) -exit scripts/timing_classes.tcl > $(basename $(CLASSES_REPORT)).log 2>&1 \
+	    || { tail -5 $(basename $(CLASSES_REPORT)).log; exit 1; }
+	@grep -E "^(Setup at the slow|Hold at the fast) corner:" $(CLASSES_REPORT)
+
 # equivalence of the netlist after global placement with the RTL
 # The scan outputs are taken off both sides and scan_en is held at 0, so the chains drop out.
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder,
