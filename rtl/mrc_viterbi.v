@@ -401,11 +401,12 @@ module mrc_viterbi (
       wire        [20:0] sum_one = weighted_square - lead_term + trail_one + offset;
       wire        [20:0] sum_zero = weighted_square + lead_term + trail_zero + offset;
 
+      // metric_clk ticks only for load_metric, reset and clear, so the data needs no enable of its own
       always @(posedge metric_clk)
         if (rst | clear) begin
           metric_one[s] <= 8'd0;
           metric_zero[15 - s] <= 8'd0;
-        end else if (load_metric) begin
+        end else begin
           metric_one[s] <= (|sum_one[20:14]) ? 8'd255 : sum_one[13:6];
           metric_zero[15 - s] <= (|sum_zero[20:14]) ? 8'd255 : sum_zero[13:6];
         end
