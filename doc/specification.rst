@@ -211,10 +211,12 @@ survivor, whitening and adaptation state changes only for a valid sample.
      - 1
    * - division steps 1 and 2
      - 1
-   * - division steps 3 and 4, rounding, sign, reliability
+   * - division step 3, rounding thresholds
+     - 1
+   * - division step 4, rounding, sign, reliability
      - 1
    * - combined sample and reliability held
-     - 2
+     - 1
    * - output register, erasure flag
      - 1
    * - whitening filter
@@ -336,20 +338,24 @@ compare them with the formula for every Q from 1 to 1,125 (five reads of
 weight 225), at both ends of the range of P, at every rounding boundary and
 its two neighbours, and at random P.
 
-Steps 1 and 2 run in the first division stage, and steps 3 and 4 with the
-rounding, the sign and rel[n] in the second. At ``N_READS`` = 4 the sum stage
-holds M, s and Q (28 bits), and the first division stage holds the remainder
-after step 2 with the three bits of M still to come, the two digits, s and Q
-(28 bits). The comparison with 3Q subtracts Q and 2Q together, so no stage
-holds 3Q.
+Steps 1 and 2 run in the first division stage. Step 3 runs in the second,
+beside the two rounding thresholds ceil(Q/2) - s and Q + ceil(Q/2) - s, and
+step 4 with the rounding, the sign and rel[n] in the third. Step 4 compares
+its partial remainder with Q and both thresholds side by side, so the rounding
+bit does not wait for the subtraction. At ``N_READS`` = 4 the sum stage holds
+M, s and Q (28 bits), the first division stage holds the remainder after
+step 2 with the three bits of M still to come, the two digits, s and Q
+(28 bits), and the second holds the partial remainder of step 4, the three
+digits, s, Q and both thresholds (49 bits). The comparison with 3Q subtracts
+Q and 2Q together, so no stage holds 3Q.
 
-The second stage writes y[n] and rel[n] (12 bits) into a ring of K entries,
+The third stage writes y[n] and rel[n] (12 bits) into a ring of K entries,
 written and read at one pointer that moves on every advance, and the output
 register takes each entry K advances after it was written. K is set by the
 number of division stages, 5 minus that number, so that the combiner keeps six
 advances from the sum stage to its output and the scale applied to sample *n*
-still includes the updates up to n - 24. Two division stages give a ring of
-three entries. A sample with Q = 0 writes no entry and clocks none of the
+still includes the updates up to n - 24. Three division stages give a ring
+of two entries. A sample with Q = 0 writes no entry and clocks none of the
 division registers, and its erasure flag sets the output.
 
 Whitening filter
@@ -473,9 +479,9 @@ the first sample that uses the updated weight takes 15 cycles, against the
    * - product and weight sums
      - 1
    * - division
-     - 2
+     - 3
    * - combined sample held
-     - 2
+     - 1
    * - output register
      - 1
    * - whitening filter
@@ -684,9 +690,9 @@ decisions need: branch metrics saturate at 8 bits, and path metrics are 12
 bits, the width that the spread bound under Detector requires.
 
 The combiner's division works on every sample, whatever the number of reads,
-so it carries the operands through one register stage only, and the 12 bits
-of its result wait in the ring (Division above), where one entry is clocked
-per sample instead of a register in each of three stages.
+so it carries the operands through two register stages, and the 12 bits of
+its result wait in the ring (Division above), where one entry is clocked per
+sample instead of a register in each of two more stages.
 
 Floorplan
 ---------

@@ -339,7 +339,7 @@ module mrc_combiner #(
   // The result waits in a ring after the last division stage. Its depth
   // follows from the stage count, so that the sum stage still reaches the
   // output register five advances later, as with four division stages.
-  localparam DIVIDE_STAGES = 2;
+  localparam DIVIDE_STAGES = 3;
   localparam RING_DEPTH    = 5 - DIVIDE_STAGES;
 
   // division steps 1 and 2
@@ -411,29 +411,67 @@ module mrc_combiner #(
     .remainder (step3_remainder)
   );
 
-  // rounding thresholds: ceil(Q/2) - sign, and Q plus that
+  // The rounding thresholds, ceil(Q/2) - sign and Q plus that, are formed
+  // beside step 3 and registered with its remainder, so that the last stage
+  // holds only the comparisons, the increment and the sign.
   wire          half_carry  = d1_weight[0] ^ d1_sign;
   wire          half_borrow = d1_sign & ~d1_weight[0];
   wire [QW-1:0] half        = {1'b0, d1_weight[QW-1:1]} + {{(QW-1){half_borrow}}, half_carry};
   wire [QW:0]   half3       = {1'b0, d1_weight} + {1'b0, half};
 
+  reg           d2_sign;
+  reg [QW:0]    d2_partial;
+  reg [5:0]     d2_quotient;
+  reg [QW-1:0]  d2_weight;
+  reg [QW-1:0]  d2_half;
+  reg [QW:0]    d2_half3;
+
+  wire d2_enable = advance & ~d1_zero;
+  wire d2_clock;
+
+  mrc_clock_gate u_d2_gate (
+    .clk     (clk),
+    .enable  (d2_enable),
+    .rst     (rst),
+    .clear   (clear),
+    .scan_en (scan_en),
+    .gclk    (d2_clock)
+  );
+
+  always @(posedge d2_clock) begin
+    if (rst | clear) begin
+      d2_sign     <= 1'b0;
+      d2_partial  <= {(QW+1){1'b0}};
+      d2_quotient <= 6'd0;
+      d2_weight   <= {QW{1'b0}};
+      d2_half     <= {QW{1'b0}};
+      d2_half3    <= {(QW+1){1'b0}};
+    end else if (d2_enable) begin
+      d2_sign     <= d1_sign;
+      d2_partial  <= {step3_remainder, d1_partial[0]};
+      d2_quotient <= {d1_quotient, step3_digit};
+      d2_weight   <= d1_weight;
+      d2_half     <= half;
+      d2_half3    <= half3;
+    end
+  end
+
   // Step 4 and the rounding bit compare the same partial remainder with Q
   // and both thresholds side by side, so that the rounding does not wait for
   // the last subtraction.
-  wire [QW:0] step4_partial = {step3_remainder, d1_partial[0]};
-  wire        step4_fits    = ({1'b0, d1_weight} <= step4_partial);
-  wire        round_low     = ({1'b0, half} <= step4_partial);
-  wire        round_up      = (half3 <= step4_partial);
-  wire        round         = step4_fits ? round_up : round_low;
-  wire [6:0]  quotient      = {d1_quotient, step3_digit, step4_fits};
+  wire        step4_fits = ({1'b0, d2_weight} <= d2_partial);
+  wire        round_low  = ({1'b0, d2_half} <= d2_partial);
+  wire        round_up   = (d2_half3 <= d2_partial);
+  wire        round      = step4_fits ? round_up : round_low;
+  wire [6:0]  quotient   = {d2_quotient, step4_fits};
 
   // The weighted mean stays within -128 to 127, so the rounded quotient fits
   // eight bits and sat8 needs no logic. A negative result is the complement
   // of the quotient plus one minus the rounding bit.
-  wire [7:0] rounded = ({1'b0, quotient} ^ {8{d1_sign}}) + {7'd0, round ^ d1_sign};
+  wire [7:0] rounded = ({1'b0, quotient} ^ {8{d2_sign}}) + {7'd0, round ^ d2_sign};
 
   // reliability
-  wire [QW-1:0] weight_shifted = d1_weight >> rel_shift;
+  wire [QW-1:0] weight_shifted = d2_weight >> rel_shift;
   wire [3:0]    reliability    = (weight_shifted[QW-1:4] != {(QW-4){1'b0}}) ? 4'd15 :
                                  (weight_shifted[3:0] == 4'd0)             ? 4'd1  :
                                                                              weight_shifted[3:0];
@@ -451,7 +489,7 @@ module mrc_combiner #(
     .clear        (clear),
     .scan_en      (scan_en),
     .advance      (advance),
-    .write_enable (~d1_zero),
+    .write_enable (~d2_zero),
     .in_data      ({reliability, rounded}),
     .out_data     ({ring_rel, ring_y})
   );
