@@ -91,7 +91,7 @@ timing-classes:
 	@echo "timing classes: $(LAYOUT) on $(CLASSES_DB), report in $(CLASSES_REPORT)"
 	@KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    CLASSES_DB=$(CLASSES_DB) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_REPORT=$(CLASSES_REPORT) CLASSES_LABEL="$(CLASSES_LABEL)" \
-	    $(LAYOUT) -threads $(CLASSES_THREADS) -exit scripts/timing_classes.tcl > $(basename $(CLASSES_REPORT)).log 2>&1 \
+	    $(LAYOUT) -threads $(CLASSES_THREADS) -exit tools/timing_classes.tcl > $(basename $(CLASSES_REPORT)).log 2>&1 \
 	    || { tail -5 $(basename $(CLASSES_REPORT)).log; exit 1; }
 	@grep -E "^(Setup at the slow|Hold at the fast) corner:" $(CLASSES_REPORT)
 
