@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Activity of a netlist's cell pins from a value change dump of a testbench run."""
 import argparse
+import os
 import re
 import sys
+
+from core_period import CLOCK, PeriodError, design_period_ns
 
 UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 IDENTIFIER = r"\\\S+|[A-Za-z_][\w$]*"
@@ -174,6 +177,10 @@ def cut(args):
         fail("give --log with --figures, or --from-ns with --to-ns")
     if end_ns <= start_ns:
         fail(f"empty window {start_ns} to {end_ns} ns")
+    try:
+        period_ns = design_period_ns(args.design_json)
+    except PeriodError as error:
+        fail(str(error))
     modules = read_netlist(args.netlist)
     if args.design not in modules:
         fail(f"module {args.design} not found in {args.netlist}")
@@ -225,6 +232,10 @@ def cut(args):
     missing = [path for path in netlist_levels if path not in variables]
     if missing:
         fail(f"level {'/'.join(missing[0])} of the netlist is not in the dump (scope {args.scope})")
+    clock = variables[tuple(scope_root)].get(CLOCK)
+    if clock is None or clock[1] != 1:
+        fail(f"the dump has no {CLOCK} in scope {args.scope}")
+    clock_rise = f"1{clock[0]}\n"
 
     # cell pins: an alias of the net's variable, or a new one for a bit of a vector
     identifiers = Identifiers(taken)
@@ -275,6 +286,7 @@ def cut(args):
     last = {}
     time = 0
     inside = False
+    rises = []
     with open(args.output, "w") as out:
         # second pass over the header: write it with each level's cells added
         stack = []
@@ -316,6 +328,8 @@ def cut(args):
             first = line[:1]
             if inside and first in scalar:
                 out.write(line)
+                if line == clock_rise:
+                    rises.append(time)
                 continue
             if first == "#":
                 try:
@@ -355,7 +369,23 @@ def cut(args):
         if not inside:
             fail("no change inside the window")
         out.write(f"#{end - start}\n")
+
+    # the window must have run at the design's core period, or its activity is refused
+    problem = None
+    if len(rises) < 2:
+        problem = f"{CLOCK} rises {len(rises)} times in the window, so its period cannot be measured"
+    cycles = [later - earlier for earlier, later in zip(rises, rises[1:])]
+    for index, cycle in enumerate(cycles):
+        if abs(cycle * tick_ns - period_ns) > tick_ns * 1.001:
+            problem = (f"{CLOCK} has a cycle of {cycle * tick_ns:g} ns at {rises[index] * tick_ns:.3f} ns, "
+                       f"where {args.design_json} gives a period of {period_ns:g} ns")
+            break
+    if problem:
+        os.remove(args.output)
+        fail(problem)
     print(f"activity: {args.output} holds {start_ns:.0f} to {end_ns:.0f} ns, {pin_count} cell pins")
+    print(f"activity: {CLOCK} period {min(cycles) * tick_ns:.6f} to {max(cycles) * tick_ns:.6f} ns "
+          f"over {len(cycles)} cycles, dump unit {tick_ns:.6f} ns")
 
 
 def main():
@@ -374,6 +404,7 @@ def main():
     window.add_argument("--netlist", required=True)
     window.add_argument("--design", default="batten_mrc")
     window.add_argument("--scope", default="activity_top/bench/dut")
+    window.add_argument("--design-json", default="design.json", help="design description with the core period")
     window.add_argument("--log", help="simulation log with the window's FIGURE lines")
     window.add_argument("--figures", nargs=2, metavar=("START", "END"))
     window.add_argument("--from-ns", type=float)

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Idle and two-read standard-cell power as shares of full load."""
+import argparse
 import re
 import sys
+
+from core_period import PeriodError, activity_line, check_period, design_period_ns
 
 LIMITS = {"idle": 15.0, "tworead": 65.0}
 NAMES = ("workload", "idle", "tworead")
@@ -13,9 +16,10 @@ def fail(message):
     sys.exit(1)
 
 
-def read_report(path, workload):
+def read_report(path, workload, period_ns):
     values = {}
     window = None
+    period = None
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -29,10 +33,18 @@ def read_report(path, workload):
                     and line != f"POWER {workload} corner TT":
                 fail(f"unparsed line in {path}: {line}")
         elif line.startswith("activity: "):
-            match = re.search(r"holds (\d+) to (\d+) ns", line)
-            if not match:
-                fail(f"unparsed line in {path}: {line}")
-            window = (int(match.group(1)), int(match.group(2)))
+            try:
+                kind, value = activity_line(line)
+            except PeriodError as error:
+                fail(f"{path}: {error}")
+            if kind == "window":
+                window = value
+            else:
+                period = value
+    try:
+        check_period(period, period_ns, path)
+    except PeriodError as error:
+        fail(str(error))
     missing = [field for field in FIELDS if field not in values]
     if missing:
         fail(f"{path} has no {', '.join(missing)} for {workload}")
@@ -42,9 +54,15 @@ def read_report(path, workload):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: power_ratios.py WORKLOAD.txt IDLE.txt TWOREAD.txt")
-    reports = {name: read_report(path, name) for name, path in zip(NAMES, sys.argv[1:])}
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs=3, help="power reports of workload, idle and tworead")
+    parser.add_argument("--design-json", default="design.json", help="design description with the core period")
+    args = parser.parse_args()
+    try:
+        period_ns = design_period_ns(args.design_json)
+    except PeriodError as error:
+        fail(str(error))
+    reports = {name: read_report(path, name, period_ns) for name, path in zip(NAMES, args.reports)}
 
     print("standard-cell power at the typical corner, SRAMs and pass-through left out")
     print(f"{'run':10} {'window ns':>17} {'cells mW':>9} {'SRAMs mW':>9} {'pass mW':>8} {'all mW':>8}")
