@@ -22,6 +22,7 @@ proc report_lines {file} {
 }
 
 read_sdc [need_env SDC]
+check_core_period
 
 # a routed netlist is judged with its extracted parasitics
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

@@ -50,3 +50,17 @@ if {[llength $unknown] > 0} {
 if {[llength $leaf_cells] == 0} {
     error "the netlist holds no cells"
 }
+
+# The timer takes the clock pins' activity from the constraints' period and the rest from the
+# dump, so both must be the design's core period (CORE_PERIOD_NS, from design.json).
+proc check_core_period {} {
+    set clocks [get_clocks -quiet core_clk]
+    if {[llength $clocks] != 1} {
+        error "the constraints define no core_clk"
+    }
+    set period_ns [expr {[get_property $clocks period] * [sta::unit_scale time] * 1e9}]
+    set wanted_ns [need_env CORE_PERIOD_NS]
+    if {![string is double -strict $wanted_ns] || abs($period_ns - $wanted_ns) > 1e-6} {
+        error [format "the constraints clock core_clk at %g ns, the design's core period is %s ns" $period_ns $wanted_ns]
+    }
+}
