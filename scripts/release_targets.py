@@ -1,14 +1,23 @@
 #!/usr/bin/env python3
 """Release targets that the sign-off command does not measure."""
 import argparse
+import json
 import re
 import sys
 
-# release 1.2: 10% below the 12.88 mW of release 1.1, under its 87.4% two-read share, and
-# at most 1,000 of its 3,372 hold buffers
-CELL_POWER_MW = 11.6
-TWOREAD_SHARE_PCT = 87.4
+from core_period import PeriodError, activity_line, check_period, design_period_ns
+
+# release 1.4, the 1.0 GHz speed grade
+PERIOD_NS = 1.0
+CELL_POWER_MW = 14.2
+IDLE_SHARE_PCT = 15.0
+TWOREAD_SHARE_PCT = 65.0
 HOLD_BUFFERS = 1000
+PLACED_CELLS = 58100
+# cells that the layout places without a function: taps, fill and decaps
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TIE = re.compile(r"^TIE(HI|LO)")
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 
 
 def fail(message):
@@ -16,62 +25,105 @@ def fail(message):
     sys.exit(1)
 
 
-def cell_power(path, workload):
+def power_report(path, workload, period_ns):
+    """Cell power of one run at TT, from a report whose window ran at the design's core period."""
     try:
-        text = open(path).read()
+        lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    found = re.findall(rf"^POWER {workload} cell_mw (\d+(?:\.\d+)?)$", text, re.M)
+    found = []
+    corner = None
+    period = None
+    for line in lines:
+        if line.startswith("activity: "):
+            try:
+                kind, value = activity_line(line)
+            except PeriodError as error:
+                fail(f"{path}: {error}")
+            if kind == "period":
+                period = value
+        elif re.match(rf"^POWER {workload} cell_mw ", line):
+            match = re.match(rf"^POWER {workload} cell_mw (\d+(?:\.\d+)?)$", line)
+            if not match:
+                fail(f"unparsed line in {path}: {line}")
+            found.append(float(match.group(1)))
+        elif line.startswith(f"POWER {workload} corner "):
+            corner = line.split()[-1]
     if len(found) != 1:
         fail(f"{path} has {len(found)} cell_mw lines for {workload}, not one")
-    return float(found[0])
+    if corner != "TT":
+        fail(f"{path} is not a report of the typical corner")
+    try:
+        check_period(period, period_ns, path)
+    except PeriodError as error:
+        fail(str(error))
+    return found[0]
 
 
-def hold_buffers(path):
-    """Cells that hold repair inserted, which it names hold followed by a number."""
+def netlist_cells(path, macros):
+    """Standard cells of the netlist by name, with their library cells; SRAMs and physical cells aside."""
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    instances = re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\(", text, re.M)
-    cells = [name for master, name in instances if master not in ("module", "input", "output", "wire")]
+    cells = {}
+    for master, name in INSTANCE.findall(text):
+        if master == "module" or master in macros or PHYSICAL.match(master):
+            continue
+        cells[name.replace("\\", "")] = master
     if not cells:
         fail(f"{path} holds no cells")
-    return sum(1 for name in cells if re.fullmatch(r"hold\d+", name)), len(cells)
+    return cells
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--workload", required=True)
-    parser.add_argument("--tworead", required=True)
-    parser.add_argument("--netlist", required=True)
-    # a later release on the same layout: full-load power near that of the release it changes
-    parser.add_argument("--base-mw", type=float)
-    parser.add_argument("--within-mw", type=float)
+    parser.add_argument("--workload", required=True, help="power report of the full-load run at TT")
+    parser.add_argument("--idle", required=True, help="power report of the idle run at TT")
+    parser.add_argument("--tworead", required=True, help="power report of the two-read run at TT")
+    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--design-json", default="design.json", help="design description with the core period")
     args = parser.parse_args()
-    if (args.base_mw is None) != (args.within_mw is None):
-        fail("--base-mw and --within-mw go together")
 
-    full_load = cell_power(args.workload, "workload")
-    two_read = cell_power(args.tworead, "tworead")
+    try:
+        period_ns = design_period_ns(args.design_json)
+        macros = set(json.load(open(args.design_json)).get("macros", []))
+    except (PeriodError, OSError, ValueError) as error:
+        fail(str(error))
+    if abs(period_ns - PERIOD_NS) > 1e-9:
+        fail(f"{args.design_json} clocks the core at {period_ns:g} ns, the targets are set at {PERIOD_NS:g} ns")
+    if not macros:
+        fail(f"{args.design_json} names no SRAM macro")
+
+    full_load = power_report(args.workload, "workload", period_ns)
+    idle = power_report(args.idle, "idle", period_ns)
+    two_read = power_report(args.tworead, "tworead", period_ns)
     if full_load <= 0.0:
         fail(f"full-load power is {full_load} mW")
-    share = 100.0 * two_read / full_load
-    holds, cells = hold_buffers(args.netlist)
+    idle_share = 100.0 * idle / full_load
+    two_read_share = 100.0 * two_read / full_load
+
+    cells = netlist_cells(args.netlist, macros)
+    # hold repair names its cells hold<N>, also inside the name of the unit that holds the net
+    holds = sum(1 for name in cells if re.fullmatch(r"hold\d+", name.rsplit("/", 1)[-1]))
+    spares = sum(1 for name in cells if name.startswith("spare_"))
+    ties = sum(1 for name, master in cells.items() if TIE.match(master) and not name.startswith("spare_"))
+    placed = len(cells) - spares - ties
 
     rows = [
         ("full-load cell power at TT", f"{full_load:.2f} mW", f"at most {CELL_POWER_MW} mW",
          full_load <= CELL_POWER_MW),
-        ("two-read share", f"{share:.1f}%", f"under {TWOREAD_SHARE_PCT}%", share < TWOREAD_SHARE_PCT),
-        ("hold buffers", f"{holds} of {cells} cells", f"at most {HOLD_BUFFERS}", holds <= HOLD_BUFFERS),
+        ("idle share", f"{idle_share:.1f}%", f"at most {IDLE_SHARE_PCT:.0f}%", idle_share <= IDLE_SHARE_PCT),
+        ("two-read share", f"{two_read_share:.1f}%", f"{TWOREAD_SHARE_PCT:.0f}% (power_ratios)", None),
+        ("hold buffers", f"{holds} of {len(cells)} cells", f"at most {HOLD_BUFFERS:,}", holds <= HOLD_BUFFERS),
+        ("placed cells", f"{placed:,} ({spares} spare, {ties} other tie aside)", f"at most {PLACED_CELLS:,}",
+         placed <= PLACED_CELLS),
     ]
-    if args.base_mw is not None:
-        change = full_load - args.base_mw
-        rows.append(("full-load change", f"{change:+.2f} mW", f"within {args.within_mw} mW",
-                     abs(change) <= args.within_mw))
+    print(f"release_targets: core clock {period_ns:g} ns, windows measured at it")
     for name, value, limit, passed in rows:
-        print(f"release_targets: {name:28} {value:>22}  {limit:18} {'pass' if passed else 'MISSED'}")
-    missed = [name for name, _, _, passed in rows if not passed]
+        verdict = "not judged" if passed is None else "pass" if passed else "MISSED"
+        print(f"release_targets: {name:28} {value:>34}  {limit:24} {verdict}")
+    missed = [name for name, _, _, passed in rows if passed is False]
     if missed:
         fail(f"missed: {', '.join(missed)}")
     print("release_targets: PASS")
