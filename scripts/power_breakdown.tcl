@@ -59,6 +59,7 @@ if {![string is double -strict $measured_cell_mw] || $measured_cell_mw <= 0.0} {
 }
 
 read_sdc [need_env SDC]
+check_core_period
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![file readable $::env(SPEF)]} {
         error "no parasitics at $::env(SPEF)"
@@ -134,18 +135,28 @@ if {[dict size $gates] == 0 || [dict size $flops] == 0} {
     error "found [dict size $gates] clock gates and [dict size $flops] flops"
 }
 
-# cells that the ECO copied in carry no unit in their names
-set eco_names [dict create]
-if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
-    foreach line [report_lines $::env(ECO_CELLS)] {
-        if {[regexp {^(\S+)\s+(\S+)$} $line -> cell synthesized]} {
-            dict set eco_names $cell $synthesized
-        } elseif {[string trim $line] ne ""} {
-            error "unparsed line in $::env(ECO_CELLS): $line"
-        }
+# cells that the layout added, with the stage and step that made each
+# The list comes from the layout's stage DEFs and logs (scripts/repair_cells.py); a synthesized
+# netlist has an empty one.
+set repair_list [need_env REPAIR_CELLS]
+if {![file readable $repair_list]} {
+    error "no list of the layout's cells at $repair_list"
+}
+set added [dict create]
+foreach line [report_lines $repair_list] {
+    if {[regexp {^(\S+) (\S+) (\S+) (\w+) ([\w+]+)$} $line -> cell master stage step reason]} {
+        dict set added $cell [list $stage $step $reason]
+    } elseif {[string trim $line] ne ""} {
+        error "unparsed line in $repair_list: $line"
     }
-    if {[dict size $eco_names] == 0} {
-        error "no cell in $::env(ECO_CELLS)"
+}
+set leaf_names [dict create]
+foreach cell $cells {
+    dict set leaf_names [get_full_name $cell] 1
+}
+dict for {name entry} $added {
+    if {![dict exists $leaf_names $name]} {
+        error "$repair_list names $name, which the netlist does not hold"
     }
 }
 
@@ -243,31 +254,44 @@ foreach entry $clock_nets {
     set clock_share_w(buffer) [expr {$clock_share_w(buffer) + $switching - $sinks}]
 }
 
-# unit of a synthesized cell, empty for one that the layout added
+# unit of a synthesized cell, empty for a name that synthesis does not give
 proc unit {name} {
-    global eco_names
-    if {[dict exists $eco_names $name]} {
-        set name [dict get $eco_names $name]
-    }
     if {[regexp {^([^/]+)/} $name -> top]} {
         return [regsub -all {\[[0-9]+\]} $top {}]
     }
-    if {[regexp {^_[0-9]+_$} $name] || [regexp {^eco_[0-9]+$} $name]} {
+    if {[regexp {^_[0-9]+_$} $name]} {
         return top
     }
     return ""
+}
+
+# units by their part in the data flow
+proc unit_group {unit} {
+    switch -- $unit {
+        u_viterbi { return detector }
+        u_combiner { return combiner }
+        u_pass { return per_read }
+        default { return other }
+    }
 }
 
 # items
 set leakage_w 0.0
 set flop_internal_w 0.0
 set counts [dict create]
-set repair_names [dict create]
+set unit_w [dict create]
+set unit_cells [dict create]
+set repair_w [dict create]
+set repair_cells [dict create]
 foreach cell $cells {
     set name [get_full_name $cell]
     if {[dict exists $pass_cells $name]} continue
     lassign [dict get $rows $name] internal switching leakage
     set leakage_w [expr {$leakage_w + $leakage}]
+    set step ""
+    if {[dict exists $added $name]} {
+        lassign [dict get $added $name] stage step reason
+    }
     if {[string match spare_* $name]} {
         set item spare_cells
         add spare_cells [expr {$internal + $switching}]
@@ -285,21 +309,101 @@ foreach cell $cells {
         set flop_internal_w [expr {$flop_internal_w + $internal}]
     } elseif {[dict exists $gates $name]} {
         error "clock gate $name is not in the clock network"
-    } elseif {[regexp {^hold[0-9]+$} $name]} {
-        set item hold_buffers
-        add hold_buffers [expr {$internal + $switching}]
-    } elseif {[set unit_name [unit $name]] ne ""} {
-        set item logic_$unit_name
+    } elseif {$step eq "clock_tree"} {
+        error "clock buffer $name is not in the clock network"
+    } elseif {$step in {hold ports repair}} {
+        set item [expr {$step eq "hold" ? "hold_buffers" : "repair_buffers"}]
         add $item [expr {$internal + $switching}]
+        set key "$stage $reason"
+        dict set repair_w $key [expr {([dict exists $repair_w $key] ? [dict get $repair_w $key] : 0.0) + $internal + $switching}]
+        dict incr repair_cells $key
+        lappend repaired($key) $cell
     } else {
-        set item repair_buffers
-        add repair_buffers [expr {$internal + $switching}]
-        dict incr repair_names [regsub {[0-9]+$} $name {<N>}]
+        # rebuilt logic of the setup repair counts with the unit whose function it carries
+        set unit_name [unit $name]
+        if {$unit_name eq "" && $step eq "setup_logic"} {
+            set unit_name top
+        }
+        if {$unit_name eq ""} {
+            error "cell $name has no unit in its name, and the layout's list does not hold it"
+        }
+        set item logic_[unit_group $unit_name]
+        add $item [expr {$internal + $switching}]
+        dict set unit_w $unit_name [expr {([dict exists $unit_w $unit_name] ? [dict get $unit_w $unit_name] : 0.0) \
+                                          + $internal + $switching}]
+        dict incr unit_cells $unit_name
     }
     dict incr counts $item
 }
-dict for {name count} [lsort -stride 2 $repair_names] {
-    puts "breakdown: $count repair cells named $name"
+
+# the net that each repair was put on: upstream through the cells of the repairs to the first
+# other driver, or the port of a port buffer
+proc is_repair {cell} {
+    global added
+    set name [get_full_name $cell]
+    return [expr {[dict exists $added $name] && [lindex [dict get $added $name] 1] in {hold ports repair}}]
+}
+proc root_net {cell} {
+    global added
+    if {[lindex [dict get $added [get_full_name $cell]] 1] eq "ports"} {
+        foreach pin [get_pins -of_objects $cell] {
+            set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
+            if {[llength $ports] == 1} {
+                return [string map {\\ {}} [get_full_name $ports]]
+            }
+        }
+    }
+    set seen [dict create]
+    while 1 {
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[llength $inputs] != 1} {
+            error "repair cell [get_full_name $cell] has [llength $inputs] inputs"
+        }
+        set net [get_nets -quiet -of_objects [lindex $inputs 0]]
+        if {[llength $net] != 1} {
+            error "the input of repair cell [get_full_name $cell] is on no net"
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            return [string map {\\ {}} [get_full_name $net]]
+        }
+        set driver [[lindex $drivers 0] instance]
+        if {![is_repair $driver] || [dict exists $seen [get_full_name $driver]]} {
+            return [string map {\\ {}} [get_full_name $net]]
+        }
+        dict set seen [get_full_name $driver] 1
+        set cell $driver
+    }
+}
+# loads of a repair cell's output that are not cells of the repairs
+proc own_loads {cell} {
+    set count 0
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {[llength $net] != 1} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {![is_repair [$load instance]]} {
+                incr count
+            }
+        }
+        incr count [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    return $count
+}
+set net_lines {}
+foreach key [lsort [array names repaired]] {
+    set net_w [dict create]
+    set net_cells [dict create]
+    set net_loads [dict create]
+    foreach cell $repaired($key) {
+        set net [root_net $cell]
+        lassign [dict get $rows [get_full_name $cell]] internal switching leakage
+        dict set net_w $net [expr {([dict exists $net_w $net] ? [dict get $net_w $net] : 0.0) + $internal + $switching}]
+        dict incr net_cells $net
+        dict incr net_loads $net [own_loads $cell]
+    }
+    set ranked [lsort -stride 2 -index 1 -real -decreasing $net_w]
+    lappend net_lines [list $key [dict size $net_w] [lrange $ranked 0 9] $net_cells $net_loads]
 }
 add clock_buffers [expr {$clock_share_w(buffer) + $clock_share_w(sram) + $clock_share_w(other)}]
 add clock_gates $clock_share_w(gate)
@@ -384,11 +488,8 @@ set items_w 0.0
 foreach name [array names item_w] {
     set items_w [expr {$items_w + $item_w($name)}]
 }
-set order {clock_buffers clock_gates flop_clock_pins flop_data}
-foreach name [lsort [array names item_w logic_*]] {
-    lappend order $name
-}
-lappend order hold_buffers repair_buffers spare_cells leakage
+set order {clock_buffers clock_gates flop_clock_pins flop_data logic_detector logic_combiner logic_per_read logic_other
+    hold_buffers repair_buffers spare_cells leakage}
 foreach name $order {
     if {![info exists item_w($name)]} {
         set item_w($name) 0.0
@@ -415,6 +516,20 @@ foreach {name watts} [list clock_net_switching [expr {$clock_share_w(buffer) + $
 }
 dict for {size count} [lsort -stride 2 -dictionary $sizes] {
     puts [format "CLOCK %s buffers_%s %d" $workload $size $count]
+}
+foreach unit [lsort [dict keys $unit_w]] {
+    puts [format "UNIT %s %s %d %.4f" $workload $unit [dict get $unit_cells $unit] [expr {1000.0 * [dict get $unit_w $unit]}]]
+}
+foreach key [lsort [dict keys $repair_w]] {
+    puts [format "REPAIR %s %s %d %.4f" $workload $key [dict get $repair_cells $key] [expr {1000.0 * [dict get $repair_w $key]}]]
+}
+foreach entry $net_lines {
+    lassign $entry key net_count ranked net_cells net_loads
+    puts [format "NETS %s %s %d" $workload $key $net_count]
+    foreach {net watts} $ranked {
+        puts [format "NET %s %s %s %d %d %.4f" $workload $key $net [dict get $net_cells $net] [dict get $net_loads $net] \
+                  [expr {1000.0 * $watts}]]
+    }
 }
 foreach {name value} [list buffers_above_gates $above buffers_below_gates $below buffers_ungated_only $ungated \
                           gates [dict size $gate_buffers] clock_nets [llength $clock_nets] \
