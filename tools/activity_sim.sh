@@ -1,14 +1,19 @@
 #!/bin/sh
-# activity_sim.sh TEST LOG VCD FILE...
+# activity_sim.sh TEST LOG VCD PERIOD_NS FILE...
 # Runs one test of the testbench on a netlist in Poppy, four-state with the cell models and no timing,
-# and dumps the activity that the generated top selects.
+# with the core clock at PERIOD_NS, and dumps the activity that the generated top selects.
 test=$1
 log=$2
 vcd=$3
-shift 3
+period_ns=$4
+shift 4
+
+case "$period_ns" in
+    ''|*[!0-9.]*) echo "activity: no core clock period for test=$test (got '$period_ns')"; exit 1 ;;
+esac
 
 timeout "${SIM_TIMEOUT:-3600}" poppy sim "$@" --top activity_top -nospecify --threads "${SIM_THREADS:-4}" \
-    "+test=$test" "+vcd=$vcd" > "$log" 2>&1
+    "+test=$test" "+vcd=$vcd" "+period_ns=$period_ns" > "$log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
     tail -n 20 "$log"

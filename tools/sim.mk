@@ -19,10 +19,14 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_VERILOG)
 	@test -n "$(KIT_CELL_VERILOG)" || { echo "cell models: none in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_CELL_VERILOG) > $@
 
-# activity of the testbench's runs on the netlist
+# activity of the testbench's runs on the netlist, clocked at the core period of design.json
+DESIGN_JSON ?= design.json
+CORE_PERIOD_NS := $(shell $(or $(PYTHON),python3) scripts/core_period.py $(DESIGN_JSON))
+
 $(CHECKS_DIR)/power/%.dump.vcd $(CHECKS_DIR)/power/%.sim.log &: $(CHECKS_DIR)/power/activity_top.v $(CHECKS_NETLIST) \
-        $(CELL_MODELS) $(CHECKS_TB) tb/models/fakeram_256x64.v tools/activity_sim.sh
-	tools/activity_sim.sh $* $(CHECKS_DIR)/power/$*.sim.log $(CHECKS_DIR)/power/$*.dump.vcd \
+        $(CELL_MODELS) $(CHECKS_TB) tb/models/fakeram_256x64.v tools/activity_sim.sh $(DESIGN_JSON)
+	@test -n "$(CORE_PERIOD_NS)" || { echo "activity: no core_clk period_ns in $(DESIGN_JSON)"; exit 1; }
+	tools/activity_sim.sh $* $(CHECKS_DIR)/power/$*.sim.log $(CHECKS_DIR)/power/$*.dump.vcd $(CORE_PERIOD_NS) \
 	    $(CHECKS_DIR)/power/activity_top.v $(CHECKS_TB) tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 
 # unknown control outputs after each reset
