@@ -33,7 +33,7 @@ REASONS = {"ports": "port buffers",
            "capacitance": "capacitance",
            "fanout": "fanout",
            "wire_length": "wire length",
-           "near_limit": "a slew or capacitance limit met with too little margin for routing",
+           "near_limit": "a limit met with too little margin for routing",
            "unrecorded": "not recorded"}
 KIND_WORDS = {"slew": "slew", "capacitance": "capacitance", "fanout": "fanout", "wire_length": "wire length",
               "near_limit": "near a limit"}
@@ -194,7 +194,7 @@ def main():
             value = value_of(items, totals)
             row += [f"{value:.2f}", f"{100.0 * value / totals['cell_mw']:.1f}%"]
         rows.append(row)
-    print_table(header, rows, f"Cells and clock trees by item at TT, core clock {period_ns:g} ns")
+    print_table(header, rows, f"Cells and clock trees by item at TT, core clock {period_ns:.3f} ns")
 
     # logic by unit
     units = sorted({unit for run in runs for unit in run[5]}, key=lambda unit: (-runs[0][5].get(unit, (0, 0.0))[1], unit))

@@ -154,7 +154,8 @@ def main():
                 step, reason = "hold", "hold"
             elif re.fullmatch(r"(input|output)\d+", name_leaf) or re.fullmatch(r"scan_(in|out)_buffer\d+", name_leaf):
                 step, reason = "ports", "ports"
-            elif re.fullmatch(r"remap\d+", name_leaf):
+            elif re.fullmatch(r"(remap|clone)\d+", name_leaf):
+                # rebuilt and copied logic carries its unit's function
                 step, reason = "setup_logic", "setup"
             else:
                 step, reason = "repair", reason_of(figures)
