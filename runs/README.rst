@@ -297,6 +297,8 @@ Release 1.1. The breakdown of release 1.1's power is in Power breakdown, the
 layout changes of release 1.2 with their power figures in Power and area
 recovery of release 1.2, and its release build in Release 1.2. The ECO of
 release 1.3 is in Release 1.3 ECO, and its release build in Release 1.3.
+The power of the release 1.3 layout with the core at 1.0 GHz, the baseline of
+release 1.4, is in Release 1.3 at 1.0 GHz.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of

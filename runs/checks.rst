@@ -38,10 +38,12 @@ A missing input, tool or report section fails each of them too.
      - fails on each (``the flow sets CORE_AREA to 6.48 6.48 199.206
        125.55``, ``the die is ... not the fixed outline``)
    * - Vt share (``make vt_share``)
-     - a netlist with every LVT cell renamed to SLVT
+     - a netlist with every LVT cell renamed to SLVT, once more on the
+       release 1.3 netlist
      - 100%, exit 1
    * - gated share (``make gated_share``)
-     - a netlist with the clock gates replaced by AND gates
+     - a netlist with the clock gates replaced by AND gates; the release 1.3
+       netlist with every flop's clock pin on ``core_clk``
      - 0.0%, exit 1
    * - power ratios (``make power_ratios``)
      - a wrong dump scope, a dump of another netlist, a dump shorter than
@@ -84,6 +86,48 @@ A missing input, tool or report section fails each of them too.
      - fails on each (71 faults of 1.001 ps; 2,305 faults ``no stand-alone
        set_input_delay -max pt_in[0]``; ``needs another file: source
        /opt/signoff/sdc.tcl``; ``cannot read .../shift/TT/sta.tsv``)
+   * - activity window (``scripts/activity.py cut``)
+     - a dump of test=idle on the release 1.3 netlist clocked at 1.111 ns;
+       the same dump with its ``core_clk`` variable renamed; a
+       ``design.json`` without ``core_clk``
+     - ``core_clk has a cycle of 1.111 ns at 162.762 ns, where design.json
+       gives a period of 1 ns``, no window written; ``the dump has no
+       core_clk in scope activity_top/bench/dut``; ``gives no single
+       period_ns for core_clk``; exit 1 on each
+   * - core period of the power reports (``power_table.py``,
+       ``power_ratios.py``, ``power_breakdown.py``, ``release_targets.py``)
+     - the 1.111 ns idle window, cut against a copy of ``design.json`` at
+       1.111 ns and reported and broken down in full; a report without the
+       period line; a period line changed to ``about 1 ns``
+     - each refused: ``was measured with a core_clk period of 1.111 to
+       1.111 ns, the design's is 1 ns``, ``gives no core_clk period of its
+       window``, ``unparsed line``; exit 1
+   * - core period of the power sessions (``scripts/power.tcl``,
+       ``scripts/power_breakdown.tcl``)
+     - the functional constraints with ``core_clk`` at 1,111 ps
+     - ``the constraints clock core_clk at 1.111 ns, the design's core period
+       is 1 ns``, exit 1
+   * - release 1.4 targets (``make release_targets``)
+     - copies of the release 1.3 reports at 1.0 GHz with full load at
+       14.30 mW, and with idle at 2.10 mW (15.6%); the final netlist with
+       200 buffers renamed ``hold<N>`` (1,008), and with 5,300 cells added
+       (58,112 placed); a ``design.json`` at 1.111 ns
+     - ``MISSED`` on the one target each, exit 1; ``clocks the core at
+       1.111 ns, the targets are set at 1 ns``
+   * - repair steps of the power breakdown (``scripts/repair_cells.py``,
+       ``tools/repair_log.py``)
+     - the stage DEFs of release 1.3 without ``4_cts.def``; its step
+       figures with 600 hold buffers for global routing; a routed netlist
+       without stage DEFs or figures; an empty log folder
+     - ``cannot read .../4_cts.def``, ``stage 5_1_grt holds 671 new hold
+       cells, its logs insert 600``, ``a netlist of the layout needs --stages
+       and --steps``, ``no stage log``; exit 1 on each
+   * - power breakdown (``scripts/power_breakdown.tcl``)
+     - the list of the layout's cells without ``rebuffer1001``, and with a
+       cell that the netlist lacks
+     - ``cell rebuffer1001 has no unit in its name, and the layout's list
+       does not hold it``; ``names nosuchcell, which the netlist does not
+       hold``; exit 1
    * - ``scripts/eco_frozen.py``
      - an empty list of removed cells
      - ``lists no removed cell``, exit 1
