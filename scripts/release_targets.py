@@ -66,6 +66,10 @@ def netlist_cells(path, macros):
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    # names repeat across the modules of a hierarchical netlist, so only a flat one can be counted
+    modules = len(re.findall(r"^\s*module\s", text, re.M))
+    if modules != 1:
+        fail(f"{path} holds {modules} modules, not the one of a flat final netlist")
     cells = {}
     for master, name in INSTANCE.findall(text):
         if master == "module" or master in macros or PHYSICAL.match(master):
