@@ -111,9 +111,11 @@ A missing input, tool or report section fails each of them too.
      - copies of the release 1.3 reports at 1.0 GHz with full load at
        14.30 mW, and with idle at 2.10 mW (15.6%); the final netlist with
        200 buffers renamed ``hold<N>`` (1,008), and with 5,300 cells added
-       (58,112 placed); a ``design.json`` at 1.111 ns
+       (58,112 placed); a ``design.json`` at 1.111 ns; the synthesized
+       netlist of release 1.2, which is hierarchical
      - ``MISSED`` on the one target each, exit 1; ``clocks the core at
-       1.111 ns, the targets are set at 1 ns``
+       1.111 ns, the targets are set at 1 ns``; ``holds 54 modules, not the
+       one of a flat final netlist``
    * - repair steps of the power breakdown (``scripts/repair_cells.py``,
        ``tools/repair_log.py``)
      - the stage DEFs of release 1.3 without ``4_cts.def``; its step
