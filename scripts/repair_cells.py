@@ -7,7 +7,7 @@ import sys
 
 # the layout's stage DEFs in flow order; the floorplan one still holds the synthesized cells
 STAGES = ("2_1_floorplan", "3_3_place_gp", "3_5_place_dp", "4_cts", "5_1_grt", "5_2_route")
-# physical cells and cells that other items count
+# physical cells, which no item counts
 FILL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KINDS = ("slew", "capacitance", "fanout", "wire_length", "near_limit")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
