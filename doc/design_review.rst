@@ -278,3 +278,80 @@ cases below, and each fix was taken into the plan.
        next re-spin, and the release ends open on that row alone.
      - the mutant run of the release 1.3 configuration, drawn over the
        patched RTL, and signoff/pending
+
+Release 1.4 plan review
+-----------------------
+
+The review of the plan for the 1.0 GHz speed grade, re-spun from the RTL in
+the outline and pins of release 1.1, found the five cases below, and each fix
+was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - A register added to the branch metrics, the whitening filter, the
+       tentative decision or the scale unit makes the adaptation loop 16
+       cycles, and the testbench fails, since it holds the distance from a
+       scale update to the sample that uses it at exactly 24.
+     - serious
+     - The loop keeps its length. The one stage added to the combiner's
+       division is taken out of the result ring behind it (five stages less
+       the division's), and the branch-metric change removes logic without
+       moving a register.
+     - the locked testbench at 1.000 ns on the release RTL (adaptation loop
+       15 cycles, every scale-update distance checked), runs/steps_1_4.rst
+   * - R14-2
+     - A register on SRAM read data moves the pass's write from eight to nine
+       cycles after its read, so a slot-7 read writes in the combiner's slot
+       0, and a capture one cycle later reads data that the slot-1 load write
+       has changed.
+     - serious
+     - No register goes between an SRAM and its capture register. The read
+       data had 585 ps or more of setup slack in every state of the first
+       report, so no placement constraint was needed either.
+     - the SRAM read-data class of runs/first_1_4.rst and the sign-off
+       timing of the release layout; the locked testbench's slot checks
+   * - R14-3
+     - The activity runs and sign-off's bench clock the design at the period
+       of design.json, 1.111 ns unless it is changed, so every power figure
+       reads about 10% low and a design over the 14.2 mW goal passes it.
+     - serious
+     - design.json gives the core clock a period and target of 1.000 ns. The
+       activity runs take the period from it, and the power scripts refuse a
+       window whose core clock period differs from it.
+     - the window check seen to fail on a dump made at 1.111 ns
+       (runs/checks.rst), and the power table of the release run
+   * - R14-4
+     - Placed timing uses ideal clocks, while after the tree the clock gates
+       see the clock up to 159 ps and the SRAMs 35 to 62 ps ahead of their
+       registers, so enable and SRAM-input paths that fail at 1.000 ns stay
+       hidden when the RTL is frozen.
+     - moderate
+     - The first report and the freeze figure are taken after the tree as
+       well, with classes for clock-gate enables and SRAM inputs.
+     - runs/first_1_4.rst (clock-gate enables at -23.5 ps after the tree
+       before repair, unseen after placement), the freeze figure in
+       runs/steps_1_4.rst
+   * - R14-5
+     - The core less the SRAMs leaves about 7,000 um² for synthesized cells,
+       and releases 1.0 to 1.2 filled 51.1% to 51.9% of the core against the
+       floorplan check's 52.5%. A synthesis that upsizes for 1.000 ns crosses
+       it, and the build stops at the floorplan.
+     - moderate
+     - The synthesized area is budgeted from the first report, Vt swaps are
+       preferred to larger cells, and upsizing is left to the layout's
+       repair.
+     - the floorplan check (52.0% at 1.000 ns) in CI and in the release run
+
+Minor points were also taken in: the functional-mode scan port budgets (a
+quarter of the period) and the bounds that the shift-mode constraints take
+from the core period are derived again, the idle share is checked on its own
+while the check that holds both ratios is pending, and the placed-cell
+ceiling leaves out the spare and tie cells that sign-off's figure counts.
