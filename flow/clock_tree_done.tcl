@@ -83,8 +83,10 @@ foreach leaf [$block getInsts] {
         if {[string match {u_pass_through/west_stage*} [[$iterm getInst] getName]]} { incr sinks } else { incr others }
     }
     if {$sinks == 0 || $others > 0} continue
-    set parent [[[$input getNet] getFirstOutput] getInst]
-    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set parent [$driver getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} continue
     set upper [[$parent findITerm A] getNet]
     $input disconnect
     $input connect $upper
