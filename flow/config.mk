@@ -65,9 +65,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
     -root_buf BUFx16f_ASAP7_75t_L -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS)/clock_tree_done.tcl
-# Hold is repaired 3 ps past zero. The sign-off hold uncertainty of 8 ps is in the constraints
-# already, and what extraction finds beyond the estimates is left to the routed repair.
-export HOLD_SLACK_MARGIN = 3
+# A hold margin of zero or more has the repair also pad ends that already meet it, the more so the
+# less their launch and capture clocks share: at global routing 426 of the 486 hold buffers it
+# added went to such ends, some with 20 ps to spare. The margin is just under zero, so that only
+# failing ends are padded, and the guard for routing is in the layout's constraints instead.
+export HOLD_SLACK_MARGIN = -0.1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -7,3 +7,10 @@ source constraints/func.sdc
 # and the shift paths that need hold repair start at the flops and scan_in. Padding scan_en at
 # every scan flop would cost thousands of buffers for nothing.
 set_false_path -hold -from [get_ports scan_en]
+
+# hold guard of the layout's repairs
+# Hold is repaired against 13 ps of uncertainty, 5 ps above sign-off's 8 ps: sign-off asks for
+# 3 ps of hold slack at FF, and the worst ends moved by up to 2 ps between the estimate after
+# global routing and the extracted layout. The repairs' own margin is just under zero (flow
+# settings), so that they pad only the ends that miss this.
+set_clock_uncertainty -hold 13 [all_clocks]
