@@ -219,10 +219,13 @@ Port budgets
 The input and output delays of every port, in each mode, are given in the Port
 budgets section of the Batten-MRC interface. They count from the mean clock
 arrival at the registers, with every input driven by a BUFx4_ASAP7_75t_L and
-every output loaded with 5 fF. Every port but the two clocks has a BUFx2
-buffer inside the block next to its pin. The register port and the
-pass-through budgets are on ``fabric_clk``, and the sample and decision ports
-on ``core_clk``. ``make views`` holds the slow timing model to these budgets.
+every output loaded with 5 fF. Every port but the two clocks has a buffer
+inside the block next to its pin. Those of ``pt_in`` and the register port's
+inputs are HB4 delay cells and those of the sample input's data, user and
+last bits HB3, which carry these inputs' hold time; timing repair may size
+any of them again. The register port and the pass-through budgets are on
+``fabric_clk``, and the sample and decision ports on ``core_clk``. ``make
+views`` holds the slow timing model to these budgets.
 
 Pins
 ----

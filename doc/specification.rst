@@ -1050,6 +1050,17 @@ The figures below are those of layout run D.
   brings the SRAM clock about 60 ps before the registers' mean arrival at SS.
   An SRAM needs about 50 ps of hold on its inputs. Clocked early, it needs no
   hold buffers, its inputs keep their setup slack and its outputs gain time.
+  The lead also brings the read data early to the registers that capture it,
+  so each gate is then tried on the trunk nets within 40 um and kept where
+  the smaller of the input and read-data hold slacks at FF is largest, with
+  100 ps of setup slack kept on both sides.
+* Every data port has a hold budget of 0 ps from the registers' mean arrival.
+  The clock gate or leaf buffer of each branch of registers at ports that
+  arrives 3 ps or more from the mean is tried on other nets of the tree and
+  at the next size, and kept where its registers come nearest the mean, as
+  measured. Two clock gates of consecutive pipeline stages with eight or more
+  short paths between them are put on one net, so that their clock paths
+  share more.
 * The trees use BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx16f at the
   upper levels. Run D has 338 BUFx4, 288 BUFx8, 93 BUFx12 and 94 BUFx16f.
 * The clock wires are estimated on M5 while the tree is built and routed on
@@ -1058,11 +1069,14 @@ The figures below are those of layout run D.
 * The tree is built to 30 ps of skew, so that every register on a port path
   stays within 30 ps of the mean clock arrival from which the port budgets
   count, and to 50 ps of slew at the slow corner.
-* Once the trees are built, the constraints are read again so that the port
-  budgets count from the registers' mean clock arrival, and setup and hold are
-  repaired. Hold is repaired to 3 ps beyond zero, since the hold uncertainty
-  of 8 ps is already in the constraints. Run D has 3,620 hold buffers, two
-  thirds of them on scan shift paths, and none at an SRAM.
+* Once the trees are built and these branches set, the constraints are read
+  again so that the port budgets count from the registers' mean clock
+  arrival, and setup and hold are repaired. The layout's constraints carry
+  13 ps of hold uncertainty, 5 ps over sign-off's 8 ps for its hold goal of
+  3 ps and for what routing changes, and the repair pads only the ends that
+  miss it. Run D has 3,620 hold buffers, two thirds of them on scan shift
+  paths, and none at an SRAM; at 1.000 ns run H3 has 369 (runs, Hold
+  buffers at 1.0 GHz).
 
 The flow measures the trees with estimated parasitics after they are built
 and after global routing, and sign-off measures them on the extracted

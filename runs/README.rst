@@ -282,6 +282,24 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - no cell added, removed, moved or resized
+   * - Release 1.4 hold runs ``H0`` to ``H2``
+     - ``flow``
+     - global routing
+     - +29.7, +13.6 and +25.3 ps at global routing
+     - 0
+     - 685, 345 and 212 hold buffers, +8.0 to +10.5 ps at FF
+     - not recorded
+     - not run
+     - not recorded
+   * - Release 1.4 hold run ``H3``
+     - ``flow``, ``signoff/timing``
+     - GDS, sign-off's slack, electrical and clocks groups
+     - +41.3 ps (functional mode)
+     - 0
+     - +6.3 ps (both modes), 369 hold buffers
+     - none over capacity
+     - 0 routing violations
+     - 7,954 um² of standard cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -296,7 +314,8 @@ release 1.1 and its sign-off are in Release 1.1 ECO, and its release build in
 Release 1.1. The breakdown of release 1.1's power is in Power breakdown, the
 layout changes of release 1.2 with their power figures in Power and area
 recovery of release 1.2, and its release build in Release 1.2. The ECO of
-release 1.3 is in Release 1.3 ECO, and its release build in Release 1.3.
+release 1.3 is in Release 1.3 ECO, and its release build in Release 1.3. The
+hold buffers of the 1.0 GHz speed grade are in Hold buffers at 1.0 GHz.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows of
