@@ -125,6 +125,58 @@ as the branch metrics of runs P1 and P2 show.
      - ``pt_in`` into the west stage
      - ``pt_in`` into the west stage
 
+Step 3, hold repair and clock branches (run L1)
+-----------------------------------------------
+
+Class addressed: hold, 1,162 buffers in run P0 and 848 in run P2 against a
+target of 1,000, most of them on ends that already met hold. The flow's hold
+repair now pads only failing ends, against a 13 ps hold uncertainty in the
+flow's constraints (5 ps over sign-off's), the port buffers of ``pt_in``,
+``cfg_*`` and the sample input are delay cells, and the clock branches of
+the port registers and SRAM gates are set by measured arrival after the
+tree. The causes and the runs that chose each change are in
+runs/hold_1_4.rst. Run L1 is the frozen RTL with these changes, the layout
+that the release builds.
+
+.. list-table:: Routed, the same measurements
+   :header-rows: 1
+
+   * - Figure
+     - P2
+     - L1
+   * - setup at SS, functional mode (sign-off)
+     - +30.9 ps
+     - +32.1 ps
+   * - hold at FF, both modes (sign-off)
+     - +4.9 ps
+     - +6.6 ps
+   * - hold buffers
+     - 848
+     - 462
+   * - placed cells, spare and tie cells aside
+     - 54,344
+     - 54,511
+   * - SLVT share
+     - 8.3%
+     - 10.2%
+   * - cells and clock trees, full load, TT
+     - 14.02 mW
+     - 13.97 mW
+   * - idle share
+     - 6.4%
+     - 6.4%
+   * - two-read share
+     - 87.7%
+     - 87.7%
+
+The routed layout of release 1.3 takes 13.44 mW at 1.0 GHz by the same
+measurement (runs/power_1_4_baseline.rst). Of the 0.53 mW that release 1.4
+adds at full load, 0.23 mW is repair buffers (2,560 cells from placement's
+repair against 2,332, and 733 setup buffers after the tree), 0.16 mW the
+detector's logic, upsized and partly SLVT for 1.000 ns, 0.11 mW the flops'
+clock pins and the clock buffers, with 36 more registers from the new
+division stage, and 0.03 mW leakage (10.2% SLVT against 3.3%).
+
 RTL freeze
 ----------
 
