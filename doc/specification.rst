@@ -598,7 +598,8 @@ register, which is every address but CONTROL, STATUS and the configuration
 registers (0x03 to 0x0A). Such a write sets the bit and also joins the enable
 of the sticky bits' clock gate, so that the flip-flop gets an edge when it is
 set, when a STATUS write clears it and in reset. In the layout of release 1.3
-the bit is a spare scan flip-flop. Like every flip-flop of the block it has
+the bit was a spare scan flip-flop; from release 1.4 it is a register of the
+RTL like the other sticky bits. Like every flip-flop of the block it has
 no reset pin and takes its reset value only at an edge of its gated clock. A
 refused write changes no other register, and reads never set the bit.
 
@@ -608,10 +609,11 @@ Release 1.3
 Release 1.3 adds ERR_ADDR and changes nothing else. In release 1.2 a write to
 such an address was ignored without a trace, and STATUS bit 21 read 0. The
 bit is added to the routed layout of release 1.2 by a metal-only ECO on its
-spare cells. ``rtl/`` therefore stays that of release 1.2, from which the
-build makes the release 1.2 layout unchanged, and the change to the RTL, the
-reference model and the testbench is kept as patches in ``eco/``. The build
-applies them to a copy for the ECO and its sign-off.
+spare cells. Its ``rtl/`` therefore stayed that of release 1.2, and the
+change to the RTL, the reference model and the testbench was kept as patches,
+which its build applied to a copy for the ECO and its sign-off. Release 1.4
+folds the change into ``rtl/`` and the reference model, and builds the block
+again from synthesis.
 
 Clocks and resets
 -----------------
@@ -647,6 +649,16 @@ like every other status register.
   therefore not be executed twice across a short core reset.
 
 The outcomes at the port are listed in :doc:`interface`.
+
+The testbench clocks ``fabric_clk`` at 2.0 ns and ``core_clk`` at the period
+that design.json gives. At the 1.111 ns of releases 1.0 to 1.3 the two edges
+drifted against each other, so a crossing met every phase over a run. At the
+1.000 ns of release 1.4 the fabric clock is exactly half the core clock with a
+fixed phase (each fabric edge 130 ps ahead of a core edge), so every bench run
+of release 1.4 sees the crossings at that one phase only. The synchronizers and
+the held fields are the same as in release 1.3, whose bench saw the drifting
+phases; the crossings check of sign-off judges their structure whatever the
+phase.
 
 Test
 ----
@@ -690,7 +702,7 @@ decisions need: branch metrics saturate at 8 bits, and path metrics are 12
 bits, the width that the spread bound under Detector requires.
 
 The combiner's division works on every sample, whatever the number of reads,
-so it carries the operands through two register stages, and the 12 bits of
+so it carries the operands through three register stages, and the 12 bits of
 its result wait in the ring (Division above), where one entry is clocked per
 sample instead of a register in each of two more stages.
 
