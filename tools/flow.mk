@@ -123,12 +123,12 @@ equivalence: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 # ECO on the routed layout, as the flow variant eco: repair on sign-off's extracted parasitics,
 # then the flow's final report and GDS merge on the result
 ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/eco
-ECO_SPEF ?= build/signoff_t/parasitics/SS.spef
+ECO_SPEF ?= $(SIGNOFF_OUT)/timing/parasitics/SS.spef
 # A hold margin of 0 or more lets laypnr pad every end that meets hold narrowly (RSZ-9495, 494
 # buffers on a layout that passed sign-off), so only ends that fail are repaired.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= -0.1
-ECO_MAKE := $(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_SPEF=$(abspath $(ECO_SPEF)) \
+ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_SPEF=$(abspath $(ECO_SPEF)) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(ECO_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.gds flow/eco.tcl
