@@ -282,6 +282,34 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - no cell added, removed, moved or resized
+   * - Release 1.4 first report, run P0 (release 1.3 function, flow of release 1.2)
+     - ``p0``
+     - GDS, sign-off's slack, electrical and clocks groups
+     - -106.8 ps after placement, -140.3 ps after the tree before its repair,
+       +25.6 ps after it, +46.4 ps at sign-off
+     - -8,851 ps after placement, -13,101 ps after the tree before repair
+     - +6.9 ps at sign-off, 1,162 hold buffers
+     - not recorded
+     - 0 routing violations
+     - 11,726 um² synthesized (50,350 cells), 52.0%
+   * - Release 1.4 step 1, run P1 (branch-metric enable)
+     - ``p1``
+     - GDS, sign-off's slack, electrical and clocks groups
+     - -2.7 ps after placement, +25.8 ps after the tree, +35.9 ps at sign-off
+     - not recorded
+     - +2.9 ps at sign-off
+     - not recorded
+     - 0 routing violations
+     - not recorded
+   * - Release 1.4 step 2, run P2 (third division stage; the RTL freeze)
+     - ``p2``
+     - GDS, sign-off's slack, electrical and clocks groups, power
+     - +4.2 ps after placement, +18.9 ps after the tree, +30.9 ps at sign-off
+     - not recorded
+     - +4.9 ps at sign-off, 848 hold buffers
+     - not recorded
+     - 0 routing violations
+     - 54,344 placed cells, spare and tie cells aside
    * - Release 1.4 hold runs ``H0`` to ``H2``
      - ``flow``
      - global routing
@@ -300,6 +328,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - none over capacity
      - 0 routing violations
      - 7,954 um² of standard cells
+   * - Release 1.4 layout, run L1 (frozen RTL, step 3 of the layout)
+     - ``l1``
+     - GDS, sign-off's slack, electrical and clocks groups, power, the
+       project's checks
+     - +32.1 ps (functional mode), +818.7 ps (shift mode)
+     - 0
+     - +6.6 ps (both modes), 462 hold buffers
+     - not recorded
+     - 0 routing violations
+     - 11,698 um² synthesized (49,937 cells), 51.9%; 54,511 placed cells,
+       spare and tie cells aside
+@RECORD_ROWS@
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
