@@ -7,9 +7,85 @@ logic north of them. Its signals use M1 to M7 and its supply grid M8 and M9,
 so no wire of the chip can cross it. The chip's host-to-media buffer bus
 passes through it instead, by the pass-through. The block sustains one
 combined sample per core cycle. In the sustained workload simulation a sector
-of 36 windows took 37,655 core cycles from START to its last output beat and
-36,856 from its first output beat to its last in releases 1.1 and 1.2, against limits
-of 37,888 and 36,900.
+of 36 windows took 37,658 core cycles from START to its last output beat and
+36,856 from its first output beat to its last in release 1.4 (37,655 and
+36,856 in releases 1.1 to 1.3), against limits of 37,888 and 36,900.
+
+Release 1.4
+-----------
+
+Release 1.4 is the block closed at 1.0 GHz: ``core_clk`` at 1.000 ns, for a
+channel that samples at 4.0 GS/s. It is built again from synthesis, with
+ERR_ADDR of release 1.3 in the RTL, and its behaviour at the ports is that of
+release 1.3, held by the testbench that release 1.3 ran. The
+outline, every pin shape and the pass-through pin order are those of release
+1.1: the sign-off command holds the layout's pin table to the committed table
+of release 1.1, ``doc/pin_table_1_1.txt``. The chip's floorplan and routing
+to the block stand. The layout closed at 1.0 GHz also serves a chip that
+clocks the block at 900 MHz, with more margin on every path.
+
+What changes for the chip team:
+
+* Clock: ``core_clk`` may run at up to 1.0 GHz (1.000 ns) with the
+  uncertainty, derates and port budgets of release 1.3 (Clocks and resets,
+  Port budgets). ``fabric_clk`` stays at 500 MHz and the shift clock at
+  100 MHz. The insertion delay of ``core_clk`` to the registers is 221.6 ps
+  at SS, 3.0 ps more than in releases 1.2 and 1.3, so the chip's clock
+  balance for the block is redone from the new views.
+* Ports: the same ports, budgets, drive and load. The functional-mode scan
+  port budget, a quarter of the period, is 250 ps, against 278 ps at
+  1.111 ns. Nothing else is seen at the ports but the period: the worst
+  margins of the core clock's port groups in the SS model are 68 to 115 ps
+  smaller than in release 1.2, as the period lost 111 ps, and those of the
+  fabric clock's ports, whose clock is unchanged, from 51 ps less to 20 ps
+  more, with the new placement (What was run). A sector takes 37,658 core cycles from START to its
+  last beat in the sustained workload, within the limit of 37,888, against
+  37,655 for release 1.3 at 1.111 ns. The function of release 1.3 clocked at
+  1.000 ns took the same 37,658 in that bench before any change of release
+  1.4, so the three cycles come with the period, not with a change of the
+  RTL (Batten-MRC runs, Release 1.4 steps). The stream of 36,856 cycles and the adaptation loop of
+  15 are unchanged.
+* Power and energy per combined sample, at full load with four reads and TT:
+  the block takes 21.72 mW with the SRAMs by their typical-only model, 22.2 pJ
+  for each of the 36,864 samples of a sector over its 37,653 ns window
+  (release 1.3 at 900 MHz: 19.34 mW and 22.0 pJ). Cells and clock trees take
+  13.97 mW, 14.3 pJ a sample (release 1.3: 12.19 mW and 13.8 pJ). Two-read
+  recovery takes 18.03 mW and idle 2.17 mW (Power).
+* SRAM power: the specification's 2.0 mW for each active SRAM is its figure at
+  900 MHz. Its dynamic power scales with the clock to about 2.22 mW at
+  1.0 GHz, an estimate, which puts the block at about 30.4 mW at full load
+  (31.0 pJ a sample) with cells, trees and the pass-through as measured. The
+  static drop that sign-off gives, with 2.0 mW for each SRAM, is 0.95% on
+  ``VDD`` and 0.84% on ``VSS``; with 2.22 mW it is estimated at 0.99% to
+  1.05% on ``VDD`` and 0.87% to 0.93% on ``VSS``, scaled from that figure by
+  the block's total power (1.04 times) and, at most, by the SRAMs' own (1.11
+  times), against the limit of 3% (Power).
+
+Every view must be replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4
+   * - GDS, LEF, netlist
+     - from the new layout; the LEF's pins and outline are unchanged, and the
+       netlist holds the 480 spare cells and 60 ties, all unused
+   * - Liberty, SS and FF
+     - from the new layout, with the arcs and insertion delays at 1.000 ns
+   * - SPEF
+     - sign-off's own extraction at SS, TT and FF, one file for each corner
+   * - SDC
+     - one file for each mode and corner, with the core clock at 1.000 ns
+       and every port budget as a number (Hand-off views)
+   * - Power table
+     - the three workloads at 1.0 GHz (Power)
+   * - Scan chain description
+     - ``batten_mrc_scan_chains.txt``; the chains are stitched again from the
+       new placement, so their order and lengths are new (Scan test)
+
+Each view of release 1.4 is built by ``make signoff`` and gathered in
+``build/handoff``.
 
 Release 1.3
 -----------
@@ -25,7 +101,8 @@ release 1.1). The chip's floorplan and routing to the block need no change.
 
 Masks to make again: V1, M2, V2, M3, V3 and M4. The change's vias land on M1
 within the cells' pins, so the M1 mask is unchanged, as are V4 and every layer
-above it (``make eco-masks`` compares the two GDS files layer by layer).
+above it (the release commit's mask comparison, ``make eco-masks``, compared
+the two GDS files layer by layer).
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +133,9 @@ Spares used, by group: 13 of the 48 in ``registers`` (6 NOR2, 2 NAND2,
 1 XOR2), which leaves 35 and 14 free there. The other 20 groups are
 untouched, with 48 free in each of ``sequencer``, ``output`` and ``quality``
 and 16 in each grid group. 465 spares and their 60 tie cells stay free
-(Spare cells). Each view of release 1.3 is built by ``make signoff``
-and gathered in ``build/handoff13``.
+(Spare cells). Each view of release 1.3 is built by ``make signoff`` at
+its release commit and gathered in ``build/handoff13``. Release 1.4, built
+from synthesis, holds all 480 spares unused again.
 
 Release 1.2
 -----------
@@ -150,9 +228,10 @@ Clocks and resets
      - Shift mode
      - Notes
    * - ``core_clk``
-     - 900 MHz (1.111 ns)
+     - up to 1.0 GHz (1.000 ns)
      - 100 MHz (10 ns)
-     - the channel's sample clock divided by four
+     - the channel's sample clock divided by four; 900 MHz (1.111 ns) in
+       releases 1.0 to 1.3, and the layout of release 1.4 serves it too
    * - ``fabric_clk``
      - 500 MHz (2.0 ns)
      - 100 MHz (10 ns)
@@ -195,18 +274,20 @@ arrival, the insertion delay from the clock pin, is:
      - TT
      - FF
    * - ``core_clk``
-     - 218.6 ps
-     - 160.8 ps
-     - 128.4 ps
+     - 221.6 ps
+     - 162.7 ps
+     - 129.4 ps
    * - ``fabric_clk``
-     - 151.6 ps
-     - 113.1 ps
-     - 91.6 ps
+     - 150.9 ps
+     - 112.8 ps
+     - 91.8 ps
 
-These are the figures of the release 1.2 layout in the sign-off run of its
-release build. The layout of release 1.0 had 252.5, 187.0 and 149.8 ps on
-``core_clk`` and 174.5, 129.5 and 103.8 ps on ``fabric_clk``, so the chip's
-clock balance for the block changes with the views of release 1.2.
+These are the figures of the release 1.4 layout in the sign-off run of its
+release build. The layout of release 1.2, which release 1.3 kept, had 218.6,
+160.8 and 128.4 ps on ``core_clk`` and 151.6, 113.1 and 91.6 ps on
+``fabric_clk``, and that of release 1.0 252.5, 187.0 and 149.8 ps and 174.5,
+129.5 and 103.8 ps, so the chip's clock balance for the block changes with
+the views of each release.
 
 The block's timing models carry the insertion delay in their arcs, for the
 slew at the clock pin, so the level that places the block adds only its own
@@ -296,9 +377,20 @@ pins to its cells, with 2.0 mW for each active SRAM. The drop of the chip's
 grid up to these pins adds to it, so the chip's IR-drop budget must hold the
 block's 3% on top of its own grid's share. On the routed block, with the power
 of the sustained workload fed over the M9 pins, the block's own drop in
-release 1.2 is 0.81% on ``VDD`` and 0.91% on ``VSS``. The block then draws
-32.5 mW at TT by sign-off's count. Both
-figures are estimates (SRAM timing view below).
+release 1.4 is 0.95% on ``VDD`` and 0.84% on ``VSS`` (0.81% and 0.91% in
+release 1.2). The block then draws 34.8 mW at TT by sign-off's count, which
+takes 2.0 mW for each active SRAM. Both figures are estimates (SRAM timing
+view below).
+
+At 1.0 GHz the SRAMs' dynamic power scales with the clock, from the
+specification's 2.0 mW at 900 MHz to about 2.22 mW for each active SRAM. That
+adds about 1.5 mW, 4.4% of sign-off's total, and puts the static drop at an
+estimated 0.99% on ``VDD`` and 0.87% on ``VSS`` if it grows with the whole
+block's power, or 1.05% and 0.93% if the worst point's drop grew with the
+SRAMs' own 11%. Either stays under the 3% limit. The sign-off limits keep the
+specification's 2.0 mW, so no sign-off run has timed or dropped the block
+with 2.22 mW; these are estimates scaled from the sign-off figure, not
+measured.
 
 The table below gives the block's power in the sustained workload, two-read
 recovery and idle runs of the testbench, in total and by part, at TT and at
@@ -309,10 +401,12 @@ specification's 2.0 mW for each active SRAM.
 
 .. include:: power_table.rst
 
-The same measurement on the ECO layout of release 1.3 gives the same figures
-to the table's last digit: the 15 spares that it uses switch only around
-register accesses and status events. The hand-off of release 1.3 carries it as
-``doc/power_table_1_3.rst``, which the ECO's sign-off holds to the build.
+The table is that of release 1.4 at 1.0 GHz, each activity run clocked at
+design.json's period of 1.000 ns, and its last column counts the SRAMs at
+the specification's 2.0 mW. With about 2.22 mW for each active SRAM at
+1.0 GHz (above), the full-load total is about 30.4 mW at TT. Release 1.2,
+whose table release 1.3 kept, took 12.19 mW of cells and clock trees at
+900 MHz, 19.34 mW in all by the SRAMs' model.
 
 Hand-off views
 --------------
@@ -322,7 +416,7 @@ Hand-off views
 layout from the flow's results unless ``VIEWS_SOURCE`` names another folder
 that holds a routed layout's final odb, def, gds and spef files.
 ``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs. The
-sign-off build writes the views of release 1.2 into ``build/views/`` and
+sign-off build writes the views of release 1.4 into ``build/views/`` and
 gathers the delivered files in ``build/handoff/`` (``make handoff``).
 
 .. list-table::
@@ -435,20 +529,20 @@ and chain 8 on ``fabric_clk``, so no chain mixes clocks. Chain *n* runs from
    * - Chain
      - Clock
      - Flops
-   * - 0 to 5
+   * - 0 to 2
      - ``core_clk``
-     - 976 each
-   * - 6 and 7
+     - 981 each
+   * - 3 to 7
      - ``core_clk``
-     - 975 each
+     - 980 each
    * - 8
      - ``fabric_clk``
      - 659
 
-These are the chains of release 1.2. In release 1.3 chain 3 has 977 flops:
-the spare flop that holds ERR_ADDR, ``spare_registers_flop0``, follows
-``u_registers/err_config`` and leads to ``u_registers/err_start``, all three
-on the sticky status bits' gated clock. The flops are stitched by clock branch:
+These are the chains of release 1.4, with ERR_ADDR a register of the RTL
+like the other sticky status bits. Release 1.2 had chains of 976 and 975
+flops on ``core_clk``, and in release 1.3 chain 3 had 977, with the spare
+flop that held ERR_ADDR. The flops are stitched by clock branch:
 each chain takes the flops of one clock gate's branch in one piece, in
 location order, and crosses to another branch only where a piece ends, so
 that a flop's scan input seldom follows a flop of another branch. Their
@@ -484,15 +578,19 @@ unknown.
 Spare cells
 -----------
 
-The block holds 480 spare cells, about 1% of its 48,525 synthesized cells, so
-that a later functional change can be made in metal alone. They stand in 22
+The block holds 480 spare cells, about 1% of its 49,765 logic cells in
+release 1.4 (48,525 synthesized in release 1.2, which introduced them), so
+that a later functional change can be made in metal alone. Release 1.4, built
+from synthesis, has all 480 and their 60 ties unused, in the same groups and
+kinds. They stand in 22
 groups. Eighteen groups of 16 lie on a grid of six columns and three rows over
 the logic north of the SRAM row, and four groups of 48 lie at the centres that
 the registers, the sequencer, the output and the sector quality counts had at
 global placement, since a change most likely touches these units. The SRAM
 channels and the pass-through fences hold no spares. The grid's groups are
 31.8 um apart from west to east and 25.0 um from south to north, the first
-centred at (22.4, 63.0) um. The unit groups are centred at:
+centred at (22.4, 63.0) um. The unit groups follow their units' placement,
+and in release 1.4 are centred at:
 
 .. list-table::
    :header-rows: 1
@@ -502,16 +600,16 @@ centred at (22.4, 63.0) um. The unit groups are centred at:
      - Centre (um)
    * - ``registers``
      - ``u_registers``
-     - (95.5, 103.3)
+     - (91.0, 98.2)
    * - ``sequencer``
      - ``u_sequencer``
-     - (102.0, 91.4)
+     - (97.2, 87.5)
    * - ``output``
      - ``u_output``
-     - (169.4, 116.2)
+     - (154.6, 85.9)
    * - ``quality``
      - ``u_quality``
-     - (110.7, 112.1)
+     - (109.4, 95.5)
 
 .. list-table::
    :header-rows: 1
@@ -713,9 +811,15 @@ the SRAMs' power from that view.
 Known weaknesses
 ----------------
 
-* The block is not signed off. Two-read recovery takes 87.3% of full-load
-  standard-cell power on the sign-off build, against a limit of 65%. Every
-  other target is met.
+* The block is not signed off. Two-read recovery takes 87.7% of full-load
+  standard-cell power on the sign-off build of release 1.4, against a limit
+  of 65%. Every other target is met.
+* The SRAMs' 2.22 mW at 1.0 GHz and the static drop that it implies are
+  estimates scaled from the sign-off figures, which take the specification's
+  2.0 mW (Power).
+* At 1.000 ns the fabric clock is exactly half the core clock, so the
+  testbench of release 1.4 sees the crossings of the register port and the
+  resets at one phase only (Batten-MRC specification, Crossings).
 * Every figure that rests on the SRAM's typical view is an estimate (SRAM
   timing view above).
 * The stand-alone constraints hold numbers for one layout and its
@@ -766,53 +870,65 @@ Release 1.1 was checked in the same way on its ECO layout, with its views in
 run's port slacks within 0.008 ps (Batten-MRC runs, Release 1.1).
 
 The worst margin of each port group in the SS model, from the views check of
-the release 1.2 build and of release 1.0:
+the release 1.4 build at 1.000 ns, and of the release 1.2 and 1.0 builds at
+1.111 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget (ps)
-     - Worst margin in the SS model, release 1.2 (ps)
+     - Worst margin in the SS model, release 1.4 (ps)
+     - Release 1.2 (ps)
      - Release 1.0 (ps)
    * - ``s_axis_*`` inputs
      - 500
+     - 112.2
      - 180.3
      - 181.3
    * - ``s_axis_tready``
      - 500
+     - 276.1
      - 390.7
      - 434.2
    * - ``m_axis_tready``
      - 450
+     - 176.5
      - 255.3
      - 224.1
    * - ``m_axis_*`` outputs
      - 450
+     - 243.7
      - 315.8
      - 449.7
    * - ``cfg_*`` inputs
      - 1,100
+     - 568.3
      - 563.6
      - 631.0
    * - ``cfg_*`` outputs
      - 1,100
+     - 655.8
      - 635.7
      - 650.1
    * - ``pt_in``
      - 1,000
+     - 771.8
      - 823.0
      - 788.3
    * - ``pt_out``
      - 1,000
+     - 748.6
      - 739.8
      - 760.6
    * - ``scan_in``, functional mode
-     - 278
+     - 250 (278 before release 1.4)
+     - 491.2
      - 585.5
      - 635.7
    * - ``scan_out``, functional mode
-     - 278
+     - 250 (278 before release 1.4)
+     - 397.5
      - 481.7
      - 538.7
 
@@ -820,8 +936,9 @@ Sign-off timed the same ports on the block with its parasitics and passed
 them in both modes. Its margins at inputs come out 13 to 20 ps smaller, since
 it places an input's budget at the late clock arrival of the register nearest
 the mean. The mean clock arrival measured for the check, from an ideal edge at
-the clock pin, was 196.8 ps on ``core_clk`` and 127.8 ps on ``fabric_clk`` at
-SS in release 1.2 (196.8 and 126.8 ps in release 1.0). It is lower than the insertion delay in Clocks and resets, which sign-off
+the clock pin, was 196.6 ps on ``core_clk`` and 129.0 ps on ``fabric_clk`` at
+SS in release 1.4 (196.8 and 127.8 ps in release 1.2, 196.8 and 126.8 ps in
+release 1.0). It is lower than the insertion delay in Clocks and resets, which sign-off
 measures with the clock pins driven by a BUFx4_ASAP7_75t_L.
 
 Each new check was also seen to fail on a bad input:
