@@ -339,7 +339,17 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 0 routing violations
      - 11,698 um² synthesized (49,937 cells), 51.9%; 54,511 placed cells,
        spare and tie cells aside
-@RECORD_ROWS@
+   * - Sign-off of the release 1.4 layout with the record
+     - ``signoff/full``
+     - the whole sign-off command with ``--record``: 28 checks passed, the
+       rebuilt power table failed until its committed copy was written from
+       the same build; every project check but ``power_ratios`` passed
+     - +32.1 ps (functional mode), +818.7 ps (shift mode)
+     - 0
+     - +6.6 ps (both modes), 462 hold buffers
+     -
+     - 0 markers outside the stock classes
+     - 7,970.6 um² of standard cells, 55,051 placed cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -357,11 +367,13 @@ recovery of release 1.2, and its release build in Release 1.2. The ECO of
 release 1.3 is in Release 1.3 ECO, and its release build in Release 1.3.
 The power of the release 1.3 layout with the core at 1.0 GHz, the baseline of
 release 1.4, is in Release 1.3 at 1.0 GHz, and the hold buffers of the 1.0 GHz
-speed grade are in Hold buffers at 1.0 GHz.
+speed grade are in Hold buffers at 1.0 GHz. Run P0 is in First report at
+1.0 GHz, runs P1, P2 and L1 with the RTL freeze in Release 1.4 steps, the
+checks that the release 1.4 scripts brought in Own checks on bad inputs, and
+the release build of release 1.4 in Release 1.4.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
-with ``--record``, and its record check compares later runs with it. Its rows of
-``batten_mrc`` were last written by the sign-off of run ``G1`` with the record,
-and those of ``batten_mrc_eco`` by the sign-off of the release 1.3 ECO layout
-with the record. Those of release 1.1's ECO configuration, of the same name,
-are at its release commit.
+with ``--record``, and its record check compares later runs with it. Its rows
+were last written by the sign-off of the release 1.4 layout with the record.
+Those of the ECO configurations of releases 1.1 and 1.3, ``batten_mrc_eco``,
+are at their release commits.
