@@ -371,11 +371,13 @@ Known weaknesses:
   reset's crossings at one phase only (doc/specification.rst, Crossings).
   The bench of release 1.3, at 1.111 ns, saw them at drifting phases on the
   same synchronizers.
-- Hold at FF is +6.6 ps at its worst, 3.6 ps over the goal, on scan links
-  between neighbouring flops and, behind them, the pass-through's stages,
-  whose `pt_in` budget in the specification is 0 ps. The margin rests on the
-  flow's hold guard, the HB4 port buffers and the measured clock branches,
-  all of which follow the placement of a run (runs/hold_1_4.rst).
+- Hold at FF is +6.6 ps at its worst, 3.6 ps over the goal. The sign-off
+  report's five worst hold ends of each clock are all scan links between
+  neighbouring flops (+6.6 to +8.9 ps, runs/release_1_4.rst). The margin,
+  and that of the `pt_in` ends, whose hold budget in the specification is
+  0 ps, rests on the flow's hold guard, the HB4 port buffers and the
+  measured clock branches, all of which follow the placement of a run
+  (runs/hold_1_4.rst).
 - Three quarters of the repair buffers' power comes from the repair passes
   inside timing-driven placement, whose logs do not say which buffer went in
   for slew, capacitance, fanout or setup, so the power breakdown traces those
