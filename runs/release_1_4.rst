@@ -74,6 +74,140 @@ and the report's five worst hold ends of each clock at FF are all scan
 links between neighbouring flops: +6.6 to +7.5 ps on ``core_clk`` and +7.2
 to +8.9 ps on ``fabric_clk``, those in the pass-through's east stage.
 
+Power breakdown at 1.0 GHz
+--------------------------
+
+The breakdown of release 1.2 by item, taken again on the release 1.4 layout
+by ``make power_breakdown`` in the sign-off build with the record (routed
+netlist with its parasitics, TT, each activity run clocked at 1.000 ns). The
+first two columns are release 1.2's own layout, which release 1.3 kept, at
+900 MHz (runs/recovery_1_2.rst) and at 1.0 GHz (runs/power_1_4_baseline.rst).
+
+.. list-table:: Cells and clock trees by item at TT, full load unless named (mW)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 layout, 900 MHz
+     - Release 1.2 layout, 1.0 GHz
+     - Release 1.4, 1.0 GHz
+     - Release 1.4, two-read
+   * - Clock buffers and wires
+     - 0.98
+     - 1.08
+     - 1.12
+     - 0.98
+   * - Clock gates
+     - 0.25
+     - 0.27
+     - 0.27
+     - 0.26
+   * - Flop clock pins
+     - 2.95
+     - 3.27
+     - 3.34
+     - 2.85
+   * - Flop data
+     - 1.91
+     - 2.13
+     - 2.12
+     - 1.74
+   * - Logic, detector (``u_viterbi``)
+     - 2.77
+     - 3.00
+     - 3.15
+     - 3.38
+   * - Logic, combiner (``u_combiner``)
+     - 1.19
+     - 1.18
+     - 1.15
+     - 0.77
+   * - Logic, per-read units (``u_pass``)
+     - 0.68
+     - 0.68
+     - 0.71
+     - 0.43
+   * - Logic, other units
+     - 0.40
+     - 0.42
+     - 0.42
+     - 0.32
+   * - Hold buffers
+     - 0.02
+     - 0.03
+     - 0.04
+     - 0.04
+   * - Other repair buffers
+     - 0.96
+     - 1.30
+     - 1.53
+     - 1.38
+   * - Spare cells, switching
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Leakage
+     - 0.08
+     - 0.08
+     - 0.11
+     - 0.11
+   * - Cells and clock trees
+     - 12.19
+     - 13.44
+     - 13.97
+     - 12.26
+
+The other repair buffers of release 1.4, 4,112 cells and 1.53 mW at full
+load, by the stage that put them in (the first stage DEF that holds each
+cell) and the reason that the stage's log gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reason
+     - Cells
+     - Nets
+     - Full load (mW)
+   * - global placement
+     - not recorded: the placer's own repair passes buffer for slew,
+       capacitance, fanout and setup alike, and its log counts no violation
+     - 2,560
+     - 1,224
+     - 1.133
+   * - global placement
+     - port buffers
+     - 792
+     - 792
+     - 0.190
+   * - repair after placement
+     - design rules (slew, or a limit met too narrowly), not told apart by net
+     - 19
+     - 18
+     - 0.008
+   * - repair after the clock tree
+     - setup
+     - 733
+     - 383
+     - 0.189
+   * - repair after global routing
+     - a limit met too narrowly for routing
+     - 8
+     - 8
+     - 0.008
+
+The hold buffers, 207 after the clock tree and 255 after global routing, take
+0.017 and 0.022 mW. The nets with the most repair power are again the
+outputs of the ``u_viterbi/product_g[0..3]`` registers (``_00338_`` to
+``_00341_``), the weight that every branch metric takes: 31 to 104 setup
+buffers each after the clock tree, with 262 to 380 loads (0.061 mW), and 14
+and 21 placement buffers on the first two (0.018 mW). No stage reports a capacitance, fanout or wire-length
+violation, so no buffer is traced to those reasons. Against the release 1.2
+layout at 1.0 GHz, the other repair buffers rose by 0.23 mW and the
+detector's logic by 0.15 mW. The detector holds 14,200 cells against
+13,135, the logic that the setup repair rebuilt included, and the other
+repair buffers 4,112 against 3,400.
+
 Release build
 -------------
 
