@@ -350,6 +350,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - 7,970.6 um² of standard cells, 55,051 placed cells
+   * - ``make signoff`` from a clean checkout of commit 63156bf, release 1.4
+     - ``release14``
+     - layout rebuilt with the DEF of the sign-off build with the record,
+       views, SIGNOFF PASS with 30 checks, the record, eight goals and the
+       rebuilt tables compared; every project check but ``power_ratios``
+       passed
+     - +32.1 ps (functional mode), +818.7 ps (shift mode)
+     - 0
+     - +6.6 ps (both modes), 462 hold buffers
+     -
+     - 0 markers outside the stock classes
+     - as the sign-off build with the record
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

@@ -6,8 +6,8 @@ Worst paths
 
 The worst setup and hold path of each mode at SS and FF, from the sign-off
 command's timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``
-of its output folder) in the sign-off build with the record, whose record
-and power table commit 2cd7384 holds. Arrival and clock figures are from the
+of its output folder) in the release build below; the sign-off build with the
+record, whose record and power table commit 2cd7384 holds, gave the same. Arrival and clock figures are from the
 report: the launch clock at the start register's clock pin, the data at the
 end pin, and the capture clock at the end register's clock pin, one period
 later for setup.
@@ -211,5 +211,65 @@ repair buffers 4,112 against 3,400.
 Release build
 -------------
 
-The build from a clean checkout of the release commit is recorded below once
-it has run.
+``make signoff`` ran on a clean checkout of commit 63156bf, the release
+commit, in a folder of its own beside the locked limits, with an empty
+``build/`` and 8 layout threads, in 29.6 minutes. It synthesized 49,937 cells
+(8,502 registers, 11,698 um² with the SRAMs; the floorplan check measured
+51.9% of the core as synthesized), made the layout to GDS, whose routed DEF
+has the MD5 sum of the sign-off build with the record
+(``f8e904f56d6d548bd2035932c8bdbeae``), then the views, the power table and
+breakdowns, the sign-off command on ``signoff/batten_mrc.toml``, the
+project's checks, the scan shift, the stand-alone constraints against the
+sign-off run and the hand-off in ``build/handoff``:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 120 s
+   PASS  slack        36 of 36 items passed, 125 s
+   PASS  clocks       16 of 16 items passed, 401 s
+   PASS  gatesim      24 of 24 items passed, 432 s
+   PASS  drc          3 of 3 items passed, 454 s
+   PASS  mutants      2 of 2 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 590 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS batten_mrc: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   gated_share: PASS, 99.6% of the own flip-flops are gated (at least 90%)
+   vt_share: PASS, 10.2% of the standard cells are SLVT (at most 25%)
+   reset_xcheck: PASS on the rtl
+   reset_xcheck: PASS on the netlist
+   release_targets: full-load cell power at TT              13.97 mW  at most 14.2 mW   pass
+   release_targets: idle share                                  6.4%  at most 15%       pass
+   release_targets: two-read share                             87.7%  65% (power_ratios) not judged
+   release_targets: hold buffers                  462 of 55051 cells  at most 1,000     pass
+   release_targets: placed cells  54,511 (540 spare, 0 other tie aside)  at most 58,100  pass
+   scan_shift: PASS
+   port_slack: port slacks, largest difference 0.0030 ps, tolerance 0.5 ps
+   handoff: 17 files in build/handoff
+   signoff: failed: checks
+
+Ten lines of the sign-off summary are shown; the other 20 checks (size,
+structure, placement, grid, design, crossings, macros, equiv, parasitics,
+electrical, corners, coverage, lvs, routing, exceptions, constrained, sdc,
+rtl, power) passed as well. The goals were the eight of the configuration:
+the core period at most 1.000 ns (1.000), setup at SS in the functional mode
+at least +15 ps (+32.1), hold at FF at least +3 ps in both modes (+6.6 and
++6.6), placed cells with the 540 spare and tie cells at most 58,640 (55,051),
+sector and stream cycles (37,658 and 36,856) and die area (26,886 um²). The
+record check compared the 20 recorded figures with runs/signoff.csv, and the
+rebuilt check the pin order, the pin table of release 1.1 and the power table
+with their committed copies. The
+build failed on the project's checks alone, as ``power_ratios`` fails while
+its row is open.
+
+The worst paths of this run are those of the table above, to the tenth of a
+ps, and its power table equals doc/power_table.rst. The stand-alone
+constraints of both modes at SS, TT and FF reproduced the sign-off run's
+9,504 port delays exactly and its port slacks within 0.003 ps.
+
+Not run in this build: any timing, DRC or LVS of the views at the level that
+places the block, and a rebuild of an earlier release beside the current
+lock.

@@ -30,14 +30,14 @@ and target, at which every bench, gate-simulation, mutant and activity run
 clocks the core (doc/interface.rst, Port budgets; the configuration's
 comments give each reason).
 
-Release 1.4 is the commit that brings this section. Its figures below come
-from `make signoff SIGNOFF_RUN_ARGS=--record`, whose record and power table
-at 1.0 GHz are committed in `2cd7384` (the RTL, flow and constraints are
-those of the release commit): the
-sign-off command passed 28 checks and failed only the rebuilt power table,
-whose committed copy the run then wrote, and every project check passed but
-`power_ratios`. The build from a clean checkout of the release commit follows
-in runs/release_1_4.rst.
+Release 1.4 is commit `63156bf`. `make signoff` on a clean checkout of it,
+beside the locked limits and with an empty `build/`, took 30 minutes. It
+rebuilt the layout with the same routed DEF as the sign-off build that wrote
+the record (committed in `2cd7384`), the hand-off views, the power table and
+breakdowns, and the sign-off command gave SIGNOFF PASS with 30 checks, the
+record, the eight goals and the rebuilt pin order, pin table of release 1.1
+and power table compared. Every project check passed but `power_ratios`
+(runs/release_1_4.rst). The figures below come from that run.
 
 | Target | Specification or release goal | Release 1.4 at 1.000 ns | Release 1.3 at 1.111 ns | Source |
 |---|---|---|---|---|
@@ -320,7 +320,7 @@ same two-read power ratio.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.4 | the commit that brings release 1.4 | `make signoff` |
+| 1.4 | `63156bf` | `git checkout 63156bf && make signoff` (also `make signoff` at the head of this branch) |
 | 1.3 | `bcf6622` | `git checkout bcf6622 && make signoff` (builds release 1.2, then its ECO) |
 | 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` |
 | 1.1 | `8b76c30` | `git checkout 8b76c30 && make signoff` (builds release 1.0, then its ECO) |
@@ -337,7 +337,8 @@ release was rebuilt beside the current lock for release 1.4.
 
 ## Status
 
-Closed in release 1.4, by the sign-off build that wrote the record: function and testbench at 1.000 ns, equivalence,
+Closed in release 1.4, by the run of `make signoff` on a clean checkout of
+its release commit `63156bf`: function and testbench at 1.000 ns, equivalence,
 crossings, timing in both modes at every corner with the goals of 1.000 ns,
 +15 ps of setup at SS and +3 ps of hold at FF, electrical rules, clocks, port
 budgets, placement, routing, grid, IR drop, DRC, LVS, coverage, mutants, the
