@@ -347,16 +347,17 @@ placed-cell ceiling, the starting utilization, the hold-buffer ceiling, the
 full-load power goal at 1.0 GHz, the idle share, the Vt mix, the gated share,
 the scan shift and four-state reset checks. The hand-off views of release 1.4
 (GDS, LEF, SS and FF Liberty, netlist, the SPEF and the stand-alone SDC of
-each mode at each corner, the pin order, the pin table, the scan chain
-description and the power of the three workloads at 1.0 GHz) are built and
-checked by the sign-off build and gathered in `build/handoff`.
+each mode at each corner, the pin order, the scan chain description and the
+power of the three workloads at 1.0 GHz) are built and checked by the
+sign-off build and gathered in `build/handoff`; the pin table that sign-off
+holds to release 1.1's stays in `build/views`.
 
 Open:
 
 - Two-read recovery takes 87.7% of full-load standard-cell power against
-  65% (signoff/pending). The two reads that are switched off save about
-  0.55 mW each, while the detector, filter, output and combiner tail work on
-  every sample. The attempts of release 1.0 on the shared logic are in
+  65% (signoff/pending). The two reads that are switched off save 0.86 mW
+  each at 1.0 GHz, while the detector, filter, output and combiner tail work
+  on every sample; the detector's logic alone takes 3.15 mW. The attempts of release 1.0 on the shared logic are in
   runs/power.rst; releases 1.2 and 1.4 lowered or raised both loaded runs
   together and left their ratio where it was.
 
@@ -383,7 +384,7 @@ Known weaknesses:
   inside timing-driven placement, whose logs do not say which buffer went in
   for slew, capacitance, fanout or setup, so the power breakdown traces those
   buffers to their nets but gives their reason as not recorded
-  (runs/power_1_4_baseline.rst, `make power_breakdown`).
+  (runs/release_1_4.rst, `make power_breakdown`).
 - The SRAMs' power and the IR drop rest on the SRAM's typical-only model and
   the specification's 2.0 mW an active SRAM at 900 MHz; the 2.22 mW at 1.0 GHz
   and the drop that it implies are estimates scaled by hand
@@ -436,7 +437,8 @@ The test command, also run by continuous integration:
     make ci
 
 It runs the model's self-tests, checks the generated cases against the model,
-runs the sign-off command's lock, design and bench checks, the flow through
+runs the sign-off command's lock, design, bench, coverage and mutant checks,
+the flow through
 global placement with its constraint, macro, supply and equivalence checks,
 the floorplan and scan check, and the early sign-off on the placed design.
 
