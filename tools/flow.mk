@@ -30,7 +30,8 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 # The register tree's skew and slew limits are laypnr's own options of clock_tree_synthesis.
 CTS_TOOL_ARGS := -max_skew 30 -max_slew 50
-LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_CONFIG ?= flow/config.mk
+LAYOUT_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
     WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 

@@ -23,11 +23,14 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_VERILOG)
 DESIGN_JSON ?= design.json
 CORE_PERIOD_NS := $(shell $(or $(PYTHON),python3) scripts/core_period.py $(DESIGN_JSON))
 
+# The derivative's bench takes its read count, top and cases from the defines of its description.
+BENCH_DEFINES := $(shell $(or $(PYTHON),python3) scripts/bench_defines.py $(DESIGN_JSON))
+
 $(CHECKS_DIR)/power/%.dump.vcd $(CHECKS_DIR)/power/%.sim.log &: $(CHECKS_DIR)/power/activity_top.v $(CHECKS_NETLIST) \
         $(CELL_MODELS) $(CHECKS_TB) tb/models/fakeram_256x64.v tools/activity_sim.sh $(DESIGN_JSON)
 	@test -n "$(CORE_PERIOD_NS)" || { echo "activity: no core_clk period_ns in $(DESIGN_JSON)"; exit 1; }
 	tools/activity_sim.sh $* $(CHECKS_DIR)/power/$*.sim.log $(CHECKS_DIR)/power/$*.dump.vcd $(CORE_PERIOD_NS) \
-	    $(CHECKS_DIR)/power/activity_top.v $(CHECKS_TB) tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
+	    $(BENCH_DEFINES) $(CHECKS_DIR)/power/activity_top.v $(CHECKS_TB) tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 
 # unknown control outputs after each reset
 RESET_XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
