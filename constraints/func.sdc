@@ -1,7 +1,12 @@
 # core clock
-# 1.0 GHz, the 4.0 GS/s sample clock divided by four. Every figure below that is derived from the
-# core period (the reset and crossing bounds, the scan port budgets) is derived from this 1,000 ps.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# 1.0 GHz, the 4.0 GS/s sample clock divided by four, for the four-read block. The five-read
+# derivative runs at the specification's 900 MHz and sets CORE_PERIOD_PS to 1111. The reset and
+# crossing bounds and the scan port budgets below are derived from this period.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -67,9 +72,9 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {pt_out[*]}]
 # Each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain.
 # The zero input delay only makes the pin a startpoint: the bound of one cycle of that domain
 # replaces the clock's requirement and keeps the wire short, and hold does not apply. The core
-# reset's bound is the core period, 1,000 ps; the fabric reset's the fabric period, 2,000 ps.
+# reset's bound is the core period; the fabric reset's the fabric period, 2,000 ps.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports fabric_rst_n]
@@ -78,32 +83,33 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # crossings
 # The clocks are asynchronous and meet only at the register port's level handshake and the core's
 # reset state, both behind two-flop synchronizers. Each crossing is bounded by one period of the
-# capturing clock, so that the held fields settle before the synchronized level is seen: 1,000 ps,
-# the core period, into the core clock and 2,000 ps, the fabric period, into the fabric clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# capturing clock, so that the held fields settle before the synchronized level is seen: the core
+# period into the core clock and 2,000 ps, the fabric period, into the fabric clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # scan chains
 # The chains shift only in the shift mode, but their ends are timed here too, at a quarter of
-# the core period (250 ps of 1,000 ps), so that every endpoint stays constrained. Chain 8 and
-# scan_en on the fabric clock take the same 250 ps.
+# the core period (250 ps of 1,000 ps, 278 ps of 1,111 ps), so that every endpoint stays
+# constrained. Chain 8 and scan_en on the fabric clock take the same budget.
+set scan_budget [expr {round($core_period / 4.0)}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 250 $core_scan_inputs
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 250 $core_scan_outputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max 250 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
 if {[info exists ::scan_en_free] && $::scan_en_free} {
     # The layout flow times scan_en as an input of both clocks, so that it gets a buffer tree and
     # the shift paths get hold repair.
-    set_input_delay {*}$core_outside -max 250 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$fabric_outside -max 250 -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric_outside -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 }

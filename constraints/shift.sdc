@@ -70,10 +70,14 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {pt_out[*]}]
 # Each reset pin is asynchronous and reaches only the two-flop synchronizer of its own domain.
 # The zero input delay only makes the pin a startpoint: the functional bound of one cycle of that domain
 # replaces the clock's requirement and keeps the wire short, and hold does not apply. The bounds are
-# those of the functional mode: 1,000 ps, the functional core period, for the core reset and
-# 2,000 ps, the fabric period, for the fabric reset.
+# those of the functional mode: the functional core period for the core reset (1,000 ps, or
+# CORE_PERIOD_PS in the five-read derivative) and 2,000 ps, the fabric period, for the fabric reset.
+set functional_core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set functional_core_period $::env(CORE_PERIOD_PS)
+}
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports fabric_rst_n]
@@ -81,9 +85,9 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 
 # crossings
 # No chain mixes the clocks, so in shift too they meet only at the register port's handshake and
-# the core's reset state, behind two-flop synchronizers. The functional bounds are kept: 1,000 ps,
-# the functional core period, into the core clock and 2,000 ps into the fabric clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the core's reset state, behind two-flop synchronizers. The functional bounds are kept: the
+# functional core period into the core clock and 2,000 ps into the fabric clock.
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
