@@ -1,6 +1,6 @@
 # Batten-MRC build. Tool names and their own options are in tools/flow.mk.
 TOP := batten_mrc
-RTL := $(sort $(wildcard rtl/*.v))
+RTL := $(filter-out rtl/batten_mrc_r5.v,$(sort $(wildcard rtl/*.v)))
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,14 +16,16 @@ KIT_SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
 KIT_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS))
 export FLOW_HOME
 
-FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.sdc) flow/config.mk constraints/func.sdc constraints/shift.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/*.sdc $(dir $(FLOW_CONFIG))*.tcl) flow/config.mk $(FLOW_CONFIG)) \
+    constraints/func.sdc constraints/shift.sdc
 
 include tools/flow.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/views.mk
 
-.PHONY: all synth place cts route final ci ci-flow images check-floorplan clean-flow
+.PHONY: all synth place cts grt route final ci ci-flow images check-floorplan clean-flow
 
 all: place
 
@@ -38,6 +40,10 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb
 	@$(MAKE) --no-print-directory images
 	@cat $(LAYOUT_REPORTS)/4_clock_tree.txt | grep -v "^ " | head -24
 	@head -8 $(LAYOUT_REPORTS)/4_timing.txt
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+	@$(MAKE) --no-print-directory images
+	@grep -h "overflow" $(LAYOUT_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -3
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 	@$(MAKE) --no-print-directory images
@@ -67,11 +73,16 @@ picture: $(LAYOUT_RESULTS)/6_final.def
 	    openroad -exit -no_init flow/save_image.tcl > $(IMAGE_DIR)/readme.log 2>&1
 
 # floorplan and scan targets on the placed design; CI's early sign-off reads the same DEF
+# The derivative gives its own SRAM arrangement check and fixed outline.
 PLACED_DEF := $(LAYOUT_RESULTS)/3_3_place_gp.def
+SRAM_CHECK ?= check_floorplan_row.tcl
+FIXED_DIE ?=
+FIXED_CORE ?=
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)
 	@KIT_LEFS="$(KIT_LEFS)" FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
-	    SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+	    SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt FLOW_CONFIG="$(sort flow/config.mk $(FLOW_CONFIG))" \
+	    SRAM_CHECK=$(SRAM_CHECK) FIXED_DIE="$(FIXED_DIE)" FIXED_CORE="$(FIXED_CORE)" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
 	    code=$$?; grep "^check_floorplan" $(CHECK_DIR)/floorplan.log; exit $$code
 
@@ -120,3 +131,17 @@ clean-flow:
 
 # stand-alone constraints of the hand-off, after the sign-off folders above
 include tools/views_sdc.mk
+
+# five-read derivative
+# The same rules build it from its own top, design description, settings and folder:
+# make r5-TARGET, for example make r5-place or make r5-signoff.
+R5_WORK ?= build/r5/flow
+R5_VARIABLES := TOP=batten_mrc_r5 DESIGN_JSON=designs/batten_mrc_r5.json FLOW_CONFIG=flow/r5/config.mk \
+    RTL="$(RTL) rtl/batten_mrc_r5.v" CORE_PERIOD_PS=1111 SYNTH_DIR=build/r5/flow/synth \
+    LAYOUT_WORK=$(R5_WORK) CHECK_DIR=$(R5_WORK)/checks EQUIV_DIR=$(R5_WORK)/equivalence IMAGE_DIR=$(R5_WORK)/images \
+    CHECKS_DIR=build/r5/checks SCAN_DIR=build/r5/scan VIEWS_DIR=build/r5/views VIEWS_CHECK_DIR=build/r5/checks/views \
+    SIGNOFF_CONFIG=signoff/batten_mrc_r5.toml SIGNOFF_OUT=build/r5/signoff CI_WORK=build/r5/ci \
+    README_PICTURE=doc/images/batten_mrc_r5.png SRAM_CHECK=check_floorplan_block_r5.tcl \
+    FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59"
+r5-%:
+	$(MAKE) --no-print-directory $(R5_VARIABLES) $*

@@ -44,8 +44,10 @@ detailed_placement
 # registers. Their clock pins leave the gated nets while the tree is built and are joined again
 # afterwards, so that each SRAM hangs on the register tree behind its own gate.
 set ::sram_clock_pins {}
+set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr sram_count
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ne "clk"} continue
         set net [$iterm getNet]
@@ -54,7 +56,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
     }
 }
-if {[llength $::sram_clock_pins] != 7} {
-    error "clock_tree_setup: [llength $::sram_clock_pins] SRAM clock pins found, not 7"
+if {[llength $::sram_clock_pins] != $sram_count} {
+    error "clock_tree_setup: [llength $::sram_clock_pins] SRAM clock pins found for $sram_count SRAMs"
 }
 puts "clock_tree_setup: [llength $::sram_clock_pins] SRAM clock pins taken off for the tree"

@@ -179,7 +179,7 @@ proc spare_group {block taken_name rows name recipe center tie_master cells_per_
 set sums {}
 foreach unit $spare_units { dict set sums $unit {0 0 0} }
 foreach inst [$block getInsts] {
-    if {![regexp {^u_([a-z]+)/} [$inst getName] -> unit] || $unit ni $spare_units} continue
+    if {![regexp {^(?:u_core/)?u_([a-z]+)/} [$inst getName] -> unit] || $unit ni $spare_units} continue
     lassign [dict get $sums $unit] sum_x sum_y count
     lassign [$inst getLocation] x y
     dict set sums $unit [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]

@@ -16,20 +16,23 @@ foreach name {KIT_LEFS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS FLOW_CONFIG} {
     if {![info exists ::env($name)]} { fault "$name is not set" }
 }
 if {[llength $faults]} finish
-foreach file [concat $::env(KIT_LEFS) [list $::env(FLOORPLAN_DEF) $::env(PLACED_DEF) $::env(SCAN_CHAINS) $::env(FLOW_CONFIG)]] {
+foreach file [concat $::env(KIT_LEFS) [list $::env(FLOORPLAN_DEF) $::env(PLACED_DEF) $::env(SCAN_CHAINS)] $::env(FLOW_CONFIG)] {
     if {![file readable $file]} { fault "$file is missing" }
 }
 if {[llength $faults]} finish
 
 # flow settings
+# FLOW_CONFIG may list several files, as the derivative's settings include the block's
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 proc setting {name} {
     if {![dict exists $::settings $name]} {
         fault "the flow sets no $name"
@@ -37,9 +40,12 @@ proc setting {name} {
     }
     dict get $::settings $name
 }
-foreach {name expected} {
-    DIE_AREA {0 0 203.555 132.082} CORE_AREA {6.48 6.48 197.046 125.55} MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7
-} {
+# the fixed outline of the four-read block, unless the derivative's check gives its own
+set fixed_die {0 0 203.555 132.082}
+set fixed_core {6.48 6.48 197.046 125.55}
+if {[info exists ::env(FIXED_DIE)] && $::env(FIXED_DIE) ne ""} { set fixed_die $::env(FIXED_DIE) }
+if {[info exists ::env(FIXED_CORE)] && $::env(FIXED_CORE) ne ""} { set fixed_core $::env(FIXED_CORE) }
+foreach {name expected} [list DIE_AREA $fixed_die CORE_AREA $fixed_core MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7] {
     if {[setting $name] ne $expected} { fault "the flow sets $name to [setting $name], not $expected" }
 }
 set halo_x [setting MACRO_ROWS_HALO_X]
@@ -108,7 +114,7 @@ set core [$block getCoreArea]
 set site_width [$site getWidth]
 proc um {value} { format %.3f [expr {$value / double($::dbu)}] }
 set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-if {$outline ne {0.000 0.000 203.555 132.082}} { fault "the die is $outline, not the fixed outline 0 0 203.555 132.082" }
+if {$outline ne [lmap value $fixed_die { format %.3f $value }]} { fault "the die is $outline, not the fixed outline $fixed_die" }
 puts [format "check_floorplan: die %s x %s um, %.0f um2" [um [$die dx]] [um [$die dy]] \
     [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]]
 set placed_area 0.0
@@ -120,46 +126,11 @@ foreach inst [$block getInsts] {
 puts [format "check_floorplan: %.1f%% of the core is taken by the placed cells and SRAMs" \
     [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]]
 
-# SRAM row along the south edge, west to east: sample buffers, weights, defect map, pairs facing
-# each other across a channel with the west one mirrored, the defect map mirrored with a channel
-# of its own to the east
-set macros {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {(sample|weight|defect)\\?\[([0-9]+)\\?\]} [$inst getName] -> role index]} {
-        fault "SRAM [$inst getName] has no role in its name"
-        continue
-    }
-    lappend macros [list [[$inst getBBox] xMin] $role$index $inst]
-}
-set macros [lsort -integer -index 0 $macros]
-set expected {sample0 sample1 sample2 sample3 weight0 weight1 defect0}
-if {[lmap macro $macros { lindex $macro 1 }] ne $expected} {
-    fault "SRAMs run [lmap macro $macros { lindex $macro 1 }] from west to east, not $expected"
-}
-set row_ly [$core yMin]
-set row_uy $row_ly
-set previous ""
-set slot 0
-foreach macro $macros {
-    lassign $macro x name inst
-    set box [$inst getBBox]
-    set row_uy [expr {max($row_uy, [$box yMax])}]
-    if {[$box yMin] != [$core yMin]} { fault "$name stands [um [expr {[$box yMin] - [$core yMin]}]] um above the core's south edge" }
-    set orient [expr {$slot % 2 == 0 ? "MY" : "R0"}]
-    if {[$inst getOrient] ne $orient} { fault "$name is [$inst getOrient], not $orient" }
-    if {$previous ne ""} {
-        set gap [expr {([$box xMin] - [$previous xMax]) / double($dbu)}]
-        if {$slot % 2 == 1 && ($gap < 10 || $gap > 14)} { fault "the channel west of $name is $gap um wide, not about 12" }
-        if {$slot % 2 == 0 && $gap > 0.1} { fault "$name stands $gap um from the SRAM west of it, not back to back" }
-    }
-    set previous $box
-    incr slot
-}
-if {$previous ne ""} {
-    set east_channel [expr {([$core xMax] - [$previous xMax]) / double($dbu)}]
-    if {$east_channel < 10} { fault "the defect map has $east_channel um to the core's east edge, no channel" }
-}
+# SRAM arrangement and pass-through fences, by the block's own check, which sets macros (SRAMs
+# by position), row_ly and row_uy (the height that the pass-through pins keep to)
+set sram_check check_floorplan_row.tcl
+if {[info exists ::env(SRAM_CHECK)] && $::env(SRAM_CHECK) ne ""} { set sram_check $::env(SRAM_CHECK) }
+source [file join [file dirname [info script]] $sram_check]
 
 # keep-outs: no row within the halo of an SRAM
 foreach row [$block getRows] {
@@ -172,34 +143,6 @@ foreach row [$block getRows] {
         }
     }
 }
-
-# pass-through fences at the ends of the row, within its height
-set fences 0
-foreach region [$block getRegions] {
-    set boxes [$region getBoundaries]
-    if {[llength $boxes] != 1} { fault "region [$region getName] has [llength $boxes] boxes"; continue }
-    set box [lindex $boxes 0]
-    set members [concat {*}[lmap group [$region getGroups] { $group getInsts }]]
-    if {[$region getName] eq "pass_through_west"} {
-        if {[$box xMax] > [[[lindex $macros 0 2] getBBox] xMin]} { fault "the west fence reaches under the SRAM row" }
-    } elseif {[$region getName] eq "pass_through_east"} {
-        if {[$box xMin] < [[[lindex $macros end 2] getBBox] xMax] + 10 * $dbu} { fault "the east fence takes the defect map's channel" }
-    } else {
-        continue
-    }
-    incr fences
-    if {[$box yMin] < $row_ly || [$box yMax] > $row_uy} { fault "[$region getName] leaves the SRAM row's height" }
-    set flops [lmap inst $members { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
-    if {[llength $flops] != 288} { fault "[$region getName] holds [llength $flops] flops, not 288" }
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMin] || $y < [$box yMin] || $x > [$box xMax] || $y > [$box yMax]} {
-            fault "[$inst getName] lies outside [$region getName]"
-            break
-        }
-    }
-}
-if {$fences != 2} { fault "the design has $fences of the two pass-through fences" }
 
 # pins: sides, halves, bit order and layers
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]

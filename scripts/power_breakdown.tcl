@@ -255,7 +255,9 @@ foreach entry $clock_nets {
 }
 
 # unit of a synthesized cell, empty for a name that synthesis does not give
+# The derivative's top holds the block as u_core, which is not a unit.
 proc unit {name} {
+    regsub {^u_core/} $name {} name
     if {[regexp {^([^/]+)/} $name -> top]} {
         return [regsub -all {\[[0-9]+\]} $top {}]
     }

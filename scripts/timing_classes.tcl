@@ -73,6 +73,9 @@ set rules [list \
     control  {[regexp {^(u_input|u_output|u_sequencer|u_registers|u_register_port|u_quality|u_core_reset|u_fabric_reset|u_pass)/} $end]} \
     pass     {[regexp {^u_pass_through/} $end]} \
 ]
+# The derivative's top holds the block as u_core, so every unit may carry that prefix.
+set unit_prefix {(?:u_core/)?}
+set rules [string map [list "\{^" "\{^$unit_prefix"] $rules]
 # The detector's path metrics wrap and are compared by the sign of their difference, so it has
 # no normalization logic and that class has no rule.
 set ruleless {normalize}
@@ -283,7 +286,7 @@ dict for {cell pin} $register_clock_pins {
         lappend sram_clock_pins $pin
     } elseif {[string match ICG* [get_property [$pin instance] ref_name]]} {
         continue
-    } elseif {[regexp {^(u_output|u_sequencer|u_combiner/u_serializer)/} $cell]} {
+    } elseif {[regexp "^${::unit_prefix}(u_output|u_sequencer|u_combiner/u_serializer)/" $cell]} {
         lappend advance_pins $pin
     }
 }
@@ -295,13 +298,13 @@ foreach launch [all_clocks] {
         if {$launch ne $capture} { lappend searches crossing [list -from $launch -to $capture] }
     }
 }
-set metric_pins [dict values [dict filter $register_clock_pins script {cell pin} { regexp {^u_viterbi/path_metric\[} $cell }]]
+set metric_pins [dict values [dict filter $register_clock_pins script {cell pin} { regexp "^${::unit_prefix}u_viterbi/path_metric\\\[" $cell }]]
 if {![llength $metric_pins]} { error "timing_classes: no path metric registers found" }
 set loop_path ""
 foreach end_object [find_timing_paths -path_delay max -scenes slow -from $metric_pins -to [lmap pin $metric_pins { $pin instance }] \
         -group_path_count 100 -endpoint_path_count 1] {
     set entry [end_entry $end_object]
-    if {![regexp {^u_viterbi/path_metric\[.*/D$} [lindex $entry 0]]} continue
+    if {![regexp "^${::unit_prefix}u_viterbi/path_metric\\\[.*/D\$" [lindex $entry 0]]} continue
     if {$loop_path eq "" || [lindex $entry 1] < [lindex $loop_path 1]} { set loop_path $entry }
 }
 if {$loop_path eq ""} { error "timing_classes: no path from a path metric to a path metric found" }
