@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef MRC_DUT
+`define MRC_DUT batten_mrc
+`endif
+
 module reset_xcheck_tb;
 
   localparam ACCESS_LIMIT = 200;
@@ -39,7 +43,7 @@ module reset_xcheck_tb;
   reg [8:0] scan_in = 9'd0;
   wire [8:0] scan_out;
 
-  batten_mrc dut (
+  `MRC_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .fabric_clk(fabric_clk),

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef MRC_DUT
+`define MRC_DUT batten_mrc
+`endif
+
 module scan_shift_tb;
 
   localparam CHAINS = 9;
@@ -32,7 +36,7 @@ module scan_shift_tb;
     forever #5 fabric_clk = ~fabric_clk;
   end
 
-  batten_mrc dut (
+  `MRC_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(1'b1),
     .fabric_clk(fabric_clk),
