@@ -17,7 +17,9 @@ STA_RUN = NETLIST=$(CHECKS_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD_NS=
 
 .PHONY: checks power_ratios gated_share vt_share reset_xcheck release_targets
 
-checks: power_ratios gated_share vt_share reset_xcheck release_targets
+# The release targets are those of the four-read block's release 1.4.
+SIGNOFF_CHECKS ?= power_ratios gated_share vt_share reset_xcheck release_targets
+checks: $(SIGNOFF_CHECKS)
 
 # standard-cell power of three workloads, each over its own window
 POWER_DIR := $(CHECKS_DIR)/power

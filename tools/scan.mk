@@ -35,7 +35,7 @@ scan_shift: tests/scan_shift_tb.v scripts/scan_chains.py tb/models/fakeram_256x6
 	    > $(SCAN_DIR)/chains.log 2>&1; order=$$?; \
 	cat $(SCAN_DIR)/chains.log; \
 	test -s $(SCAN_DIR)/lengths.f || exit 1; \
-	timeout $(SCAN_TIMEOUT) poppy sim tests/scan_shift_tb.v tb/models/fakeram_256x64.v $(SCAN_CELL_MODELS) \
+	timeout $(SCAN_TIMEOUT) poppy sim $(BENCH_DEFINES) tests/scan_shift_tb.v tb/models/fakeram_256x64.v $(SCAN_CELL_MODELS) \
 	    $(SCAN_NETLIST) -f $(SCAN_DIR)/lengths.f --top scan_shift_tb -nospecify --threads $(SIM_THREADS) \
 	    > $(SCAN_DIR)/shift.log 2>&1; shift=$$?; \
 	grep '^SCAN' $(SCAN_DIR)/shift.log; \

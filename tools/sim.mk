@@ -38,11 +38,11 @@ RESET_XCHECK_DIR := $(CHECKS_DIR)/reset_xcheck
 $(RESET_XCHECK_DIR)/rtl.log: tests/reset_xcheck_tb.v $(RTL) tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
         tools/reset_xcheck.sh
 	@mkdir -p $(@D)
-	tools/reset_xcheck.sh rtl $@.run tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v $(RTL)
+	tools/reset_xcheck.sh rtl $@.run $(BENCH_DEFINES) tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v $(RTL)
 	mv $@.run $@
 
 $(RESET_XCHECK_DIR)/netlist.log: tests/reset_xcheck_tb.v $(CHECKS_NETLIST) $(CELL_MODELS) tb/models/fakeram_256x64.v \
         tools/reset_xcheck.sh
 	@mkdir -p $(@D)
-	tools/reset_xcheck.sh netlist $@.run tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
+	tools/reset_xcheck.sh netlist $@.run $(BENCH_DEFINES) tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 	mv $@.run $@

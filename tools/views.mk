@@ -147,6 +147,8 @@ $(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
 SIGNOFF_FAILURES = $(SIGNOFF_OUT)/full_failures.txt
 # --record, for the run that writes runs/signoff.csv
 SIGNOFF_RUN_ARGS ?=
+# The derivative's first pass builds no hand-off views, so it sets this empty.
+SIGNOFF_HANDOFF ?= yes
 SIGNOFF_CHECKS_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/final
 
@@ -156,16 +158,16 @@ signoff:
 	@rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory $(STAMPED) synth
 	$(MAKE) --no-print-directory $(STAMPED) -o $(NETLIST) place cts route final
-	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory -j3 power_table CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
+	$(if $(SIGNOFF_HANDOFF),$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILURES))
+	$(if $(SIGNOFF_HANDOFF),$(MAKE) --no-print-directory -j3 power_table CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    && cp $(SIGNOFF_CHECKS_DIR)/power_table.rst $(VIEWS_DIR)/power_table.rst \
-	    || echo power_table >> $(SIGNOFF_FAILURES)
+	    || echo power_table >> $(SIGNOFF_FAILURES))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/full || echo "signoff run" >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory -k checks CHECKS_NETLIST=$(SIGNOFF_CHECKS_NETLIST) CHECKS_DIR=$(SIGNOFF_CHECKS_DIR) \
 	    CHECKS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	    || echo checks >> $(SIGNOFF_FAILURES)
 	$(if $(SCAN_NETLIST),$(MAKE) --no-print-directory scan_shift || echo scan_shift >> $(SIGNOFF_FAILURES))
-	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILURES)
+	$(if $(SIGNOFF_HANDOFF),$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILURES))
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILURES))"; exit 1; fi
 	@echo "signoff: views, sign-off command and checks passed"
