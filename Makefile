@@ -103,9 +103,11 @@ model-test:
 
 cases:
 	python3 model/make_cases.py
+	python3 model/make_cases.py --reads 5
 
 cases-check:
 	python3 model/make_cases.py --check
+	python3 model/make_cases.py --reads 5 --check
 
 # sign-off command: each partial run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/batten_mrc.toml

@@ -323,7 +323,8 @@ def run_sector(config, reads, n_reads=4, trace=False):
         "rel_clamp_low": 0, "rel_clamp_high": 0,
         "acs_ties_weighted": 0, "acs_wrap_compare": 0, "pm_additions_wrapped": 0, "metric_saturated": 0,
         "max_pm_spread": 0, "scale_at_min": 0, "scale_at_max": 0,
-        "unerased_count": [0] * (n_reads + 1), "guard_across_window": guard_across,
+        "unerased_count": [0] * (n_reads + 1), "only_unerased": [0] * n_reads,
+        "guard_across_window": guard_across,
     }
     rows = [] if trace else None
 
@@ -352,6 +353,8 @@ def run_sector(config, reads, n_reads=4, trace=False):
             erased = [ta[r][n] | dr[r][n] for r in enabled]
             weights, unerased = base_weights(sample, erased, wshift)
             coverage["unerased_count"][unerased] += 1
+            if unerased == 1:
+                coverage["only_unerased"][enabled[erased.index(0)]] += 1
             scales = [accumulator[r] >> 6 for r in enabled]
             effective = [w * s for w, s in zip(weights, scales)]
             y, rel, erase = combine(sample, effective, rel_shift)
@@ -538,7 +541,7 @@ def beats_to_reads(beats, config, n_reads=4):
             reads[r] = []
     for word in beats:
         read = (word >> 64) & 7
-        if reads[read] is None:
+        if read >= n_reads or reads[read] is None:
             raise ValueError("beat for disabled read %d" % read)
         tlast = (word >> 67) & 1
         expected_last = 1 if len(reads[read]) % WINDOW == WINDOW - 8 else 0

@@ -28,30 +28,30 @@ def reference_model(commit):
 
 
 # the workload's taps and settings on eight windows with four times its noise, from a seed of its own
-def noisy_sector():
-    config = cases.make_config(cases.TAPS_A, **cases.SCAN_A, **cases.ADAPT_A, WINDOWS=8, DEPTH_SEL=3, GUARD=6,
+def noisy_sector(reads):
+    config = cases.make_config(reads, cases.TAPS_A, **cases.SCAN_A, **cases.ADAPT_A, WINDOWS=8, DEPTH_SEL=3, GUARD=6,
                                WSHIFT=1, REL_SHIFT=6)
     generator = cases.Generator(0x5EC7_00A1)
     length = config["WINDOWS"] * model.WINDOW
     channels = []
-    for r, (gain, sigma) in enumerate([(64, 1024), (60, 1280), (68, 1024), (64, 2048)]):
+    for r, (gain, sigma) in enumerate([(64, 1024), (60, 1280), (68, 1024), (64, 2048), (62, 1536)][:reads]):
         channels.append((gain, sigma, 0, cases.scattered_defects(generator, length, 6)))
     return cases.sector(config, generator, channels, cases.interleaved)
 
 
 SECTORS = {
-    "workload": lambda: cases.workload_sector(),
-    "tworead": lambda: cases.tworead_sector(),
-    "erased": lambda: cases.erased_sector(),
-    "boundary": lambda: cases.boundary_sector(),
+    "workload": cases.workload_sector,
+    "tworead": cases.tworead_sector,
+    "erased": cases.erased_sector,
+    "boundary": cases.boundary_sector,
     "noisy": noisy_sector,
 }
 
 
-def run(module, name):
+def run(module, name, reads):
     cases.model = module
     try:
-        sector = SECTORS[name]()
+        sector = SECTORS[name](reads)
     finally:
         cases.model = model
     return sector
@@ -60,6 +60,7 @@ def run(module, name):
 def main():
     parser = argparse.ArgumentParser(description="decisions of the model against the model at a reference commit")
     parser.add_argument("--reference", required=True, help="commit whose model is the reference")
+    parser.add_argument("--reads", type=int, default=4, choices=sorted(cases.CASE_SETS), help="N_READS of the sectors")
     parser.add_argument("sectors", nargs="*", default=list(SECTORS))
     args = parser.parse_args()
     reference = reference_model(args.reference)
@@ -67,8 +68,8 @@ def main():
     print("%-9s %7s %7s %7s %13s %7s %10s" % ("sector", "samples", "erased", "differ", "differ_erased", "errors",
                                               "ref_errors"))
     for name in args.sectors:
-        new = run(model, name)
-        old = run(reference, name)
+        new = run(model, name, args.reads)
+        old = run(reference, name, args.reads)
         length = len(new["result"].decisions)
         if len(old["result"].decisions) != length:
             print("%s: %d decisions against %d in the reference" % (name, length, len(old["result"].decisions)))

@@ -10,9 +10,11 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import batten_mrc_model as model
 
-N_READS = 4
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MASK64 = (1 << 64) - 1
+
+# case folder of each read count; the five-read cases stand in their own folder below the four-read ones
+CASE_SETS = {4: "", 5: "r5"}
 
 
 class Generator:
@@ -131,42 +133,44 @@ ADAPT_A = {"ERR_THR": 10, "STEP_UP": 4, "STEP_DOWN": 8, "SCALE_INIT": 8}
 CLEARANCE = 32
 
 
-def make_config(base, **fields):
-    config = model.reset_config(N_READS)
+def make_config(reads, base, **fields):
+    config = model.reset_config(reads)
     config.update(base)
     config.update(fields)
     return config
 
 
-def workload_sector():
-    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=36, DEPTH_SEL=3, GUARD=6, WSHIFT=1, REL_SHIFT=6)
+def workload_sector(reads=4):
+    config = make_config(reads, TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=36, DEPTH_SEL=3, GUARD=6, WSHIFT=1, REL_SHIFT=6)
     length = config["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_0001)
-    defects = {r: [] for r in range(N_READS)}
+    defects = {r: [] for r in range(reads)}
     fixed = [
         ("ta", 0, 1020, 70, 110), ("dr", 1, 3 * 1024 - 30, 50, 2), ("ta", 2, 5 * 1024 + 300, 70, 100),
         ("dr", 3, 7 * 1024, 40, 2), ("ta", 1, 9 * 1024 + 500, 60, 110), ("ta", 2, 9 * 1024 + 510, 60, 110),
         ("ta", 3, 15 * 1024 - 6, 70, 120), ("dr", 0, 18 * 1024 - 3, 45, 1), ("ta", 1, length - 40, 40, 110),
     ]
-    for r in range(N_READS):
+    if reads > 4:
+        fixed += [("ta", 4, 4 * 1024 - 8, 60, 115), ("dr", 4, 21 * 1024 + 400, 50, 1), ("ta", 4, length - 12, 12, 120)]
+    for r in range(reads):
         fixed.append(("ta", r, 12 * 1024 + 2, 60, 115))
         fixed.append(("dr", r, 24 * 1024 - 20, 40, 2))
     for kind, r, start, span, amplitude in fixed:
         defects[r].append((kind, start, span, amplitude))
     for _ in range(24):
-        r = generator.below(N_READS)
+        r = generator.below(reads)
         start = generator.below(length - 100)
         if generator.below(2):
             defects[r].append(("ta", start, 40 + generator.below(40), 90 + generator.below(37)))
         else:
             defects[r].append(("dr", start, 25 + generator.below(40), generator.below(3)))
-    channels = [(64, 256, 0, defects[0]), (60, 320, 32, defects[1]),
-                (68, 256, -32, defects[2]), (64, 1024, 0, defects[3])]
+    settings = [(64, 256, 0), (60, 320, 32), (68, 256, -32), (64, 1024, 0), (62, 384, 16)]
+    channels = [(gain, sigma, offset, defects[r]) for r, (gain, sigma, offset) in enumerate(settings[:reads])]
     return sector(config, generator, channels, interleaved)
 
 
-def tworead_sector():
-    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, READ_EN=0b0101, WINDOWS=36, DEPTH_SEL=3, GUARD=4,
+def tworead_sector(reads=4):
+    config = make_config(reads, TAPS_A, **SCAN_A, **ADAPT_A, READ_EN=0b0101, WINDOWS=36, DEPTH_SEL=3, GUARD=4,
                          WSHIFT=1, REL_SHIFT=5)
     length = config["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_0002)
@@ -180,29 +184,35 @@ def tworead_sector():
             defects[r].append(("ta", start, 40 + generator.below(40), 90 + generator.below(37)))
         else:
             defects[r].append(("dr", start, 25 + generator.below(40), generator.below(3)))
-    channels = [(64, 288, 0, defects[0]), None, (62, 320, 16, defects[2]), None]
+    channels = [(64, 288, 0, defects[0]), None, (62, 320, 16, defects[2])] + [None] * (reads - 3)
     return sector(config, generator, channels, interleaved)
 
 
-def boundary_sector():
-    config = make_config(TAPS_B, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=1, GUARD=15, WSHIFT=2, REL_SHIFT=5)
+def boundary_sector(reads=4):
+    config = make_config(reads, TAPS_B, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=1, GUARD=15, WSHIFT=2, REL_SHIFT=5)
     length = config["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_0003)
     channels = [(64, 256, 0, [("dr", 2 * 1024 - 2, 40, 1)]),
                 (64, 288, 16, [("ta", 1024, 60, 127)]),
                 (66, 256, 0, [("dr", 1024 - 40, 30, 2), ("ta", 2 * 1024 + 3, 50, 120)]),
                 (62, 320, -16, [("ta", length - 10, 10, 127)])]
+    if reads > 4:
+        # a dropout from sample 0 of window 1 and one that runs into the sector's end
+        channels.append((60, 256, 8, [("dr", 1024, 30, 0), ("dr", length - 20, 20, 1)]))
     return sector(config, generator, channels, read_by_read)
 
 
-def erased_sector():
-    config = make_config(TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=2, GUARD=3, WSHIFT=0, REL_SHIFT=4)
+def erased_sector(reads=4):
+    config = make_config(reads, TAPS_A, **SCAN_A, **ADAPT_A, WINDOWS=3, DEPTH_SEL=2, GUARD=3, WSHIFT=0, REL_SHIFT=4)
     length = config["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_0004)
     shared = [("ta", 300, 60, 120), ("dr", 1024 + 500, 50, 1), ("ta", 2 * 1024 + 800, 40, 110)]
-    channels = [(64, 256, 0, shared)] * N_READS
-    overrides = {r: [] for r in range(N_READS)}
-    for r in range(N_READS):
+    channels = [(64, 256, 0, shared)] * reads
+    if reads > 4:
+        # reads 0 to 3 drop out over most of window 1, where read 4 alone stays clean
+        channels = [(64, 256, 0, shared + [("dr", 1024 + 40, 860, 0)])] * 4 + [(64, 256, 0, shared)]
+    overrides = {r: [] for r in range(reads)}
+    for r in range(reads):
         # reads in opposition: every residual is huge, no read is flagged
         overrides[r] += alternating(length, 700, 48, 100, r)
         overrides[r] += alternating(length, 1024 - 20, 40, 90, r)
@@ -212,19 +222,35 @@ def erased_sector():
     return sector(config, generator, channels, interleaved, overrides)
 
 
-def short_sectors():
-    first = make_config(TAPS_SHORT, WINDOWS=1)
+def short_sectors(reads=4):
+    first = make_config(reads, TAPS_SHORT, WINDOWS=1)
     generator = Generator(0x5EC7_0005)
     channels = [(64, 192, 0, [("ta", 400, 50, 120)]), (64, 192, 0, []),
                 (60, 224, 16, [("dr", 800, 40, 1)]), (66, 192, 0, [])]
-    one = sector(first, generator, channels, interleaved, base=model.reset_config(N_READS))
-    second = make_config(TAPS_SHORT2, WINDOWS=1, DEPTH_SEL=0, TA_THR=1100, DROP_THR=64, GUARD=0,
+    if reads > 4:
+        channels.append((62, 224, -16, [("ta", 600, 40, 120)]))
+    one = sector(first, generator, channels, interleaved, base=model.reset_config(reads))
+    if reads > 4:
+        return [one, last_read_alone_sector(reads)]
+    second = make_config(reads, TAPS_SHORT2, WINDOWS=1, DEPTH_SEL=0, TA_THR=1100, DROP_THR=64, GUARD=0,
                          WSHIFT=3, REL_SHIFT=7, ERR_THR=16, STEP_UP=2, STEP_DOWN=3, SCALE_INIT=0)
     generator = Generator(0x5EC7_0006)
     channels = [(64, 256, 0, []), (64, 256, 0, [("ta", 100, 60, 120)]),
                 (64, 256, 0, [("dr", 600, 40, 1)]), (64, 384, 0, [])]
     two = sector(second, generator, channels, interleaved)
     return [one, two]
+
+
+# The highest read enabled alone, with the second short sector's taps and a scale that starts at 1
+# and climbs, so that its reliability moves through the range and the read's own scale, defect map
+# and weight bits carry the sector.
+def last_read_alone_sector(reads):
+    last = reads - 1
+    config = make_config(reads, TAPS_SHORT2, READ_EN=1 << last, WINDOWS=2, DEPTH_SEL=0, TA_THR=1100, DROP_THR=64,
+                         GUARD=2, WSHIFT=3, REL_SHIFT=4, ERR_THR=16, STEP_UP=2, STEP_DOWN=3, SCALE_INIT=0)
+    generator = Generator(0x5EC7_0106)
+    channels = [None] * last + [(64, 256, 0, [("ta", 100, 60, 120), ("dr", 1024 - 30, 50, 1)])]
+    return sector(config, generator, channels, interleaved)
 
 
 # Many short defects on every read, so that span edges fall on every lane of a word
@@ -248,22 +274,23 @@ def lone_flag(kind):
     return pattern if kind == "ta" else [-value for value in pattern]
 
 
-def guard_sectors():
+def guard_sectors(reads=4):
     sectors = []
     settings = [(0x5EC7_0007, TAPS_A, dict(DEPTH_SEL=2, GUARD=8, WSHIFT=1)),
                 (0x5EC7_0008, TAPS_B, dict(DEPTH_SEL=1, GUARD=7, WSHIFT=2))]
     for seed, taps, fields in settings:
-        config = make_config(taps, **SCAN_A, **ADAPT_A, WINDOWS=2, REL_SHIFT=6, **fields)
+        config = make_config(reads, taps, **SCAN_A, **ADAPT_A, WINDOWS=2, REL_SHIFT=6, **fields)
         length = config["WINDOWS"] * model.WINDOW
         generator = Generator(seed)
         channels = []
-        for r, (gain, sigma, offset) in enumerate([(64, 256, 0), (60, 288, 16), (66, 256, -16), (62, 320, 0)]):
+        settings = [(64, 256, 0), (60, 288, 16), (66, 256, -16), (62, 320, 0), (64, 320, 8)]
+        for r, (gain, sigma, offset) in enumerate(settings[:reads]):
             defects = scattered_defects(generator, length, 14)
             defects.append(("ta", model.WINDOW - 20 + 9 * r, 16 + 4 * r, 120))
             defects.append(("dr", length - 25 + 5 * r, 40, 1))
             channels.append((gain, sigma, offset, defects))
-        overrides = {r: [] for r in range(N_READS)}
-        for r in range(N_READS):
+        overrides = {r: [] for r in range(reads)}
+        for r in range(reads):
             # every kind of pattern puts its flag on every lane of a word once, at sample start + 16
             for k in range(24):
                 start = 8 * generator.below(length // 8 - 4) + (k % 8)
@@ -279,13 +306,13 @@ def guard_sectors():
 # is memoryless, so every decision is the sign of y[n] - y[n-1], which a combiner error of
 # one step can turn over. The second sector combines two reads with low weights and scales,
 # so that the weight sums are small.
-def probe_sector(seed, spreads, **fields):
-    config = make_config(TAPS_PROBE, WINDOWS=2, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=6, SCALE_INIT=8,
+def probe_sector(seed, spreads, outlier=3, **fields):
+    config = make_config(len(spreads), TAPS_PROBE, WINDOWS=2, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=6, SCALE_INIT=8,
                          **fields)
     length = config["WINDOWS"] * model.WINDOW
     generator = Generator(seed)
     bits = generator.bits(length)
-    overrides = {r: [] for r in range(N_READS)}
+    overrides = {r: [] for r in range(len(spreads))}
     level = 0
     for n in range(length):
         phase = n % model.WINDOW
@@ -303,14 +330,20 @@ def probe_sector(seed, spreads, **fields):
             if spread is None:
                 continue
             value = level + generator.below(2 * spread + 1) - spread
-            if r == 3 and generator.below(40) == 0:
+            if r == outlier and generator.below(40) == 0:
                 value += 60 if level < 0 else -60
             overrides[r].append((n, max(-128, min(127, value))))
     channels = [None if spread is None else (0, 0, 0, []) for spread in spreads]
     return sector(config, generator, channels, interleaved, overrides, bits=bits)
 
 
-def probe_sectors():
+def probe_sectors(reads=4):
+    if reads > 4:
+        first = probe_sector(0x5EC7_0109, (1, 4, 9, 20, 6), DEPTH_SEL=0, WSHIFT=1, ERR_THR=80, STEP_UP=3,
+                             STEP_DOWN=8)
+        second = probe_sector(0x5EC7_010A, (None, 5, None, None, 12), outlier=4, READ_EN=0b10010, DEPTH_SEL=1,
+                              WSHIFT=0, ERR_THR=30, STEP_UP=2, STEP_DOWN=10)
+        return [first, second]
     first = probe_sector(0x5EC7_0009, (1, 4, 9, 20), DEPTH_SEL=0, WSHIFT=1, ERR_THR=80, STEP_UP=3,
                          STEP_DOWN=8)
     second = probe_sector(0x5EC7_000A, (None, 5, None, 12), READ_EN=0b1010, DEPTH_SEL=1, WSHIFT=0,
@@ -339,8 +372,8 @@ def target_samples(bits, config):
     return out
 
 
-def spread_sectors():
-    first = make_config(TAPS_SPREAD, WINDOWS=1, DEPTH_SEL=0, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=2)
+def spread_sectors(reads=4):
+    first = make_config(reads, TAPS_SPREAD, WINDOWS=1, DEPTH_SEL=0, TA_THR=2047, DROP_THR=0, GUARD=0, REL_SHIFT=2)
     length = first["WINDOWS"] * model.WINDOW
     generator = Generator(0x5EC7_000B)
     bits = generator.bits(length)
@@ -349,17 +382,17 @@ def spread_sectors():
     ideal = target_samples(bits, first)
     for n in range(length // 4, 3 * length // 4):
         ideal[n] += 5
-    overrides = {r: [(n, max(-128, min(127, value))) for n, value in enumerate(ideal)] for r in range(N_READS)}
-    channels = [(0, 0, 0, [])] * N_READS
+    overrides = {r: [(n, max(-128, min(127, value))) for n, value in enumerate(ideal)] for r in range(reads)}
+    channels = [(0, 0, 0, [])] * reads
     one = sector(first, generator, channels, interleaved, overrides, bits=bits)
 
-    second = make_config(TAPS_SPREAD2, **SCAN_A, WINDOWS=1, DEPTH_SEL=1, GUARD=4, REL_SHIFT=7)
+    second = make_config(reads, TAPS_SPREAD2, **SCAN_A, WINDOWS=1, DEPTH_SEL=1, GUARD=4, REL_SHIFT=7)
     generator = Generator(0x5EC7_000C)
     bits = generator.bits(length)
     bits[2] = 1
     ideal = target_samples(bits, second)
-    overrides = {r: [] for r in range(N_READS)}
-    for r in range(N_READS):
+    overrides = {r: [] for r in range(reads)}
+    for r in range(reads):
         overrides[r] += [(n, max(-128, min(127, (64 * value + generator.normal(128) + 32) >> 6)))
                          for n, value in enumerate(ideal)]
         for k in range(24):
@@ -375,15 +408,16 @@ def sector(config, generator, channels, order, overrides=None, base=None, bits=N
     if bits is None:
         bits = generator.bits(length)
     ideal = ideal_samples(bits, (config["p0"], config["p1"], config["p2"]))
-    reads = [None] * N_READS
+    count = len(channels)
+    reads = [None] * count
     for r, channel in enumerate(channels):
         if channel is not None:
             gain, sigma, offset, defects = channel
             reads[r] = read_channel(generator, ideal, gain, sigma, offset, defects)
             for n, value in (overrides or {}).get(r, []):
                 reads[r][n] = value
-    enabled = [r for r in range(N_READS) if (config["READ_EN"] >> r) & 1]
-    result = model.run_sector(config, reads, N_READS)
+    enabled = [r for r in range(count) if (config["READ_EN"] >> r) & 1]
+    result = model.run_sector(config, reads, count)
 
     # decision errors away from defects, overwritten spans and erasures
     disturbed = list(result.erase[:length])
@@ -408,7 +442,7 @@ def sector(config, generator, channels, order, overrides=None, base=None, bits=N
 
     return {
         "config": config,
-        "writes": model.register_writes(config, N_READS, base),
+        "writes": model.register_writes(config, count, base),
         "beats": order(reads, enabled, config["WINDOWS"]),
         "result": result,
         "errors": len(wrong),
@@ -431,12 +465,24 @@ REL_LOW = {
     "spread": (15, 2),
 }
 
+# Five reads raise every weight sum by about a quarter, so the values move up with the reliabilities.
+REL_LOW_FIVE = {
+    "workload": (model.REL_LOW_RESET,),
+    "tworead": (11,),
+    "boundary": (14,),
+    "erased": (14,),
+    "short": (model.REL_LOW_RESET, 8),
+    "guard": (7, 8),
+    "probe": (9, 2),
+    "spread": (15, 2),
+}
+
 
 CASES = {
-    "workload": lambda: [workload_sector()],
-    "tworead": lambda: [tworead_sector()],
-    "boundary": lambda: [boundary_sector()],
-    "erased": lambda: [erased_sector()],
+    "workload": lambda reads: [workload_sector(reads)],
+    "tworead": lambda reads: [tworead_sector(reads)],
+    "boundary": lambda reads: [boundary_sector(reads)],
+    "erased": lambda reads: [erased_sector(reads)],
     "short": short_sectors,
     "guard": guard_sectors,
     "probe": probe_sectors,
@@ -503,13 +549,14 @@ def coverage_value(item, key):
     return str(coverage[key])
 
 
-def readme(cases):
+def readme(cases, reads):
     columns = []
     for name, sectors in cases.items():
         for index, item in enumerate(sectors):
             columns.append((name if index == 0 else "%s (2)" % name, item))
+    command = "model/make_cases.py" if reads == 4 else "``python3 model/make_cases.py --reads %d``" % reads
     lines = [
-        "These files are generated by model/make_cases.py and must not be edited.",
+        "These files are generated by %s and must not be edited." % command,
         "",
         "Test cases",
         "==========",
@@ -564,12 +611,18 @@ def readme(cases):
                 "guard": "span edges on every lane for each guard stage",
                 "probe": "combined samples seen through a differencing filter",
                 "spread": "path metrics over their whole spread, lone flags under a guard of 4"}
+    if reads > 4:
+        purposes.update({
+            "workload": "power workload and throughput with every read",
+            "erased": "erasures on every read, and read %d alone clean over most of window 1" % (reads - 1),
+            "short (2)": "read %d alone" % (reads - 1),
+            "probe (2)": "two reads, read %d one of them" % (reads - 1)})
     for name, item in columns:
         config = item["config"]
         erasures, low = model.quality_counts(item["result"].beats, item["rel_low"])
         lines += [
             "   * - %s" % name,
-            "     - %s" % format(config["READ_EN"], "04b"),
+            "     - %s" % format(config["READ_EN"], "0%db" % reads),
             "     - %d" % config["WINDOWS"],
             "     - %d" % config["DEPTH_SEL"],
             "     - %d" % len(item["writes"]),
@@ -579,7 +632,7 @@ def readme(cases):
             "     - %d" % item["rel_low"],
             "     - %d" % erasures,
             "     - %d" % low,
-            "     - %s" % purposes[name.split()[0]],
+            "     - %s" % purposes.get(name, purposes[name.split()[0]]),
         ]
     lines += [
         "",
@@ -620,22 +673,55 @@ def check_reach(cases):
     return failures
 
 
-def generate(folder):
-    cases = {name: build() for name, build in CASES.items()}
+# what only a case set of more than four reads must reach
+def check_reads(cases, reads):
+    last = reads - 1
+    every = (1 << reads) - 1
+    items = [item for sectors in cases.values() for item in sectors]
+    failures = []
+    patterns = {item["config"]["READ_EN"] for item in items}
+    if every not in patterns:
+        failures.append("no sector with all %d reads" % reads)
+    if 1 << last not in patterns:
+        failures.append("no sector with read %d alone" % last)
+    if not any(bin(pattern).count("1") == 2 and pattern >> last for pattern in patterns):
+        failures.append("no two-read sector with read %d" % last)
+    if not any(bin(pattern).count("1") == 2 and not pattern >> last for pattern in patterns):
+        failures.append("no two-read sector without read %d" % last)
+    full = [item for item in items if item["config"]["READ_EN"] == every]
+    if not any(item["result"].coverage["all_reads_erased"] for item in full):
+        failures.append("no sample with all %d reads erased" % reads)
+    if not any(item["result"].coverage["only_unerased"][last] for item in full):
+        failures.append("no sample with read %d alone unerased among %d" % (last, reads))
+    lone = [item for item in items if item["config"]["READ_EN"] == 1 << last]
+    if any(item["result"].accumulator[last] == 64 * max(1, item["config"]["SCALE_INIT"]) for item in lone):
+        failures.append("read %d alone keeps its start scale" % last)
+    return failures
+
+
+def generate(folder, reads=4):
+    cases = {name: build(reads) for name, build in CASES.items()}
     for name, sectors in cases.items():
-        for item, rel_low in zip(sectors, REL_LOW[name]):
+        for item, rel_low in zip(sectors, (REL_LOW if reads == 4 else REL_LOW_FIVE)[name]):
             item["rel_low"] = rel_low
     failures = check_reach(cases)
+    if reads > 4:
+        failures += check_reads(cases, reads)
     if failures:
         raise SystemExit("cases do not reach: " + ", ".join(failures))
     os.makedirs(folder, exist_ok=True)
     for name, sectors in cases.items():
         write_case(os.path.join(folder, name), sectors)
-    write_lines(os.path.join(folder, "README.rst"), readme(cases))
+    write_lines(os.path.join(folder, "README.rst"), readme(cases, reads))
     return cases
 
 
-def compare_trees(reference, fresh):
+# the case folders of the other read counts, which a check of this one leaves alone
+def other_sets(reads):
+    return {folder for count, folder in CASE_SETS.items() if count != reads and folder}
+
+
+def compare_trees(reference, fresh, skip=()):
     differences = []
     for directory, _, files in os.walk(fresh):
         for name in files:
@@ -645,7 +731,9 @@ def compare_trees(reference, fresh):
                 differences.append("missing: %s" % path)
             elif not filecmp.cmp(os.path.join(fresh, path), other, shallow=False):
                 differences.append("differs: %s" % path)
-    for directory, _, files in os.walk(reference):
+    for directory, folders, files in os.walk(reference):
+        if directory == reference:
+            folders[:] = [folder for folder in folders if folder not in skip]
         for name in files:
             path = os.path.relpath(os.path.join(directory, name), reference)
             if not os.path.isfile(os.path.join(fresh, path)):
@@ -655,13 +743,17 @@ def compare_trees(reference, fresh):
 
 def main():
     parser = argparse.ArgumentParser(description="generate the Batten-MRC test cases")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--reads", type=int, default=4, choices=sorted(CASE_SETS),
+                        help="N_READS of the design; five reads go to the r5 folder")
+    parser.add_argument("--out", help="case folder (default tests/cases, or tests/cases/r5 for five reads)")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with --out")
     arguments = parser.parse_args()
+    if arguments.out is None:
+        arguments.out = os.path.join(ROOT, "tests", "cases", CASE_SETS[arguments.reads])
 
     if not arguments.check:
-        cases = generate(arguments.out)
+        cases = generate(arguments.out, arguments.reads)
         for name, sectors in cases.items():
             sizes = ", ".join("%d beats in, %d out" % (len(item["beats"]), len(item["result"].beats))
                               for item in sectors)
@@ -673,8 +765,8 @@ def main():
         return 1
     scratch = tempfile.mkdtemp(prefix="mrc_cases_")
     try:
-        generate(scratch)
-        differences = compare_trees(arguments.out, scratch)
+        generate(scratch, arguments.reads)
+        differences = compare_trees(arguments.out, scratch, other_sets(arguments.reads))
     finally:
         shutil.rmtree(scratch)
     for line in differences:

@@ -348,6 +348,81 @@ def test_status_write_one_to_clear():
     assert model.sticky_after_write(0x00200000, 0x05, 0x00000502, 1) == 0x00300000
 
 
+def five_read_config(**fields):
+    config = model.reset_config(5)
+    config.update(WINDOWS=1, GUARD=0, TA_THR=2047, DROP_THR=0)
+    config.update(fields)
+    return config
+
+
+def test_five_read_registers():
+    reset = model.reset_config(5)
+    assert reset["READ_EN"] == 0b11111
+    assert model.register_value(reset, 0x03, 5) == 0x0003241F
+    config = model.apply_writes(reset, [(0x03, 0x0003_0110)], 5)
+    assert config["READ_EN"] == 0b10000 and config["WINDOWS"] == 1
+    model.check_config(config, 5)
+    for read_en in (0, 32):
+        try:
+            model.check_config(dict(config, READ_EN=read_en), 5)
+        except ValueError:
+            continue
+        raise AssertionError("READ_EN %d taken at five reads" % read_en)
+
+
+def test_mean_of_five():
+    # (150 * 51) >>> 8 = 29 and (-150 * 51) >>> 8 = -30
+    assert model.base_weights([10, 20, 30, 40, 50], [0] * 5, 0) == ([0, 6, 14, 4, 0], 5)
+    assert model.base_weights([-10, -20, -30, -40, -50], [0] * 5, 0) == ([0, 5, 15, 5, 0], 5)
+    # read 4 erased leaves the mean of four
+    assert model.base_weights([10, 20, 30, 40, 99], [0, 0, 0, 0, 1], 0) == ([0, 10, 10, 0, 0], 4)
+    # read 4 alone unerased is its own mean
+    assert model.base_weights([10, 20, 30, 40, -77], [1, 1, 1, 1, 0], 0) == ([0, 0, 0, 0, 15], 1)
+
+
+def test_five_reads_at_full_weight():
+    assert model.combine([-128] * 5, [225] * 5, 5) == (-128, 15, 0)
+    assert model.combine([127, 127, 127, 127, -128], [225] * 5, 7) == (76, 8, 0)
+    assert model.combine([0, 0, 0, 0, 9], [0, 0, 0, 0, 15], 4) == (9, 1, 0)
+
+
+def test_read_4_alone_clean():
+    # reads 0 to 3 carry a thermal asperity at samples 300 to 339, read 4 does not
+    clean = [(n * 37) % 61 - 30 for n in range(L1)]
+    damaged = list(clean)
+    for n in range(300, 340):
+        damaged[n] = 127
+    config = five_read_config(TA_THR=500, REL_SHIFT=4, STEP_UP=0, STEP_DOWN=0)
+    result = model.run_sector(config, [damaged] * 4 + [clean], 5)
+    flagged = {n for n in range(L1) if result.ta[0][n]}
+    assert flagged and not any(result.ta[4])
+    for n in flagged:
+        assert result.erase[n] == 0 and result.y[n] == clean[n]
+        # Q = 15 x 8, shifted by 4
+        assert result.rel[n] == 7
+    assert result.coverage["only_unerased"] == [0, 0, 0, 0, len(flagged)]
+    assert result.coverage["unerased_count"][1] == len(flagged)
+
+
+def test_all_five_erased():
+    config = five_read_config(DROP_THR=1, GUARD=15, DEPTH_SEL=2)
+    result = model.run_sector(config, [[0] * L1] * 5, 5)
+    assert result.erase[:L1] == [1] * L1
+    assert result.coverage["all_reads_erased"] == L1
+    assert result.beats[-1] == (1, 0x00FF00)
+
+
+def test_read_4_alone_enabled():
+    # only read 4 enabled: its scale adapts, and disabled reads have no samples and no accumulator
+    samples = [0] * L1
+    config = five_read_config(READ_EN=0b10000, ERR_THR=1023, STEP_UP=4, SCALE_INIT=8)
+    result = model.run_sector(config, [None, None, None, None, samples], 5)
+    assert result.enabled == [4]
+    assert result.accumulator == {4: 1023}
+    assert result.y[:L1] == samples
+    assert model.register_writes(config, 5, base=model.reset_config(5))[0] == (0x03, 0x00030110)
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
     failed = 0

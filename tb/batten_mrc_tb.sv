@@ -1,8 +1,25 @@
 `timescale 1ns / 1ps
 
+// block under test, from the design description's defines
+`ifndef MRC_READS
+`define MRC_READS 4
+`endif
+`ifndef MRC_DUT
+`define MRC_DUT batten_mrc
+`endif
+`ifndef MRC_ADAPT_DISTANCE
+`define MRC_ADAPT_DISTANCE 24
+`endif
+`define MRC_TEXT(name) `"name`"
+
 module batten_mrc_tb;
 
-  localparam int N_READS = 4;
+  localparam int N_READS = `MRC_READS;
+`ifdef MRC_CASE_SET
+  localparam string CASE_FOLDER = {"tests/cases/", `MRC_TEXT(`MRC_CASE_SET), "/"};
+`else
+  localparam string CASE_FOLDER = "tests/cases/";
+`endif
   localparam int STREAM_MAX = 65536;
   localparam int OUTPUT_MAX = 16384;
   localparam int CONFIG_MAX = 256;
@@ -115,7 +132,7 @@ module batten_mrc_tb;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
-  batten_mrc dut (
+  `MRC_DUT dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .fabric_clk(fabric_clk),
@@ -434,14 +451,14 @@ module batten_mrc_tb;
     end
   end
 
-  // watchdog
+  // watchdog, in core cycles
 
   initial begin
     real limit_ns;
     #0.01;
     case (test_name)
-      "workload": limit_ns = 150000.0;
-      default: limit_ns = 60000.0;
+      "workload": limit_ns = 150000.0 * core_period_ns;
+      default: limit_ns = 60000.0 * core_period_ns;
     endcase
     #(limit_ns);
     fail($sformatf("watchdog expired after %0.0f ns", limit_ns));
@@ -665,7 +682,7 @@ module batten_mrc_tb;
   endtask
 
   task automatic load_case(input string name);
-    string base = {"tests/cases/", name, "/"};
+    string base = {CASE_FOLDER, name, "/"};
     case_name = name;
     case_counts[0] = 0;
     case_counts[1] = 0;
@@ -696,7 +713,7 @@ module batten_mrc_tb;
   endtask
 
   task automatic load_second_sector(input string name);
-    string base = {"tests/cases/", name, "/"};
+    string base = {CASE_FOLDER, name, "/"};
     case2_counts[0] = 0;
     case2_counts[1] = 0;
     case2_counts[2] = 0;
@@ -1047,7 +1064,7 @@ module batten_mrc_tb;
   // apart, so the loop from that register to the add-compare-select of the
   // first sample with the new weight takes (distance - 8 - 1) cycles.
   localparam int ADAPT_FIRST = 200;
-  localparam int ADAPT_DISTANCE = 24;
+  localparam int ADAPT_DISTANCE = `MRC_ADAPT_DISTANCE;
 
   task automatic adaptation_loop();
     int first_changed = -1;
@@ -1129,22 +1146,26 @@ module batten_mrc_tb;
   // of +-100 never does. No flag can rise (TA_THR = 2047, DROP_THR = 0), so every read updates
   // on every sample, including the ones whose base weight is 0. Steps of 15 take every
   // accumulator to its limit within 35 samples. The reads swap roles at sample 512 and the
-  // output is stalled before that, so that both limits are read back on every read.
+  // output is stalled before that, so that both limits are read back on every read. Roles repeat
+  // every four reads, so read 4 agrees first and disagrees after the swap, like read 0.
   localparam int LIMIT_SWAP = 512;
   localparam int LIMIT_STALL_BEATS = 40;
 
+  function automatic int limit_role(input int read, input bit swapped);
+    return (read + (swapped ? 2 : 0)) % 4;
+  endfunction
+
   function automatic logic [7:0] limit_sample(input int read, input int n);
-    int role = (read + (n >= LIMIT_SWAP ? 2 : 0)) % 4;
-    case (role)
+    case (limit_role(read, n >= LIMIT_SWAP))
       0, 1: return 8'd0;
       2: return 8'd100;
       default: return -8'sd100;
     endcase
   endfunction
 
-  task automatic expect_scales(input int low_reads, input string what);
+  task automatic expect_scales(input bit swapped, input string what);
     for (int r = 0; r < N_READS; r++) begin
-      reg_expect(ADDR_SCALE + r, low_reads[r] ? 32'd64 : 32'd1023, what);
+      reg_expect(ADDR_SCALE + r, limit_role(r, swapped) >= 2 ? 32'd64 : 32'd1023, what);
     end
   endtask
 
@@ -1171,7 +1192,7 @@ module batten_mrc_tb;
     for (int r = 0; r < N_READS; r++) reg_expect(ADDR_SCALE + r, 32'd512, "scale limits at the start");
     wait_outputs(LIMIT_STALL_BEATS, 20000, "scale limits, first half");
     wait_offer(32, 4000, "scale limits, first half");
-    expect_scales(4'b1100, "scale limits, first half");
+    expect_scales(1'b0, "scale limits, first half");
     sink_set(SINK_COLLECT, READY_ALWAYS);
     wait_inputs(128 * N_READS, 20000, "scale limits sector");
     wait_outputs(128, 20000, "scale limits sector");
@@ -1182,7 +1203,7 @@ module batten_mrc_tb;
     for (int n = 0; n < 1024; n++) begin
       if (log_mem[n / 8][8 + n % 8] !== 1'b0) fail($sformatf("scale limits sector: sample %0d erased", n));
     end
-    expect_scales(4'b0011, "scale limits, second half");
+    expect_scales(1'b1, "scale limits, second half");
     slot_check = 1'b0;
   endtask
 
@@ -1261,9 +1282,30 @@ module batten_mrc_tb;
     expect_counts(case2_quality[1], case2_quality[2], {name, " second sector"});
   endtask
 
+  // A read that the second sector leaves out keeps its start scale, and a read enabled alone adapts
+  // away from it, so that each SCALE_r shows its own read's accumulator.
+  task automatic expect_second_scales(input string name);
+    logic [31:0] config_value = case_register(case2_config, case2_config_count, ADDR_CONFIG);
+    logic [31:0] adapt = case_register(case2_config, case2_config_count, ADDR_ADAPT);
+    logic [31:0] start = (adapt[27:24] == 0 ? 1 : adapt[27:24]) * 64;
+    logic [31:0] value;
+    int enabled = 0;
+    for (int r = 0; r < N_READS; r++) if (config_value[r]) enabled++;
+    for (int r = 0; r < N_READS; r++) begin
+      if (!config_value[r]) begin
+        reg_expect(ADDR_SCALE + r, start, {name, " second sector, read left out"});
+      end else if (enabled == 1) begin
+        reg_read(ADDR_SCALE + r, value);
+        if (value == start) fail($sformatf("%s second sector: SCALE_%0d of the read enabled alone kept %0d", name, r, value));
+      end
+    end
+  endtask
+
   task automatic test_sectors();
     two_sectors("short");
+    expect_second_scales("short");
     two_sectors("spread");
+    expect_second_scales("spread");
   endtask
 
   // long idle after set-up, with the pass-through held, for idle activity
@@ -1782,18 +1824,20 @@ module batten_mrc_tb;
     bit disabled_done = 1'b0;
     load_case("short");
 
-    // error kinds one at a time, in a one-window sector with read 3 disabled
+    // error kinds one at a time, in a one-window sector with reads 0 to 2 alone enabled
     reg_write(ADDR_CONFIG, 32'h0003_0107);
     clear_status();
     reg_write(ADDR_CONTROL, CMD_START);
     slot_check = 1'b1;
     expect_status(BUSY, "error sector started");
-    offer_beats(1, 1'b0, 4, "read index 4");
-    expect_error(ERR_READ, "read index 4");
-    offer_beats(1, 1'b0, 7, "read index 7");
-    expect_error(ERR_READ, "read index 7");
-    offer_beats(1, 1'b0, 3, "disabled read");
-    expect_error(ERR_READ, "disabled read");
+    for (int read = N_READS; read < 8; read++) begin
+      offer_beats(1, 1'b0, read, $sformatf("read index %0d", read));
+      expect_error(ERR_READ, $sformatf("read index %0d", read));
+    end
+    for (int read = 3; read < N_READS; read++) begin
+      offer_beats(1, 1'b0, read, $sformatf("disabled read %0d", read));
+      expect_error(ERR_READ, $sformatf("disabled read %0d", read));
+    end
     offer_beats(1, 1'b1, 0, "tlast on beat 1");
     expect_error(ERR_LAST, "tlast on beat 1");
     offer_beats(126, 1'b0, 0, "beats 2 to 127");
@@ -2021,6 +2065,8 @@ module batten_mrc_tb;
     int with_beat;
     int missed = 0;
     int counted = 0;
+    longint first_missed;
+    longint last_counted;
     int early = 0;
     int late = 0;
     int offered;
@@ -2039,8 +2085,11 @@ module batten_mrc_tb;
     expect_stalled_counts(15, "START refused in mid-sector");
 
     // one beat let through at a swept distance from a read: a read includes every beat
-    // transferred before cfg_req rose and none after cfg_ack rose, and once the beat misses a
-    // read it misses every later one
+    // transferred before cfg_req rose and none after cfg_ack rose, and a beat that one read
+    // misses is missed by every read that it follows more closely. The distance is taken from
+    // cfg_req's rise, not from the sweep's offset, because at a core period that does not divide
+    // the fabric period the synchronizer takes the request one core cycle earlier or later from
+    // one read to the next.
     for (int offset = 0; offset <= QUALITY_SWEEP_CYCLES; offset++) begin
       int accepted = sink_accepted;
       longint raise_cycle;
@@ -2080,12 +2129,22 @@ module batten_mrc_tb;
         fail($sformatf("SECTOR_LOW_REL %0d read against beat %0d, expected %0d or %0d", value, accepted,
                        without_beat, with_beat));
       end else if (without_beat != with_beat) begin
-        if (value == with_beat && missed > 0) begin
-          fail($sformatf("SECTOR_LOW_REL counts beat %0d accepted %0d cycles after a later read began", accepted,
-                         offset));
+        longint distance = sink_last_cycle - raise_cycle;
+        if (value == with_beat) begin
+          if (missed > 0 && distance > first_missed) begin
+            fail($sformatf("SECTOR_LOW_REL counts beat %0d transferred %0d cycles after cfg_req rose, a read missed one at %0d",
+                           accepted, distance, first_missed));
+          end
+          if (counted == 0 || distance > last_counted) last_counted = distance;
+          counted++;
+        end else begin
+          if (counted > 0 && distance < last_counted) begin
+            fail($sformatf("SECTOR_LOW_REL misses beat %0d transferred %0d cycles after cfg_req rose, a read counted one at %0d",
+                           accepted, distance, last_counted));
+          end
+          if (missed == 0 || distance < first_missed) first_missed = distance;
+          missed++;
         end
-        if (value == with_beat) counted++;
-        else missed++;
       end
     end
     note($sformatf("read against a count update: beat counted %0d times and not yet %0d times", counted, missed));
@@ -2102,6 +2161,12 @@ module batten_mrc_tb;
     wait_core(16);
     expect_status(BUSY | DISCARD | ABORTED, "ABORT in mid-sector, closing beat waiting");
     expect_stalled_counts(15, "ABORT in mid-sector, closing beat waiting");
+
+    // a second ABORT while the closing beat waits has no effect, so ABORTED stays clear once written
+    reg_write(ADDR_STATUS, ABORTED);
+    reg_write(ADDR_CONTROL, CMD_ABORT);
+    wait_core(16);
+    expect_status(BUSY | DISCARD, "second ABORT while the closing beat waits");
     sink_limit = offered + 100;
     wait_core(100);
     if (log_count != 2) begin
@@ -2112,7 +2177,7 @@ module batten_mrc_tb;
     end
     expected_quality(0, offered + 1, 15, erasures, low);
     expect_counts(erasures + 8, low, "ABORT in mid-sector, after the closing beat");
-    expect_status(DISCARD | ABORTED, "ABORT in mid-sector, after the closing beat");
+    expect_status(DISCARD, "ABORT in mid-sector, after the closing beat");
     sink_set(SINK_QUIET, READY_ALWAYS);
 
     // discarded input leaves them alone
