@@ -20,6 +20,9 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl flow/*.sdc $(dir $(FLOW_CONFIG))*.tcl) flow/config.mk $(FLOW_CONFIG)) \
     constraints/func.sdc constraints/shift.sdc
 
+# the top module that the project's checks link
+export CHECK_TOP = $(TOP)
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/scan.mk

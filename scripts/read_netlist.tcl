@@ -1,5 +1,6 @@
 # Reads the libraries of one corner and links a netlist of the block, for the project's own checks.
-# NETLIST names the netlist, CHECK_CORNER the corner (TT by default).
+# NETLIST names the netlist, CHECK_TOP its top module (batten_mrc by default), CHECK_CORNER the
+# corner (TT by default).
 
 proc need_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -34,7 +35,11 @@ if {![file readable $netlist]} {
     error "no netlist at $netlist"
 }
 read_verilog $netlist
-link_design batten_mrc
+set top batten_mrc
+if {[info exists ::env(CHECK_TOP)] && $::env(CHECK_TOP) ne ""} {
+    set top $::env(CHECK_TOP)
+}
+link_design $top
 
 # a cell that no library defines becomes a black box, which would drop out of every count
 set leaf_cells [get_cells -hierarchical -filter "is_hierarchical==0" *]

@@ -1,10 +1,15 @@
-# SRAM read-data wiring of a placed database: the half-perimeter length of the nets that the
+# SRAM read-data wiring of a placed database or DEF: the half-perimeter length of the nets that the
 # SRAMs' read outputs drive, and the distance from each SRAM's pins to the combiner's centre
 # WIRES_DB, KIT_LEFS come from the environment; WIRES_UNIT names the combiner's instance path.
 foreach name {WIRES_DB KIT_LEFS} {
     if {![info exists ::env($name)]} { puts "sram_wires: FAIL $name is not set"; exit 1 }
 }
-read_db $::env(WIRES_DB)
+if {[string match *.def $::env(WIRES_DB)]} {
+    foreach lef $::env(KIT_LEFS) { read_lef $lef }
+    read_def $::env(WIRES_DB)
+} else {
+    read_db $::env(WIRES_DB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set unit [expr {[info exists ::env(WIRES_UNIT)] ? $::env(WIRES_UNIT) : "*u_combiner/*"}]
