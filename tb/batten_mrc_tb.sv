@@ -1499,9 +1499,18 @@ module batten_mrc_tb;
     expect_status(32'h0, {what, ", W1C of ERR_ADDR"});
   endtask
 
+  // an access taken twice shows as a second rise of cfg_ack once the port is quiet
+  // the count is read on a falling edge, since the monitor adds to it on the rising one
+  task automatic expect_one_ack(input int rises_before, input string what);
+    repeat (ACCESS_LIMIT) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    if (ack_rises != rises_before + 1) fail($sformatf("%s: %0d acknowledges for one request", what, ack_rises - rises_before));
+  endtask
+
   task automatic address_errors();
     logic [31:0] value;
     bit seen;
+    int rises_before;
 
     // writable registers and reads leave it clear
     core_reset_assert();
@@ -1566,6 +1575,7 @@ module batten_mrc_tb;
     fabric_reset_assert();
     repeat (6) @(posedge fabric_clk);
     fabric_rst_n <= 1'b1;
+    rises_before = ack_rises;
     reg_raise_now(1'b0, ADDR_STATUS, 32'h0);
     reg_wait_ack(ACCESS_LIMIT, seen, value);
     if (!seen) begin
@@ -1574,15 +1584,19 @@ module batten_mrc_tb;
     end
     reg_drop();
     reg_wait_release(ACCESS_LIMIT);
+    expect_one_ack(rises_before, "STATUS read in the first cycle after fabric reset");
     if (value !== (DONE | ERR_ADDR)) fail($sformatf("STATUS %08h after fabric reset, expected DONE and ERR_ADDR", value));
 
     // cleared by a core reset, and set again by a write pending across one
     core_reset_assert();
     wait_core(8);
     core_reset_release();
+    rises_before = ack_rises;
     expect_status(32'h0, "first access after core reset");
+    expect_one_ack(rises_before, "first access after core reset");
     core_reset_assert();
     wait_core(4);
+    rises_before = ack_rises;
     reg_raise(1'b1, ADDR_SECTOR_LOW_REL, 32'hFFFF_FFFF);
     for (int cycle = 0; cycle < 16; cycle++) begin
       @(posedge core_clk);
@@ -1596,6 +1610,7 @@ module batten_mrc_tb;
     end
     reg_drop();
     reg_wait_release(ACCESS_LIMIT);
+    expect_one_ack(rises_before, "write to 0x0C pending during core reset");
     expect_status(ERR_ADDR, "write to 0x0C pending during core reset");
     reg_write(ADDR_STATUS, ERR_ADDR);
     expect_status(32'h0, "W1C of ERR_ADDR after core reset");
