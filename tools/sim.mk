@@ -46,3 +46,27 @@ $(RESET_XCHECK_DIR)/netlist.log: tests/reset_xcheck_tb.v $(CHECKS_NETLIST) $(CEL
 	@mkdir -p $(@D)
 	tools/reset_xcheck.sh netlist $@.run $(BENCH_DEFINES) tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 	mv $@.run $@
+
+# every run of the testbench on the RTL at core periods that do not divide the fabric period,
+# two simulations at a time
+DRIFT_PERIODS ?= 0.997 1.003
+DRIFT_DIR ?= $(CHECKS_DIR)/drift
+DRIFT_JOBS ?= 2
+DRIFT_THREADS ?= 1
+DRIFT_TIMEOUT ?= 900
+BENCH_RUNS := $(shell $(or $(PYTHON),python3) scripts/bench_runs.py names $(DESIGN_JSON))
+DRIFT_LOGS := $(foreach period,$(DRIFT_PERIODS),$(foreach run,$(BENCH_RUNS),$(DRIFT_DIR)/$(period)/$(run).log))
+BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+
+$(DRIFT_DIR)/%.log: $(RTL) $(CHECKS_TB) $(BENCH_MODELS) tools/bench_sim.sh scripts/bench_runs.py $(DESIGN_JSON)
+	@mkdir -p $(@D)
+	SIM_THREADS=$(DRIFT_THREADS) SIM_TIMEOUT=$(DRIFT_TIMEOUT) tools/bench_sim.sh $@ $(@:.log=.status) $(*D) \
+	    "$$($(or $(PYTHON),python3) scripts/bench_runs.py plusargs $(DESIGN_JSON) $(*F))" \
+	    $(BENCH_DEFINES) $(BENCH_MODELS) $(RTL) $(CHECKS_TB)
+
+# A failed run does not stop the others, and the judgement of every log comes after.
+.PHONY: bench-drift-runs
+bench-drift-runs:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(DRIFT_DIR)
+	-$(MAKE) --no-print-directory -k -j $(DRIFT_JOBS) $(DRIFT_LOGS)
