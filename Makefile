@@ -124,6 +124,12 @@ early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
+# every bench run also at core periods of 0.997 and 1.003 ns, which do not divide the fabric
+# period, so the register port and reset crossings meet the fabric clock at drifting phases
+.PHONY: bench-drift
+bench-drift: bench-drift-runs
+	$(PYTHON) scripts/bench_runs.py judge $(DESIGN_JSON) $(DRIFT_DIR) $(DRIFT_PERIODS)
+
 # the test command of continuous integration
 ci: model-test cases-check bench ci-flow
 	$(MAKE) --no-print-directory $(CI_VARIABLES) early
