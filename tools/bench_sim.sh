@@ -14,7 +14,7 @@ case "$period_ns" in
 esac
 
 # plusargs stay unquoted, as a run may give several
-timeout "${SIM_TIMEOUT:-3600}" poppy sim "$@" --top batten_mrc_tb --threads "${SIM_THREADS:-1}" \
+timeout "${SIM_TIMEOUT:-3600}" poppy sim "$@" --top batten_mrc_tb --threads "${SIM_THREADS:-1}" --build-threads "${SIM_THREADS:-1}" \
     $plusargs "+period_ns=$period_ns" > "$log" 2>&1
 status=$?
 echo "exit $status" > "$status_file"
