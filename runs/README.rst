@@ -382,7 +382,9 @@ release 1.4, is in Release 1.3 at 1.0 GHz, and the hold buffers of the 1.0 GHz
 speed grade are in Hold buffers at 1.0 GHz. Run P0 is in First report at
 1.0 GHz, runs P1, P2 and L1 with the RTL freeze in Release 1.4 steps, the
 checks that the release 1.4 scripts brought in Own checks on bad inputs, and
-the release build of release 1.4 in Release 1.4.
+the release build of release 1.4 in Release 1.4. The planted register port
+faults and the bench runs at drifting phase follow the own checks in the same
+record.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows

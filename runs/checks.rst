@@ -146,7 +146,177 @@ A missing input, tool or report section fails each of them too.
        START, no reset, counting valid without ready, two read-mux entries
        swapped, REL_LOW reset to 3
      - each fails at least one run
+   * - bench runs at drifting phase (``make bench-drift``)
+     - an RTL copy with the first version of the twice-acknowledged write
+       below; one log removed; one log cut before its last line; a
+       ``FIGURE`` line changed to ``FIGURE stream_cycles about 36856``; an
+       exit status cut to ``exit``; an exit status removed; a time-out of
+       0.2 s a run; an RTL copy with a syntax error
+     - fails on each (``registers`` and ``fabric_reset`` at both periods;
+       ``no log``; ``last line is not BENCH PASS``; ``cannot parse``;
+       ``cannot parse the exit status``; ``no exit status``; 11 of 12 runs
+       ``timed out``; 12 of 12 ``the simulator stopped with exit 1``),
+       exit 1 from the judgement and 2 from make
 
 The equivalence run on the bad netlist reached no verdict rather than a
 counterexample, so it shows that the CI target fails on such a netlist, not
 that the tool finds the fault.
+
+Register port faults
+--------------------
+
+Three checks of the address-error test in the registers run had not been seen
+to fail on a planted fault: that a write pending during a core reset is
+acknowledged, that it is acknowledged once, and that a STATUS read raised
+just after a reset gives no extra acknowledge. Each has a fault in
+``tests/faults/``, a patch to the register port's front end, which the
+sign-off configuration lists with ``fails = "bench:run/test=registers"``.
+The faults were run with
+
+.. code-block:: text
+
+   signoff run signoff/batten_mrc.toml --only faults -j 2 --out build/signoff_faults
+
+first with the testbench of release 1.4 and then with the changed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Testbench of release 1.4
+     - Changed testbench
+   * - ``pending_write_never_acknowledged``: the front end withholds its
+       confirmation of a core reset while an access is pending, so the core
+       never comes up again
+     - the pending write is acknowledged
+     - caught, ``write to 0x0C pending during core reset never
+       acknowledged``
+     - caught, the same line
+   * - ``pending_write_acknowledged_twice``: a write that was pending while
+       the core was seen in reset is taken again after its handshake
+     - the pending write is acknowledged once
+     - caught, ``write to 0x0C pending during core reset, STATUS: register
+       0x02 reads 00000000, expected 00200000``
+     - caught, ``cfg_ack rose without cfg_req``, then ``write to 0x0C
+       pending during core reset: 2 acknowledges for one request``
+   * - ``read_after_reset_acknowledged_twice``: a read accepted while the
+       core was seen in reset, as in the first cycles after either reset, is
+       taken again after its handshake
+     - a STATUS read gives no extra acknowledge
+     - not caught by the registers run, which passed (the core_reset,
+       fabric_reset and quality runs failed)
+     - caught, ``cfg_ack rose without cfg_req``, then ``STATUS read in the
+       first cycle after fabric reset: 2 acknowledges for one request``
+
+The testbench of release 1.4 saw a second acknowledge only where it broke the
+handshake (a rise while ``cfg_req`` was low, or a fall while it was high) or
+changed the data of a read. The second fault was caught by the data alone.
+Its second acknowledge came during the STATUS read that follows the write and
+was taken for that read, which returned the stale 0 of the read before. With
+the third fault the STATUS read after the fabric reset was taken again across
+the core reset that follows, its acknowledge was taken for the first read
+after that reset, and the replay returned 0, which is what that read expects.
+The read itself was never carried out and the run passed.
+
+The testbench now waits 100 fabric cycles with the port quiet after each of
+the three accesses of the address-error test around resets, and requires
+exactly one rise of ``cfg_ack`` since the request was raised. It reads the
+count on a falling edge, because its monitor counts on the rising one. The
+wait moves the rest of the test by half a fabric cycle. At 1.000 ns the
+pending write is then accepted one fabric cycle before the front end sees the
+core in reset instead of one cycle after. A first version of the second
+fault, which took a write again only when it was accepted with the core seen
+in reset, was therefore no longer planted at all. The fault now takes any
+write again that waited for the core, and both testbenches catch it. The
+first version is a broken RTL copy of the drifting-phase runs below.
+
+The change leaves every figure of the four-read bench as it was. Both runs are
+``signoff run signoff/batten_mrc.toml --only lock,design,bench,coverage,mutants
+-j 2``, before the change in ``build/bench_r4_before`` and after it in
+``build/bench_r4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - sector cycles
+     - 37,658
+     - 37,658
+   * - stream cycles
+     - 36,856
+     - 36,856
+   * - adaptation loop cycles
+     - 15
+     - 15
+   * - lines covered
+     - 963 of 963 (100%)
+     - 963 of 963 (100%)
+   * - branches covered
+     - 487 of 488 (99.8%)
+     - 487 of 488 (99.8%)
+   * - mutants caught, all and control
+     - 28 of 30 and 20 of 20 (survivors 24 and 27)
+     - 28 of 30 and 20 of 20 (survivors 24 and 27)
+
+At five reads, ``signoff run signoff/batten_mrc_r5.toml --only
+lock,design,bench -j 2 --out build/r5_bench`` passed all twelve runs with the
+changed testbench, at 37,799 sector cycles, 36,856 stream cycles and an
+adaptation loop of 15.
+
+Bench runs at drifting phase
+----------------------------
+
+At the core period of 1.000 ns the 2.0 ns fabric clock is exactly two core
+periods, so every sign-off bench run sees the register port's and the resets'
+crossings at one phase, while the specification makes the two clocks
+asynchronous. ``make bench-drift`` runs every run of the design description's
+bench in the simulator on the RTL at core periods of 0.997 and 1.003 ns, two
+runs at a time, and judges the 24 logs together. At either period the fabric
+edge moves by 6 ps a fabric cycle against the core clock and passes through a
+whole core period in about 0.33 us, so every run sees each crossing at many
+phases. The derivative's 1.111 ns does not divide 2.0 ns either and its bench
+passes there.
+
+Every run passed at both periods. The whole target took 8.1 s of wall time
+with an empty ``HOME`` on a loaded machine, 24 runs and their judgement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 0.997 ns
+     - 1.003 ns
+   * - workload
+     - pass, 37,659 sector and 36,856 stream cycles, loop 15
+     - pass, 37,659 sector and 36,856 stream cycles, loop 15
+   * - tworead
+     - pass, 37,363 sector cycles
+     - pass, 37,363 sector cycles
+   * - idle, registers, core_reset, fabric_reset, backpressure, sectors,
+       stream_errors, quality
+     - pass
+     - pass
+   * - boundary
+     - pass, 3,855 sector cycles
+     - pass, 3,855 sector cycles
+   * - erased
+     - pass, 3,859 sector cycles
+     - pass, 3,859 sector cycles
+
+The same target at 1.000 and 1.111 ns (``DRIFT_PERIODS="1.000 1.111"``)
+passed all 24 runs. At 1.000 ns the simulator gives 37,652 sector cycles for
+the workload where sign-off's bench gives 37,658. The cause of that difference
+between the two simulations was not looked into.
+
+The first version of the twice-acknowledged write fault shows what the
+drifting phase adds. On that RTL copy the registers run passes at 1.000 ns and
+fails at 0.997 and 1.003 ns (``cfg_ack rose without cfg_req`` at 12,551 and
+12,585 ns), since only at a drifting phase is the pending write accepted after
+the front end has seen the core in reset. The fabric_reset run fails on it at
+all three periods.
+
+Not run: the derivative's bench at drifting phase, and any netlist at
+drifting phase.
