@@ -116,8 +116,9 @@ cases-check:
 SIGNOFF_CONFIG := signoff/batten_mrc.toml
 SIGNOFF_OUT := build/signoff
 .PHONY: bench early
+BENCH_ITEMS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_ITEMS) --out $(SIGNOFF_OUT)/bench
 
 early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
@@ -127,15 +128,18 @@ early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
-# every bench run also at core periods of 0.997 and 1.003 ns, which do not divide the fabric
-# period, so the register port and reset crossings meet the fabric clock at drifting phases
+# every bench run also at core periods of 0.997 and 1.003 ns (1.108 and 1.114 ns for the
+# derivative), which do not divide the fabric period, so the register port and reset crossings
+# meet the fabric clock at drifting phases
 .PHONY: bench-drift
 bench-drift: bench-drift-runs
 	$(PYTHON) scripts/bench_runs.py judge $(DESIGN_JSON) $(DRIFT_DIR) $(DRIFT_PERIODS)
 
 # the test command of continuous integration
-ci: model-test cases-check bench ci-flow
+ci: model-test cases-check bench bench-drift ci-flow
 	$(MAKE) --no-print-directory $(CI_VARIABLES) early
+	$(MAKE) --no-print-directory r5-bench BENCH_ITEMS=lock,design,bench
+	$(MAKE) --no-print-directory r5-bench-drift
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR) $(EQUIV_DIR) $(IMAGE_DIR)
@@ -154,6 +158,6 @@ R5_VARIABLES := TOP=batten_mrc_r5 DESIGN_JSON=designs/batten_mrc_r5.json FLOW_CO
     SIGNOFF_CONFIG=signoff/batten_mrc_r5.toml SIGNOFF_OUT=build/r5/signoff CI_WORK=build/r5/ci \
     README_PICTURE=doc/images/batten_mrc_r5.png SRAM_CHECK=check_floorplan_block_r5.tcl HANDOFF_DIR=build/r5/handoff \
     PASS_THROUGH=u_core/u_pass_through SIGNOFF_HANDOFF= SIGNOFF_CHECKS="power_ratios gated_share vt_share reset_xcheck" \
-    FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59"
+    FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59" DRIFT_PERIODS="1.108 1.114"
 r5-%:
 	$(MAKE) --no-print-directory $(R5_VARIABLES) $*
