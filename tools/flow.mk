@@ -96,6 +96,20 @@ timing-classes:
 	    || { tail -5 $(basename $(CLASSES_REPORT)).log; exit 1; }
 	@grep -E "^(Setup at the slow|Hold at the fast) corner:" $(CLASSES_REPORT)
 
+# static drop of both rails before routing, in the layout tool
+# make ir-estimate IR_DB=<odb>
+IR_REPORT ?= $(CHECK_DIR)/ir_estimate.log
+
+.PHONY: ir-estimate
+ir-estimate:
+	@test -f "$(IR_DB)" || { echo "ir-estimate: no database IR_DB=$(IR_DB)"; exit 1; }
+	@mkdir -p $(dir $(IR_REPORT))
+	@IR_DB=$(IR_DB) IR_LIBS="$(KIT_TYPICAL_LIBS)" IR_SDC=constraints/func.sdc \
+	    $(LAYOUT) -threads $(THREADS) -exit scripts/ir_estimate.tcl > $(IR_REPORT) 2>&1 \
+	    || { tail -5 $(IR_REPORT); exit 1; }
+	@grep -E "^(ir_estimate|Total power|Worstcase IR drop|Percentage drop)" $(IR_REPORT)
+	@test $$(grep -c "^Percentage drop" $(IR_REPORT)) -eq 2 || { echo "ir-estimate: FAIL, no drop of both rails"; exit 1; }
+
 # equivalence of the netlist after global placement with the RTL
 # The scan outputs are taken off both sides and scan_en is held at 0, so the chains drop out.
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder,
