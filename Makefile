@@ -14,6 +14,7 @@ KIT_SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 KIT_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS))
+KIT_TYPICAL_LIBS := $(subst _SS_nldm_,_TT_nldm_,$(KIT_SLOW_LIBS))
 export FLOW_HOME
 
 FLOW_CONFIG ?= flow/config.mk
