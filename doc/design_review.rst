@@ -355,3 +355,57 @@ quarter of the period) and the bounds that the shift-mode constraints take
 from the core period are derived again, the idle share is checked on its own
 while the check that holds both ratios is pending, and the placed-cell
 ceiling leaves out the spare and tie cells that sign-off's figure counts.
+
+Derivative batten_mrc_r5 plan review
+------------------------------------
+
+The review of the plan for the five-read derivative found the three cases
+below, and each fix was taken into the plan. It also found that a sector at
+five reads takes about 37,804 cycles (limit 37,888), that a stage added to
+the five-term sum would be taken from the result ring, and that no register
+may stand between an SRAM and its capture register (R14-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5-1
+     - With only the read count changed, the testbench fails its
+       scale-limit test, since it takes read roles modulo 4 and expects
+       four-bit masks. It instantiates the four-read block with no
+       parameter, so the derivative's netlist has no such module, and it
+       reads the four-read cases, which never enable read 4.
+     - serious
+     - One testbench for both blocks, with the read count, block, case
+       folder and adaptation distance from defines of each design
+       description and the four-read values as defaults. Tests that assumed
+       four reads are written for N, and five-read cases are generated into
+       ``tests/cases/r5``.
+     - the derivative's bench, coverage and mutant checks in
+       runs/first_r5.rst, and the four-read bench figures, coverage and
+       mutant draw there, equal to release 1.4's
+   * - D5-2
+     - One row of ten SRAMs with 6 um channels leaves no room for the
+       capture registers of two sample buffers or for the register port's
+       pins between the SRAMs, so the capture-register rule cannot be met
+       and the pin script stops.
+     - moderate
+     - Two rows as one block on the south edge with 12 um channels, the
+       block's place chosen by measurement, and a floorplan script and
+       check of the derivative's own.
+     - the floorplan check of the derivative and the trial of both block
+       positions in runs/first_r5.rst
+   * - D5-3
+     - The cell estimate counted only the scanner, weight and scale units
+       of a read and left out its share of the combiner, so the planned
+       core started at 53.4% against the floorplan check's 52.5%.
+     - moderate
+     - About 55,000 cells and a 28,500 um² core, with the outline taken
+       from the derivative's own first synthesis.
+     - the first synthesis (56,073 cells) and the outline at 52.3% in
+       runs/first_r5.rst

@@ -362,6 +362,35 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - as the sign-off build with the record
+   * - Derivative ``batten_mrc_r5``, first synthesis
+     - ``r5/flow/synth``
+     - netlist
+     - -151.6 ps, wires by fan-out, before repair
+     - -28,213 ps
+     - not timed
+     -
+     - not run
+     - 14,697 um² (56,073 cells)
+   * - Derivative, SRAM block centred under the combiner
+     - ``r5/trial_centre``
+     - global routing
+     - +51.3 ps after placement, +24.3 ps after the clock tree
+     - 0
+     - +7.8 ps after the clock tree
+     - 114 edges
+     - not run
+     - as run R5-1
+   * - Derivative, first full pass, run R5-1 (SRAM block in the west)
+     - ``r5/flow``, ``r5/signoff/full``
+     - GDS, SIGNOFF PASS with 28 checks and ``--record``; every project
+       check but ``power_ratios`` passed
+     - +19.7 ps after placement, +31.8 ps after the clock tree, +48.1 ps
+       routed
+     - 0
+     - +6.9 ps routed, 231 hold buffers
+     - 12 edges
+     - 0 markers outside the stock classes
+     - 9,019.9 um² of standard cells, 60,675 placed cells (57.0%)
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -384,10 +413,12 @@ speed grade are in Hold buffers at 1.0 GHz. Run P0 is in First report at
 checks that the release 1.4 scripts brought in Own checks on bad inputs, and
 the release build of release 1.4 in Release 1.4. The planted register port
 faults and the bench runs at drifting phase follow the own checks in the same
-record.
+record. The derivative's first synthesis, floorplan trial and first full pass
+are in First pass of the five-read derivative.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows
-were last written by the sign-off of the release 1.4 layout with the record.
+were last written by the sign-off of the release 1.4 layout with the record,
+and those of ``batten_mrc_r5`` by run R5-1.
 Those of the ECO configurations of releases 1.1 and 1.3, ``batten_mrc_eco``,
 are at their release commits.

@@ -318,5 +318,9 @@ fails at 0.997 and 1.003 ns (``cfg_ack rose without cfg_req`` at 12,551 and
 the front end has seen the core in reset. The fabric_reset run fails on it at
 all three periods.
 
-Not run: the derivative's bench at drifting phase, and any netlist at
-drifting phase.
+The derivative's bench ran the same way at 1.108 and 1.114 ns
+(``make r5-bench-drift``, commit 639323b), and all 24 runs passed. Its
+workload gave 37,798 sector cycles at 1.114 ns, 36,856 stream cycles and an
+adaptation loop of 15. CI runs both targets.
+
+Not run: any netlist at drifting phase.

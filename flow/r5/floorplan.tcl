@@ -50,8 +50,9 @@ set fence_gap 2.0
 set fence_width 7.8
 
 # The block stands under the input in the west, right of the west fence. Centred under the
-# combiner (SRAM_BLOCK_PLACE = centre) it routed globally with 43 overflowing edges against 19,
-# 4.5% more wire and 13% more wire on the SRAMs' read data, for no gain in setup.
+# combiner (SRAM_BLOCK_PLACE = centre) it routed globally with 114 overflowing edges against 12,
+# 2.9% more wire and 26% more wire on the SRAMs' read data, and its setup after the clock tree
+# was 7.6 ps worse.
 set place [expr {[info exists ::env(SRAM_BLOCK_PLACE)] ? $::env(SRAM_BLOCK_PLACE) : "west"}]
 if {$place eq "west"} {
     set block_lx [expr {$core_lx + $port_strip + $fence_width + $fence_gap}]

@@ -49,8 +49,6 @@ releases, Release 1.4.
 
 - `power_ratios`, open in `signoff/pending`. Two-read recovery takes 87.7% of
   full-load standard-cell power against 65%. `make signoff` fails on it alone.
-- The bench sees the clock crossings at one phase, as the fabric clock is exactly
-  half the core clock.
 - Hold at FF is 3.6 ps over the goal, on a margin that follows each placement.
 - The placer's logs give no reason for buffers taking three quarters of repair power.
 - The SRAMs' 2.22 mW at 1.0 GHz and the IR drop that it implies are scaled
@@ -62,10 +60,22 @@ releases, Release 1.4.
   Liberty.
 - A clear branch of the quality unit and the cycle of a count update are not
   visible at the ports.
-- Three ERR_ADDR checks of the bench were never seen to fail on a planted fault.
 - Power differences under 0.1 mW between layouts are within run spread.
 - 480 spare cells and 60 tie cells stand unused.
 - Sign-off's DRC runs on 59 of the die's 294 windows.
+
+## Five-read derivative
+
+`batten_mrc_r5` is the block at five reads and 900 MHz, a top of its own
+around `batten_mrc` with ten SRAMs in two rows on the south edge (Batten-MRC
+specification, Five-read derivative). Its first full pass, run R5-1 from
+`make r5-signoff` on commit `3ceffd3`, gave SIGNOFF PASS with 28 checks:
+56,073 cells synthesized, core 28,349 um² and die 33,002 um², setup +48.1 ps
+at SS, hold +6.9 ps at FF, static drop 1.19%. Its project checks pass but
+the two-read share, 80.7% against 65%, open in `signoff/pending`. Four
+mutants of its draw survive. It has no hand-off views or release yet
+(Batten-MRC runs, First pass of the five-read derivative). Its routed layout
+is pictured in `doc/images/batten_mrc_r5.png`.
 
 ## Building a release
 
@@ -93,11 +103,16 @@ The test command, also run by continuous integration:
 
     make ci
 
-It runs the model's self-tests, checks the generated cases against the model,
-and runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement with its constraint, macro, supply
-and equivalence checks, the floorplan and scan check, and the early sign-off.
+It runs the model's self-tests, checks the generated cases of both blocks
+against the model, and runs the sign-off command's lock, design, bench,
+coverage and mutant checks, every bench run at drifting phase (core periods
+of 0.997 and 1.003 ns), the flow through global placement with its
+constraint, macro, supply and equivalence checks, the floorplan and scan
+check, and the early sign-off. It then runs the derivative's bench and its
+bench runs at 1.108 and 1.114 ns.
 
+`make r5-signoff` builds the derivative in `build/r5` without hand-off views,
+and any target runs on the derivative as `make r5-TARGET`.
 `make signoff` builds release 1.4 to GDS and the hand-off views, runs the whole
 sign-off command and the project's checks, and fails while any of them fails
 (Batten-MRC releases, Build targets).
