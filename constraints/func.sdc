@@ -2,10 +2,7 @@
 # 1.0 GHz, the 4.0 GS/s sample clock divided by four, for the four-read block. The five-read
 # derivative runs at the specification's 900 MHz and sets CORE_PERIOD_PS to 1111. The reset and
 # crossing bounds and the scan port budgets below are derived from this period.
-set core_period 1000
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-    set core_period $::env(CORE_PERIOD_PS)
-}
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -72,10 +72,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {pt_out[*]}]
 # replaces the clock's requirement and keeps the wire short, and hold does not apply. The bounds are
 # those of the functional mode: the functional core period for the core reset (1,000 ps, or
 # CORE_PERIOD_PS in the five-read derivative) and 2,000 ps, the fabric period, for the fabric reset.
-set functional_core_period 1000
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-    set functional_core_period $::env(CORE_PERIOD_PS)
-}
+set functional_core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_max_delay $functional_core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

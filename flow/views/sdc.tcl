@@ -48,12 +48,32 @@ if {![dict size $clocks]} { error "$::env(VIEWS_CONSTRAINTS): no at_mean_arrival
 
 # stand-alone constraints
 proc number {value} { format %.3f $value }
+
+# A number that the constraints derive, such as the core period from CORE_PERIOD_PS, is written
+# out as its value, and the line that derives it is left out.
+set derived {}
+proc derived_line {line} {
+    if {![regexp {^\s*set\s+(\w+)\s+\[expr\s} $line -> name]} { return 0 }
+    set value [uplevel #0 $line]
+    if {![string is double -strict $value]} { error "$::env(VIEWS_CONSTRAINTS): $name is no number: $line" }
+    dict set ::derived $name $value
+    return 1
+}
+proc with_numbers {line} {
+    dict for {name value} $::derived {
+        regsub -all "\\\$$name\\M" $line $value line
+    }
+    return $line
+}
 set out [open $::env(VIEWS_OUT) w]
 puts $out "# $::env(VIEWS_MODE) mode at the $::env(VIEWS_CORNER) corner, for the routed layout of $::env(VIEWS_TOP)"
 puts $out "# Written by flow/views/sdc.tcl from $::env(VIEWS_CONSTRAINTS). The port budgets are numbers for this"
 puts $out "# corner alone, so the file needs no other."
 puts $out ""
 foreach line [lrange $lines 0 $budget_comment-1] {
+    if {[derived_line $line]} continue
+    set line [with_numbers $line]
+    if {[regexp {::env} $line]} { error "$::env(VIEWS_CONSTRAINTS): line not made stand-alone: $line" }
     puts $out $line
 }
 puts $out "# routed clock tree"
@@ -72,6 +92,8 @@ dict for {name reference} $clocks {
 set pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)(.*)$}
 foreach line [lrange $lines $source_line+1 end] {
     if {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} continue
+    if {[derived_line $line]} continue
+    set line [with_numbers $line]
     if {[regexp $pattern $line -> indent command name side budget rest]} {
         if {![dict exists $clocks $name]} { error "$::env(VIEWS_CONSTRAINTS): \$$name is no clock arrival: $line" }
         if {![string is double -strict $budget]} { error "$::env(VIEWS_CONSTRAINTS): budget is no number: $line" }
@@ -80,7 +102,7 @@ foreach line [lrange $lines $source_line+1 end] {
         set delay [expr {$command eq "set_input_delay" ? $budget + $start : $budget - $start}]
         set line "$indent$command -clock $clock -$side [number $delay]$rest"
     }
-    if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\s} $line]} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\s|::env} $line]} {
         error "$::env(VIEWS_CONSTRAINTS): line not made stand-alone: $line"
     }
     puts $out $line
