@@ -466,6 +466,19 @@ module batten_mrc_tb;
   end
 
   // register port driver
+  // cfg_* change only at the falling edge of fabric_clk, half a cycle away from the rising edge at
+  // which the front end samples cfg_req and updates cfg_ack. Driven at the rising edge itself, a
+  // request reached the front end at that edge in one simulator and at the next one in another.
+  bit raise_pending = 1'b0;
+  logic [40:0] raise_fields;
+
+  always @(negedge fabric_clk) begin
+    if (raise_pending) begin
+      {cfg_we, cfg_addr, cfg_wdata} <= raise_fields;
+      cfg_req <= 1'b1;
+      raise_pending = 1'b0;
+    end
+  end
 
   task automatic reg_raise_now(input bit write, input logic [7:0] address, input logic [31:0] data);
     access_is_read = !write;
@@ -475,29 +488,41 @@ module batten_mrc_tb;
     cfg_req <= 1'b1;
   endtask
 
+  // returns at the next rising edge, and the request follows at the falling edge after it
   task automatic reg_raise(input bit write, input logic [7:0] address, input logic [31:0] data);
     @(posedge fabric_clk);
-    reg_raise_now(write, address, data);
+    access_is_read = !write;
+    raise_fields = {write, address, data};
+    raise_pending = 1'b1;
+  endtask
+
+  // also takes back a request that is still waiting for its falling edge
+  task automatic reg_lower();
+    raise_pending = 1'b0;
+    cfg_req <= 1'b0;
   endtask
 
   // scramble the fields once acknowledged, so that a late capture shows
   task automatic reg_drop();
-    cfg_req <= 1'b0;
+    reg_lower();
     cfg_we <= $urandom_range(0, 1);
     cfg_addr <= $urandom;
     cfg_wdata <= $urandom;
   endtask
 
+  // cfg_ack is looked at while fabric_clk is low, and cfg_req is lowered there as soon as it is seen
   task automatic reg_wait_ack(input int limit, output bit seen, output logic [31:0] data);
     int waited = 0;
     seen = 1'b0;
     while (!seen && waited < limit) begin
-      @(posedge fabric_clk);
+      if (fabric_clk) @(negedge fabric_clk);
       waited++;
       if (cfg_ack === 1'b1) begin
         seen = 1'b1;
         data = cfg_rdata;
+        reg_lower();
       end
+      @(posedge fabric_clk);
     end
   endtask
 
@@ -1573,7 +1598,8 @@ module batten_mrc_tb;
 
     // kept through a fabric reset, read in the first cycle after it
     fabric_reset_assert();
-    repeat (6) @(posedge fabric_clk);
+    repeat (5) @(posedge fabric_clk);
+    @(negedge fabric_clk);
     fabric_rst_n <= 1'b1;
     rises_before = ack_rises;
     reg_raise_now(1'b0, ADDR_STATUS, 32'h0);
@@ -1757,7 +1783,8 @@ module batten_mrc_tb;
     // idle port, then a START raised in the first cycle after the reset
     for (int delay = 0; delay < 10; delay++) begin
       fabric_reset_assert();
-      repeat (6) @(posedge fabric_clk);
+      repeat (5) @(posedge fabric_clk);
+      @(negedge fabric_clk);
       if (cfg_ack !== 1'b0) fail("cfg_ack high during fabric reset");
       fabric_rst_n <= 1'b1;
       reg_raise_now(1'b1, ADDR_CONTROL, CMD_START);
@@ -1776,8 +1803,9 @@ module batten_mrc_tb;
       reg_raise(1'b1, ADDR_CONTROL, CMD_START);
       repeat (delay) @(posedge fabric_clk);
       fabric_reset_assert();
-      cfg_req <= 1'b0;
-      repeat (5) @(posedge fabric_clk);
+      reg_lower();
+      repeat (4) @(posedge fabric_clk);
+      @(negedge fabric_clk);
       fabric_rst_n <= 1'b1;
       @(posedge fabric_clk);
       reg_read(ADDR_STATUS, value);
@@ -1796,8 +1824,9 @@ module batten_mrc_tb;
       reg_raise(1'b1, ADDR_CONFIG, ~config_value);
       repeat (delay) @(posedge fabric_clk);
       fabric_reset_assert();
-      cfg_req <= 1'b0;
-      repeat (4) @(posedge fabric_clk);
+      reg_lower();
+      repeat (3) @(posedge fabric_clk);
+      @(negedge fabric_clk);
       fabric_rst_n <= 1'b1;
       reg_read(ADDR_CONFIG, value);
       if (value !== config_value) fail($sformatf("CONFIG %08h after a write cut by fabric reset", value));
@@ -2223,7 +2252,8 @@ module batten_mrc_tb;
     quality_sector_begin("quality, fabric reset", case_quality[0], QUALITY_RESET_BEATS, 0, 0);
     expected_quality(0, QUALITY_RESET_BEATS, case_quality[0], erasures, low);
     fabric_reset_assert();
-    repeat (6) @(posedge fabric_clk);
+    repeat (5) @(posedge fabric_clk);
+    @(negedge fabric_clk);
     fabric_rst_n <= 1'b1;
     reg_raise_now(1'b0, ADDR_SECTOR_LOW_REL, 32'h0);
     reg_wait_ack(ACCESS_LIMIT, seen, value);
