@@ -307,9 +307,9 @@ with an empty ``HOME`` on a loaded machine, 24 runs and their judgement.
      - pass, 3,859 sector cycles
 
 The same target at 1.000 and 1.111 ns (``DRIFT_PERIODS="1.000 1.111"``)
-passed all 24 runs. At 1.000 ns the simulator gives 37,652 sector cycles for
-the workload where sign-off's bench gives 37,658. The cause of that difference
-between the two simulations was not looked into.
+passed all 24 runs. At 1.000 ns the simulator gave 37,652 sector cycles for
+the workload where sign-off's bench gave 37,658. The cause was a race in the
+testbench, which is described and fixed below (Register port driver).
 
 The first version of the twice-acknowledged write fault shows what the
 drifting phase adds. On that RTL copy the registers run passes at 1.000 ns and
@@ -318,5 +318,137 @@ fails at 0.997 and 1.003 ns (``cfg_ack rose without cfg_req`` at 12,551 and
 the front end has seen the core in reset. The fabric_reset run fails on it at
 all three periods.
 
-Not run: the derivative's bench at drifting phase, and any netlist at
-drifting phase.
+Not run: any netlist at drifting phase.
+
+Register port driver
+~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns the workload's first input beat came at 305 ns in the simulator
+and at 283 ns in sign-off's bench, and the stream from the first to the last
+output beat took 36,856 cycles in both. The eleven register accesses before
+START took 20 ns each in the simulator and 18 ns in sign-off's bench. START
+was therefore executed in slot 0 of the SRAM frame in the simulator and in
+slot 2 in sign-off's bench, and the first window's load and pass met the frame
+at another phase, which gave the six cycles. The derivative showed the same at
+1.111 ns, with 37,801 sector cycles against sign-off's 37,799.
+
+A trace of ``cfg_req``, ``cfg_ack`` and the front end's ``pending`` flag,
+sampled at the falling edges of both clocks in both simulations, showed where
+the fabric cycle went. The first access of the workload run:
+
+.. code-block:: text
+
+   sign-off's bench   58.000 ns  req=1 ack=1    60.000 ns  req=0 ack=0
+   simulator          58.000 ns  req=1 ack=1    60.000 ns  req=0 ack=1    62.000 ns  req=0 ack=0
+
+The testbench drove ``cfg_req`` with nonblocking assignments at a rising edge
+of ``fabric_clk``, the edge at which the front end samples it, and lowered it
+at the rising edge at which it first saw ``cfg_ack`` high. The simulator
+applies such a change after the front end has sampled, as the language
+defines, so the front end saw the lowered request one fabric cycle later.
+Sign-off's bench (Verilator) let the front end's flops take the new level at
+that same edge, which saved a fabric cycle in every access. It did not do so for a raised request in this
+testbench, but did in a reduced bench of the register port alone outside the
+project, so the outcome followed its scheduling order. The testbench released
+``fabric_rst_n`` at a rising edge in the same way. The RTL had no part in the
+race, since with the testbench changed both simulators give the same ports in
+every run that can be compared (below).
+
+The testbench now changes ``cfg_*`` and ``fabric_rst_n`` only at a falling
+edge of ``fabric_clk``. ``reg_raise`` still returns at the next rising edge,
+and a small driver block raises the request at the falling edge after it.
+``reg_wait_ack`` looks at ``cfg_ack`` while the clock is low and lowers
+``cfg_req`` as soon as it sees it high. Each fabric reset is released at the
+falling edge before the rising edge of its old release. Every change thus
+reaches the front end at the rising edge at which sign-off's bench took it
+before, so that sign-off's runs stay as they were. A request that a fabric
+reset cuts in the half cycle before it would be driven is taken back
+(``reg_lower``), as the old one of half a cycle was never sampled.
+
+.. list-table:: Sector cycles, before and after the change
+   :header-rows: 1
+
+   * - Run
+     - Period
+     - Sign-off's bench, before
+     - Simulator, before
+     - Sign-off's bench, after
+     - Simulator, after
+   * - workload
+     - 1.000 ns
+     - 37,658
+     - 37,652
+     - 37,658
+     - 37,658
+   * - tworead
+     - 1.000 ns
+     - 37,362
+     - 37,364
+     - 37,362
+     - 37,362
+   * - boundary, erased
+     - 1.000 ns
+     - 3,854 and 3,858
+     - 3,848 and 3,852
+     - 3,854 and 3,858
+     - 3,854 and 3,858
+   * - workload, five reads
+     - 1.111 ns
+     - 37,799
+     - 37,801
+     - 37,799
+     - 37,799
+   * - workload
+     - 0.997 and 1.003 ns
+     -
+     - 37,659 and 37,659
+     -
+     - 37,657 and 37,658
+   * - workload, five reads
+     - 1.108 and 1.114 ns
+     -
+     - 37,799 and 37,798
+     -
+     - 37,802 and 37,804
+
+Sign-off's figures are those of ``build/bench_r4_before`` and
+``build/r5_mut_before`` before the change and of ``build/bench_r4`` and
+``build/r5_mut_after`` after it. In all of them the stream took 36,856 cycles
+and the adaptation loop 15. The simulator's are from ``make bench-drift`` and
+``make r5-bench-drift``, each with the periods named, and with the testbench
+before the change given as ``CHECKS_TB`` for the figures before. Every run of
+these targets passed, 72 before and 72 after.
+
+Sign-off's runs print exactly the lines that they printed before, in all
+twelve runs at four and at five reads, the three with random stimulus
+included, so its random numbers are drawn in the same order as before. Its coverage and mutant
+figures did not change either (Surviving mutants). A copy of the testbench
+outside the project, with a monitor of ``cfg_ack``, ``s_axis_tready``,
+``m_axis_tvalid`` and ``m_axis_tlast`` at every falling edge of either clock,
+was built as sign-off builds its bench, before and after the change. At
+1.000 ns the two gave the same trace in all twelve runs. The changed one gave
+the same trace in the simulator as in that build in the nine runs without
+random stimulus, and the same printed lines as sign-off's bench, the quality
+run's counts of beats before ``cfg_req`` rose and after ``cfg_ack`` rose
+included. The backpressure, boundary and fabric_reset runs draw their stimulus
+from each simulator's own generator, so the two simulators cannot be compared
+there. The registers run still catches the three register port faults with
+the same first messages as before (``signoff run signoff/batten_mrc.toml
+--only faults -j 2 --out build/signoff_faults``).
+
+What is left:
+
+* The test process still writes some of the testbench's own variables at a
+  rising edge of ``core_clk`` that ``always`` blocks read at the same edge,
+  such as ``sink_limit`` in the quality sweep and the sink's mode after
+  ``wait_outputs``. Both simulators gave the same ports in every run that
+  could be compared, so they were left as they are.
+* The fabric resets in mid-sector of the fabric_reset run hold
+  ``fabric_rst_n`` low for three fabric cycles, one fewer than the four that
+  the interface specification requires. The front end saw three low samples
+  in sign-off's bench before the change and sees three in both simulators
+  now. This was left so that the run does not move.
+* The activity runs of the power checks simulate the netlist in the
+  simulator and cut their windows at ``sector_start_ns`` and
+  ``sector_end_ns`` of their own run. Those of Release 1.3 at 1.0 GHz were
+  cut at 305 and 37,958 ns (37,652 cycles) and were not run again.
