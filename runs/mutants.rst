@@ -213,3 +213,119 @@ Reads after the last window (``--seed 3``, 108)
    looks at ``combine_done``. After the last window is released, the combiner
    points at the other half, whose ready bits were cleared at its own release
    and are set again only by a pass, and no pass follows in that sector.
+
+Default draw of the five-read derivative
+----------------------------------------
+
+The derivative's RTL has a top level of its own and five reads, so its
+default draw is not the four-read one. It was run on the testbench before the
+change of its register port driver (Own checks on bad inputs, Register port
+driver) and again after it, with
+
+.. code-block:: text
+
+   signoff run signoff/batten_mrc_r5.toml --only lock,design,bench,coverage,mutants -j 2 --out build/r5_mut_{before,after}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught, all
+     - Caught, control
+     - Survivors
+     - Lines
+     - Branches
+   * - ``build/r5_mut_before``
+     - 29 of 30
+     - 17 of 20
+     - 16, 90, 95, 112
+     - 964 of 964
+     - 488 of 489
+   * - ``build/r5_mut_after``
+     - 29 of 30
+     - 17 of 20
+     - 16, 90, 95, 112
+     - 964 of 964
+     - 488 of 489
+
+The four-read draw, run as ``build/bench_r4_before`` and ``build/bench_r4``,
+stayed at 28 of 30 and 20 of 20 with survivors 24 and 27, and at 963 of 963
+lines and 487 of 488 branches.
+
+.. code-block:: text
+
+   note: survivor 16 (all): rtl/mrc_register_port_front.v:91: '~up_seen' stuck at 1, in the logic of u_core.u_register_port.u_front.confirm
+   note: survivor 90 (control): rtl/mrc_output.v:39: '~sector_formed' stuck at 1 in 'advance & dec_valid & ~sector_formed', in the logic of u_core.u_output.take
+   note: survivor 95 (control): rtl/mrc_input.v:117: u_core.u_sequencer.clear stuck at 0 in '~clear', in the logic of u_core.u_input.store
+   note: survivor 112 (control): rtl/mrc_input.v:117: '~clear' stuck at 1 in 'beat_valid & ~clear', in the logic of u_core.u_input.store
+
+Each survivor was made by hand in a copy of ``rtl/`` outside the project. On
+each copy all twelve runs passed at four reads (1.000, 0.997 and 1.003 ns) and
+at five reads (1.111 ns), and the ports, sampled at every falling edge of
+either clock, were the same as the design's in every run. Further runs of a
+copy of the testbench outside the project then aimed at each change, as
+described below. The sign-off's own mutated netlist (``mutated.v`` of
+``build/r5_mut_before``, chosen by ``+signoff_mutant``) gave the same ports as
+the copies made by hand in those runs. None of the four changes anything that
+the specification defines at the ports or registers, so none got a new test and
+all four stay as survivors.
+
+Confirmation without the core's reset state (16)
+   ``mrc_register_port_front.v`` line 91: ``confirm`` follows ``~request``
+   alone. The core leaves reset only after it has seen the front end's
+   confirmation on two samples. In the design that confirmation means that the
+   front end has seen the core in reset and has lowered its request. With the
+   mutant the front end confirms whenever its request is low, so after a core
+   reset with the port idle the core comes up without waiting for the front
+   end. A request that is high holds the confirmation low in both, so a request
+   pending across the reset is still lowered, raised again and executed once.
+   A request raised while the front end still sees the core up reaches the
+   core before it can come up, because after a reset of four cycles the core
+   is down for at least seven core cycles and the front end sees that within
+   two fabric cycles. The change is thus only the cycle in which the first
+   access after a short core reset is acknowledged. A START was raised in each
+   of the 14 fabric cycles from the assertion of core resets of four, five and
+   six core cycles, at 0.997, 1.000, 1.003, 1.108, 1.111 and 1.114 ns, 252
+   accesses on each RTL. Every START was executed once, with one acknowledge
+   and STATUS reading BUSY. The mutant's acknowledge came one fabric cycle
+   earlier in 6 of them, at the same time in 244, and later in 2 (by 1.0 and
+   2.2 ns), where an earlier difference had moved the drifting phase. The
+   interface specification gives an access's duration only as about twelve
+   fabric cycles, so no test may rely on that cycle.
+
+Take after the sector's last beat (90)
+   ``mrc_output.v`` line 39: ``take`` no longer looks at ``sector_formed``.
+   ``advance`` is ``(head_valid | filler_mode) & out_room`` (``mrc_combiner.v``
+   line 59), and ``out_room`` is registered with ``~formed_next``, which
+   includes the next value of ``sector_formed``. After the first clock edge
+   ``out_room`` and ``sector_formed`` are therefore never 1 together, and
+   ``take`` is the same in the design and the mutant in every cycle. A proof by
+   induction on ``mrc_output`` alone (SymbiYosys, with each clock gate replaced
+   by its clock, which the enables inside the gated blocks allow) showed that
+   the two are never both 1, and the same proof fails at step 1 on a copy whose
+   ``out_room`` leaves out ``formed_next``. The sign-off's own proof of this
+   mutant reached no verdict within its time limit. No run of the testbench
+   saw ``advance`` and ``sector_formed`` high together.
+
+Beat stored while the input is cleared (95 and 112)
+   ``mrc_input.v`` line 117: ``store`` no longer looks at ``clear``. Mutant 95
+   holds the sequencer's ``clear`` at 0 in that term and mutant 112 the term
+   itself at 1, so the two are the same change. ``store`` then differs only in
+   a cycle in which ``clear`` is high and a registered beat of an open read
+   waits. At START no beat is registered, because the input is not ready while
+   the sector is idle and drops every beat while discarding. Only an ABORT can
+   meet a beat taken in the cycle before it. The same clear resets the beat
+   counts, the remaining count and the stream events, and ABORT sets
+   ``s_axis_tready`` through ``ready_all``, so one write to the SRAM is all
+   that remains. The aborted beat is written to the word of its read's sample
+   buffer that it would have taken anyway, in the loading half, and never in
+   slot 0. The next sector loads every word of each enabled read before its
+   pass reads it, and the combiner reads only words that the sector's own
+   loads and pass have written, so the word is overwritten before anything
+   reads it. In the
+   twelve runs no ABORT met a registered beat. A further run aborted 40
+   sectors at swept points of a two-window load and followed each with the
+   short case, checked beat by beat against the model. The ABORT met a
+   registered beat 40 times at 1.000 ns, 37 times at 0.997 ns and 37 times at
+   five reads and 1.111 ns, the mutant wrote the SRAM in each of them, and
+   the ports were the same as the design's in every cycle.
