@@ -391,6 +391,16 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 12 edges
      - 0 markers outside the stock classes
      - 9,019.9 um² of standard cells, 60,675 placed cells (57.0%)
+   * - Derivative, run R5-2, the same build on commit ecfcf35
+     - ``r5/flow``, ``r5/signoff/full``
+     - as run R5-1, with the register port driver of the testbench changed;
+       sign-off figures equal but the power, 42.42 mW against 42.41 mW
+     - +48.1 ps routed
+     - 0
+     - +6.9 ps routed
+     - 12 edges
+     - 0 markers outside the stock classes
+     - as run R5-1
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -419,6 +429,6 @@ are in First pass of the five-read derivative.
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows
 were last written by the sign-off of the release 1.4 layout with the record,
-and those of ``batten_mrc_r5`` by run R5-1.
+and those of ``batten_mrc_r5`` by run R5-2.
 Those of the ECO configurations of releases 1.1 and 1.3, ``batten_mrc_eco``,
 are at their release commits.

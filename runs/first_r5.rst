@@ -7,9 +7,17 @@ sign-off command with ``make r5-signoff SIGNOFF_RUN_ARGS=--record`` on commit
 3ceffd3, in ``build/r5/flow`` and ``build/r5/signoff/full``. The derivative's
 power, gating and Vt checks stopped there on a script that linked the
 four-read top by name, and ran again on the same build in ``build/r5/checks``
-after commit 05b7c50 let them link the derivative's. No RTL was
-changed for the derivative: placed timing at SS was positive in every class,
-so the 5% margin (55.6 ps) that would call for an RTL change was never used.
+after commit 05b7c50 let them link the derivative's. Run R5-2 repeated the
+whole build and sign-off on commit ecfcf35, after the register port driver of
+the testbench was changed (Own checks on bad inputs, Register port driver)
+and the period in the constraints was derived on one line. It gave the same
+layout and the same sign-off figures but the power, which its activity moved
+by 0.01 mW, and its project checks ran in ``build/r5/checks/final``. The
+figures below are R5-1's, and those that R5-2 changed are given beside them.
+
+No RTL was changed for the derivative: placed timing at SS was positive in
+every class, so the 5% margin (55.6 ps) that would call for an RTL change was
+never used.
 
 Testbench at four and five reads
 --------------------------------
@@ -323,9 +331,9 @@ this configuration. ``--record`` wrote the derivative's 20 figures to
        classes on 69 of 345 windows, LVS by tracing the GDS to the pins
    * - power and supply
      - power, ir
-     - passed; 42.41 mW with 28.47 mW in the SRAMs (sign-off's workload
-       activity and the SRAMs' Liberty power with 2.0 mW each), static
-       drop 1.19% (8.3 mV)
+     - passed; 42.41 mW (R5-2 42.42 mW) with 28.47 mW in the SRAMs
+       (sign-off's workload activity and the SRAMs' Liberty power with
+       2.0 mW each), static drop 1.19% (8.3 mV)
    * - project goals
      - goals
      - passed (the bench figures below their limits)
@@ -340,9 +348,12 @@ Power
 The project's power checks time the routed netlist with its parasitics at
 TT, with activity from the testbench's runs on the netlist at 1.111 ns
 (``make r5-checks``). Full load is the ``workload`` run at five reads, 36
-windows and 23,040 input beats.
+windows and 23,040 input beats. The figures are R5-2's. R5-1's runs, with
+the register port driver before its change, started the sector 6 ns later and
+gave the same shares, with full load at 13.730 and 23.359 mW and two-read
+recovery at 16.878 mW in all.
 
-.. list-table:: Power at TT in mW, run R5-1
+.. list-table:: Power at TT in mW, run R5-2
    :header-rows: 1
 
    * - Run
@@ -352,25 +363,25 @@ windows and 23,040 input beats.
      - Pass-through
      - All
    * - full load (``workload``)
-     - 314 to 42,312
-     - 13.730
-     - 8.719
+     - 308 to 42,303
+     - 13.731
+     - 8.720
      - 0.910
-     - 23.359
+     - 23.361
    * - idle
-     - 162 to 11,272
+     - 158 to 11,268
      - 0.900
      - 1.289
      - 0.369
      - 2.558
    * - two-read recovery (``tworead``)
-     - 314 to 41,824
+     - 308 to 41,815
      - 11.077
      - 4.892
      - 0.910
-     - 16.878
+     - 16.880
 
-.. list-table:: Project checks of the derivative, run R5-1
+.. list-table:: Project checks of the derivative, runs R5-1 and R5-2
    :header-rows: 1
 
    * - Check
@@ -393,7 +404,7 @@ windows and 23,040 input beats.
      - no unknown control output
      - passed on the RTL and the routed netlist
 
-Of the full-load 13.73 mW, the detector's logic takes 2.87 mW, the
+Of the full-load 13.73 mW in R5-1, the detector's logic takes 2.87 mW, the
 combiner's 1.31 mW and the per-read logic 0.83 mW; flip-flop clock pins take
 3.26 mW and repair buffers 1.42 mW (``build/r5/checks/power``). The two-read
 share is 7 points lower than the four-read block's 87.7%, since the two

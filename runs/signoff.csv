@@ -34,7 +34,7 @@ batten_mrc_r5,exceptions,18
 batten_mrc_r5,hold_slack_ns,0.006854
 batten_mrc_r5,max_delays_ns,3.111
 batten_mrc_r5,period_ns,1.111
-batten_mrc_r5,power_mw,42.4136
+batten_mrc_r5,power_mw,42.4216
 batten_mrc_r5,setup_slack_ns,0.048056
 batten_mrc_r5,synth_cells,56063
 batten_mrc_r5,timed_endpoints,41728

@@ -62,14 +62,16 @@ releases, Release 1.4.
   visible at the ports.
 - Power differences under 0.1 mW between layouts are within run spread.
 - 480 spare cells and 60 tie cells stand unused.
+- The fabric_reset run holds the fabric reset low for three cycles, not four
+  (Batten-MRC runs, Own checks on bad inputs).
 - Sign-off's DRC runs on 59 of the die's 294 windows.
 
 ## Five-read derivative
 
 `batten_mrc_r5` is the block at five reads and 900 MHz, a top of its own
 around `batten_mrc` with ten SRAMs in two rows on the south edge (Batten-MRC
-specification, Five-read derivative). Its first full pass, run R5-1 from
-`make r5-signoff` on commit `3ceffd3`, gave SIGNOFF PASS with 28 checks:
+specification, Five-read derivative). Its first full pass, run again as R5-2 by
+`make r5-signoff` on commit `ecfcf35`, gave SIGNOFF PASS with 28 checks:
 56,073 cells synthesized, core 28,349 um² and die 33,002 um², setup +48.1 ps
 at SS, hold +6.9 ps at FF, static drop 1.19%. Its project checks pass but
 the two-read share, 80.7% against 65%, open in `signoff/pending`. Four
