@@ -458,3 +458,13 @@ What is left:
   simulator and cut their windows at ``sector_start_ns`` and
   ``sector_end_ns`` of their own run. Those of Release 1.3 at 1.0 GHz were
   cut at 305 and 37,958 ns (37,652 cycles) and were not run again.
+
+The activity runs of the four-read power checks moved with the driver. In
+``make signoff`` on commit 8924e00 their windows became sign-off's, 283 to
+37,942 ns at full load where release 1.4 had 305 to 37,958 ns, and the
+rebuilt check failed on the committed power table (``doc/power_table.rst``).
+Two of its figures moved by 0.01 mW: the full-load total at TT from 21.72 to
+21.71 mW and the full-load cells at SS from 12.40 to 12.39 mW. The table was
+written again from that build. The release targets gave the figures of
+release 1.4 (13.97 mW at full load, idle 6.4%, two-read 87.7%, 462 hold
+buffers), and the routed DEF was release 1.4's.
