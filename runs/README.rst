@@ -362,6 +362,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      -
      - 0 markers outside the stock classes
      - as the sign-off build with the record
+   * - ``make signoff`` at the head, commit 7456d5c, after the hand-off tidy
+       of release 1.4
+     - ``signoff/full``
+     - the routed DEF of release 1.4, views, SIGNOFF PASS with 31 checks
+       (the planted faults included); every project check but
+       ``power_ratios`` passed
+     - +32.1 ps (functional mode)
+     - 0
+     - +6.6 ps, 462 hold buffers
+     -
+     - 0 markers outside the stock classes
+     - as release 1.4
    * - Derivative ``batten_mrc_r5``, first synthesis
      - ``r5/flow/synth``
      - netlist

@@ -467,4 +467,7 @@ Two of its figures moved by 0.01 mW: the full-load total at TT from 21.72 to
 21.71 mW and the full-load cells at SS from 12.40 to 12.39 mW. The table was
 written again from that build. The release targets gave the figures of
 release 1.4 (13.97 mW at full load, idle 6.4%, two-read 87.7%, 462 hold
-buffers), and the routed DEF was release 1.4's.
+buffers), and the routed DEF was release 1.4's. ``make signoff`` on commit
+7456d5c, with the table written again, gave SIGNOFF PASS with 31 checks
+(faults 3 of 3, rebuilt 3 of 3), the hand-off of 17 files and every project
+check but ``power_ratios``, on the routed DEF of release 1.4 (MD5 f8e904f5).

@@ -15,7 +15,8 @@ The block is not signed off while a row is open, and `power_ratios` is open.
 The figures are those of release 1.4, commit `63156bf`, from `make signoff` on
 a clean checkout (run `release14`, Batten-MRC runs, Release 1.4). It gave
 SIGNOFF PASS with 30 checks, and every project check passed but
-`power_ratios`. Power and IR drop rest on the SRAM's typical-only model and are
+`power_ratios`. At the head (`7456d5c`) the same DEF gives SIGNOFF PASS with
+31 checks, the planted faults included. Power and IR drop rest on the SRAM's typical-only model and are
 estimates.
 
 | Target | Specification or release goal | Release 1.4 | Source |
@@ -76,8 +77,8 @@ specification, Five-read derivative). Its first full pass, run again as R5-2 by
 at SS, hold +6.9 ps at FF, static drop 1.19%. Its project checks pass but
 the two-read share, 80.7% against 65%, open in `signoff/pending`. Four
 mutants of its draw survive. It has no hand-off views or release yet
-(Batten-MRC runs, First pass of the five-read derivative). Its routed layout
-is pictured in `doc/images/batten_mrc_r5.png`.
+(Batten-MRC runs, First pass of the five-read derivative). Its picture is
+`doc/images/batten_mrc_r5.png`.
 
 ## Building a release
 
@@ -107,11 +108,10 @@ The test command, also run by continuous integration:
 
 It runs the model's self-tests, checks the generated cases of both blocks
 against the model, and runs the sign-off command's lock, design, bench,
-coverage and mutant checks, every bench run at drifting phase (core periods
-of 0.997 and 1.003 ns), the flow through global placement with its
-constraint, macro, supply and equivalence checks, the floorplan and scan
-check, and the early sign-off. It then runs the derivative's bench and its
-bench runs at 1.108 and 1.114 ns.
+coverage and mutant checks, every bench run at drifting phase, the flow
+through global placement with its constraint, macro, supply and equivalence
+checks, the floorplan and scan check, and the early sign-off. It then runs
+the derivative's bench, also at drifting phase.
 
 `make r5-signoff` builds the derivative in `build/r5` without hand-off views,
 and any target runs on the derivative as `make r5-TARGET`.
