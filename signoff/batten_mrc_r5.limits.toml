@@ -73,3 +73,11 @@ max = 36900
 figure = "bench_sector_cycles"
 max = 37888
 
+
+[[goal]]
+figure = "bench_adapt_loop_cycles"
+max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 33020
