@@ -86,3 +86,24 @@ name = "pt_*"
 modes = ["shift"]
 input_ns = [0.0, 1.000]
 output_ns = [0.0, 1.000]
+
+# release 1.5 targets that sign-off measures
+# Setup keeps 15 ps at SS for the extraction and ECO differences between this build and a later
+# one, and hold 3 ps at FF in both modes, as the four-read block's release goals do.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.003
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.003
+
+# 66,149 placed cells (the first pass's 60,135 plus 10%) and its 540 spare and tie cells, which
+# this figure counts too
+[[goal]]
+figure = "placed_cells"
+max = 66689
