@@ -105,6 +105,92 @@ set block_uy [expr {$upper_ly + $sram_height}]
 puts [format "floorplan: SRAM block %s from %.3f to %.3f um, %.3f um high, channels %s" $place $block_lx $block_ux \
     [expr {$block_uy - $row_ly}] [join [lmap span $channels { format "%.3f-%.3f" {*}$span }] ", "]]
 
+# capture registers beside the sample buffers
+# Placement leaves the sample buffers' capture registers 60 to 100 um from the read pins, next to
+# the logic that reads them. SRAM_CAPTURE holds them in an exclusive region: at the foot of each
+# lower channel (foot), north of the block at each channel's mouth (mouth), or, for the sample
+# buffer with a channel of its own, its registers and the pass's beside its pins and east of them
+# (open, raised by SRAM_CAPTURE_LIFT um). Each raised the global router's overflow, so the default
+# holds none (free).
+set capture_mode [expr {[info exists ::env(SRAM_CAPTURE)] ? $::env(SRAM_CAPTURE) : "free"}]
+if {$capture_mode ni {free foot mouth open}} { error "floorplan: SRAM_CAPTURE is $capture_mode, not free, foot, mouth or open" }
+proc capture_cells {net depth pattern} {
+    # registers matching the pattern that the net reaches through at most two gates, with the gates
+    set found {}
+    foreach pin [$net getITerms] {
+        set load [$pin getInst]
+        if {![$pin isInputSignal] || [[$load getMaster] isBlock]} continue
+        if {[[$load getMaster] isSequential]} {
+            if {[string match $pattern [$load getName]]} { lappend found $load }
+        } elseif {$depth < 2} {
+            foreach out [$load getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                set beyond [capture_cells [$out getNet] [expr {$depth + 1}] $pattern]
+                if {[llength $beyond]} { lappend found $load {*}$beyond }
+            }
+        }
+    }
+    return $found
+}
+proc channel_of {inst channels dbu} {
+    set box [$inst getBBox]
+    set x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+    foreach channel $channels {
+        if {abs([lindex $channel 0] - $x) < 1.0 || abs([lindex $channel 1] - $x) < 1.0} { return $channel }
+    }
+    error "floorplan: [$inst getName] faces no channel"
+}
+set halo $::env(MACRO_ROWS_HALO_X)
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set held 0
+foreach channel [expr {$capture_mode eq "free" ? {} : $channels}] {
+    set members {}
+    set facing [lmap inst $lower { expr {[channel_of $inst $channels $dbu] eq $channel ? $inst : [continue]} }]
+    if {$capture_mode eq "open" && [llength $facing] != 1} continue
+    foreach inst $facing {
+        set pattern [expr {$capture_mode eq "open" ? "*" : "*u_serializer/*"}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend members {*}[capture_cells [$iterm getNet] 0 $pattern]
+            }
+        }
+    }
+    set members [lsort -unique $members]
+    if {![llength $members]} continue
+    # registers counted at the size of the scan flip-flop that replaces them
+    set area 0.0
+    foreach cell $members {
+        set master [expr {[[$cell getMaster] isSequential] ? $scan_master : [$cell getMaster]}]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    lassign $channel from to
+    if {$capture_mode eq "open"} {
+        set bottom [expr {$row_ly + ([info exists ::env(SRAM_CAPTURE_LIFT)] ? $::env(SRAM_CAPTURE_LIFT) : 0.0)}]
+        set to [expr {$to + ([info exists ::env(SRAM_CAPTURE_EAST)] ? $::env(SRAM_CAPTURE_EAST) : 12.0)}]
+        set height [expr {ceil($area / (0.6 * ($to - $from - 3 * $halo)) / $row_height) * $row_height}]
+    } elseif {$capture_mode eq "foot"} {
+        set bottom $row_ly
+        set height [expr {ceil($area / (0.6 * ($to - $from - 2 * $halo)) / $row_height) * $row_height}]
+        if {$height > $sram_height} { error "floorplan: capture registers of channel $from-$to need $height um" }
+    } else {
+        set from [expr {$from - 6.0}]
+        set to [expr {$to + 6.0}]
+        set bottom [expr {$row_ly + ceil(($block_uy + $halo - $row_ly) / $row_height) * $row_height}]
+        set height [expr {ceil($area / (0.6 * ($to - $from)) / $row_height) * $row_height}]
+    }
+    set name [format "capture_%.0f" $from]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($from * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($to * $dbu)}] [expr {round(($bottom + $height) * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $members { $group addInst $cell }
+    incr held [llength $members]
+    puts [format "floorplan: channel %.3f-%.3f holds %d capture cells, %.1f um2, in %.2f um" $from $to [llength $members] $area $height]
+}
+puts "floorplan: capture cells $capture_mode, $held held"
+
 # pass-through fences
 # The first stage sits at the west edge of the core and the second at the east edge, both within
 # the lower row's height, each in its own exclusive region. The bus between them crosses on M6,
