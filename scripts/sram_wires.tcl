@@ -29,15 +29,40 @@ if {!$count} { puts "sram_wires: FAIL no cell matches $unit"; exit 1 }
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 
+proc reached_registers {net depth} {
+    # registers that a read net reaches through at most two gates
+    set found {}
+    foreach pin [$net getITerms] {
+        set load [$pin getInst]
+        if {![$pin isInputSignal] || [[$load getMaster] isBlock]} continue
+        if {[[$load getMaster] isSequential]} {
+            lappend found $load
+        } elseif {$depth < 2} {
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[reached_registers [$out getNet] [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 set total 0.0
 set nets 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set length 0.0
+    set reach 0.0
+    set reached 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach register [reached_registers $net 0] {
+            set box [$register getBBox]
+            set reach [expr {$reach + abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]
+            incr reached
+        }
         set xs {}
         set ys {}
         foreach pin [$net getITerms] {
@@ -52,7 +77,9 @@ foreach inst [$block getInsts] {
     }
     set pins [$inst getBBox]
     set distance [expr {(abs(([$pins xMin] + [$pins xMax]) / 2.0 - $centre_x) + abs(([$pins yMin] + [$pins yMax]) / 2.0 - $centre_y)) / $dbu}]
-    puts [format "sram_wires: %-40s read nets %7.1f um, %6.1f um from the combiner's centre" [$inst getName] $length $distance]
+    set reach [expr {$reached ? $reach / $reached / $dbu : 0.0}]
+    puts [format "sram_wires: %-40s read nets %7.1f um, registers %5.1f um from the pins, %6.1f um from the combiner's centre" \
+        [$inst getName] $length $reach $distance]
     set total [expr {$total + $length}]
 }
 if {!$nets} { puts "sram_wires: FAIL no SRAM output net found"; exit 1 }
