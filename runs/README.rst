@@ -413,6 +413,37 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 12 edges
      - 0 markers outside the stock classes
      - as run R5-1
+   * - Derivative, capture registers held at the foot of each lower channel
+     - ``r5/trial_capture`` (``SRAM_CAPTURE=foot``)
+     - global routing
+     - -58.3 ps after placement, +32.4 ps after the clock tree
+     - -120 ps over 3 endpoints after placement, 0 after the tree
+     - +2.2 ps after the clock tree
+     - 572 edges
+     - not run
+     - as run R5-1
+   * - Derivative, capture registers held north of each channel's mouth
+     - ``r5/trial_mouth`` (``SRAM_CAPTURE=mouth``)
+     - global routing
+     - +36.0 ps after placement, +24.7 ps after the clock tree
+     - 0
+     - +3.9 ps after the clock tree
+     - 90 edges
+     - not run
+     - as run R5-1
+   * - Derivative, the fifth sample buffer's capture and pass registers held
+       beside its pins (``SRAM_CAPTURE=open``, lifted 0, 8.1 and 16.2 um, and
+       lifted 0 in its own channel alone)
+     - ``r5/trial_open``, ``r5/trial_open8``, ``r5/trial_open16``,
+       ``r5/trial_open0``
+     - global routing
+     - +7.4, +52.5, +56.9 and +60.9 ps after placement, +27.1, +32.8, +27.4
+       and +23.9 ps after the clock tree
+     - 0
+     - +4.1, +4.0, +3.9 and +3.1 ps after the clock tree
+     - 34, 26, 16 and 35 edges
+     - not run
+     - as run R5-1
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

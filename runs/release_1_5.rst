@@ -1,0 +1,107 @@
+Release 1.5
+===========
+
+Release 1.5 adds the five-read derivative ``batten_mrc_r5`` beside the
+four-read block of release 1.4, whose routed DEF it keeps.
+
+Capture registers of the sample buffers
+---------------------------------------
+
+In the first pass the fifth sample buffer's read nets took 4,543 of the
+8,666 um of SRAM read wiring (half-perimeter length on the placed DEF). The
+cause was read on ``3_place.odb`` of the first pass by tracing each read pin
+to the registers that it reaches through at most two gates
+(``scripts/sram_wires.tcl``):
+
+* The capture registers of every sample buffer stand 60 to 100 um from its
+  read pins, not only the fifth's. They are pulled north by the logic that
+  reads them: the serializer's two words per read by the combiner's head
+  selection, and each defect scanner's current word by the rest of its
+  scanner. The row of defect maps and weights above the sample buffers leaves
+  only the 12 um channels between them.
+* For the first four sample buffers, synthesis put a gate on each read bit
+  that feeds both the serializer and the scanner, and the placer left it
+  beside the pins. The read net ends there, and the long wire is the gate's
+  output, which the read-net length does not count. On 44 of the fifth's 64
+  bits the pins drive the serializer's and its scanner's capture gates
+  directly, so the whole run to the registers, up to 110 um north, is read
+  net.
+
+So the fifth is not placed worse than the others: its registers stand 74.7 um
+from its pins on average, against 59.3 to 97.6 um for the other four. The
+regions of ``flow/r5/floorplan.tcl`` (``SRAM_CAPTURE``) held the capture
+registers beside the pins in three ways, each judged at placement, after the
+clock tree and at global routing with the same netlist:
+
+.. list-table:: Sample buffer capture registers, derivative, same netlist
+   :header-rows: 1
+
+   * - Measure
+     - First pass (``free``)
+     - Foot of each lower channel (``foot``)
+     - North of each channel (``mouth``)
+     - Fifth beside its pins, raised 8.1 um (``open``)
+     - Fifth beside its pins, raised 16.2 um (``open``)
+   * - SRAM read nets, all
+     - 8,666 um
+     - 8,034 um
+     - 27,821 um
+     - 6,449 um
+     - 6,421 um
+   * - of which the fifth sample buffer's
+     - 4,543 um
+     - 4,412 um
+     - 5,552 um
+     - 1,075 um
+     - 1,528 um
+   * - fifth's registers from its pins, mean
+     - 74.7 um
+     - 38.0 um
+     - 80.5 um
+     - 16.3 um
+     - 23.5 um
+   * - setup at SS after placement
+     - +19.7 ps
+     - -58.3 ps
+     - +36.0 ps
+     - +52.5 ps
+     - +56.9 ps
+   * - setup at SS after the clock tree
+     - +31.8 ps
+     - +32.4 ps
+     - +24.7 ps
+     - +32.8 ps
+     - +27.4 ps
+   * - global routing, overflowing edges
+     - 12
+     - 572
+     - 90
+     - 26
+     - 16
+   * - global routing, wire length
+     - 566,925 um
+     - 590,869 um
+     - 589,006 um
+     - 576,600 um
+     - 568,188 um
+
+Held at the foot of the channels, the registers' two words per read double
+the wires that climb each 12 um channel, and the router overflowed there
+(109% at the tightest place, in the first channel). North of the block the
+read nets themselves climb the channels, as long as before. The fifth sample
+buffer alone has open core to the east of its channel, so its serializer and
+scanner registers were held there (404 cells in 8.9 um by 24 um). That took
+its read nets from 4,543 to about 1,100 um and its registers to within 16 to
+24 um of the pins. The overflow rose in every form of it: the added edges lie
+on M6 in the lower row's height, where the pass-through bus crosses the block,
+spread from the first channel to the fifth sample buffer. Held at the core's
+edge (raised 0 um) the port cells of the register port were pushed out of the
+channel, with 34 edges; raised 16.2 um, clear of them, it still had 16.
+Runs ``r5/trial_open`` and ``r5/trial_open0`` (the same, within the channel
+alone) are in the table of runs.
+
+No form kept setup and overflow both at the first pass's figures, so the
+default holds no registers and the derivative keeps the first pass's layout.
+The read nets of the fifth sample buffer stay long, listed as a weakness. Any
+form is rebuilt with, for example,
+``SRAM_CAPTURE=open SRAM_CAPTURE_LIFT=8.1 make r5-grt R5_WORK=build/r5/trial_open8``.
