@@ -65,12 +65,16 @@ $(POWER_DIR)/%.ss.txt: $(POWER_DIR)/%.vcd scripts/power.tcl scripts/read_netlist
 	{ cat $(POWER_DIR)/$*.cut.log; grep '^POWER' $(POWER_DIR)/$*.ss.sta.log; } > $@
 
 # power of the three workloads at both corners, as a table
+# POWER_TABLE_ARGS may name the make target in the table's first line and mark the SRAM columns
+# as estimates; release 1.4's committed table has neither.
 POWER_TABLE := $(CHECKS_DIR)/power_table.rst
 POWER_TABLE_REPORTS := $(foreach corner,txt ss.txt,$(foreach run,workload tworead idle,$(POWER_DIR)/$(run).$(corner)))
+POWER_TABLE_ARGS ?=
 .PHONY: power_table
 power_table: $(POWER_TABLE)
 $(POWER_TABLE): $(POWER_TABLE_REPORTS) $(POWER_BREAKDOWNS) scripts/power_table.py scripts/core_period.py $(DESIGN_JSON)
-	$(PYTHON) scripts/power_table.py --design-json $(DESIGN_JSON) $(POWER_TABLE_REPORTS) > $@ || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/power_table.py --design-json $(DESIGN_JSON) $(POWER_TABLE_ARGS) $(POWER_TABLE_REPORTS) > $@ \
+	    || { rm -f $@; exit 1; }
 
 # standard-cell power by item at the typical corner
 POWER_BREAKDOWN_TABLE := $(CHECKS_DIR)/power_breakdown.rst

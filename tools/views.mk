@@ -11,7 +11,8 @@ KIT_FAST_LIBS := $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
 VIEWS_LIBERTY_ss := $(KIT_SLOW_LIBS)
 VIEWS_LIBERTY_ff := $(KIT_FAST_LIBS)
 
-# pass-through pin order committed for the chip team, which the abstract must match
+# pass-through pin order committed for the chip team, which the abstract must match; the
+# derivative names its own
 VIEWS_PIN_ORDER := doc/pt_pin_order.txt
 VIEWS_MODES := func shift
 
@@ -33,9 +34,12 @@ $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_SOURCE)/6_final.spef
 	cp $< $@
 
 # constraints of each mode
+# The constraints take the core period from CORE_PERIOD_PS where a block's build sets it, as the
+# derivative's does. Such a block's copy sets it on its first line, so that it reads alone.
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	$(if $(CORE_PERIOD_PS),{ printf '%s\n' "# core period of $(TOP) for the constraints below" \
+	    "set ::env(CORE_PERIOD_PS) $(CORE_PERIOD_PS)"; cat $<; } > $@.tmp && mv $@.tmp $@,cp $< $@)
 
 # abstract, netlist and timing models from the routed database
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE)/6_final.odb flow/views/abstract.tcl
@@ -112,11 +116,13 @@ $(VIEWS_CHECK_DIR)/liberty.pass: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_
 	    grep "^Liberty\|^clock\|^budget\|^check_liberty\|^Error" $(@:.pass=.log); exit $$status
 	@touch $@
 
-# The netlist is checked with each mode's constraints in turn.
+# The netlist is checked with each mode's constraints in turn. The check runs without
+# CORE_PERIOD_PS, so a copy that does not carry the design's core period fails.
 $(VIEWS_CHECK_DIR)/netlist_%.pass: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP).spef \
-        $(VIEWS_CHECK_DIR)/rtl_ports.json flow/views/check_netlist.tcl flow/views/rtl_ports.tcl
+        $(VIEWS_CHECK_DIR)/rtl_ports.json flow/views/check_netlist.tcl flow/views/rtl_ports.tcl $(DESIGN_JSON)
 	@rm -f $@
-	@$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(KIT_SLOW_LIBS)" VIEWS_NETLIST=$< VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc \
+	@env -u CORE_PERIOD_PS $(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(KIT_SLOW_LIBS)" VIEWS_NETLIST=$< \
+	    VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_MODE=$* VIEWS_CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
 	    VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef sta -no_init -no_splash -threads $(VIEWS_THREADS) \
 	    -exit flow/views/check_netlist.tcl > $(@:.pass=.log) 2>&1; status=$$?; \
 	    grep "^netlist\|^constraints\|^parasitics\|^check_netlist\|^Error" $(@:.pass=.log); exit $$status
@@ -147,7 +153,8 @@ $(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
 SIGNOFF_FAILURES = $(SIGNOFF_OUT)/full_failures.txt
 # --record, for the run that writes runs/signoff.csv
 SIGNOFF_RUN_ARGS ?=
-# The derivative's first pass builds no hand-off views, so it sets this empty.
+# Set empty, the build skips the views, the power table and the hand-off, as for a layout that
+# is not to be handed off.
 SIGNOFF_HANDOFF ?= yes
 SIGNOFF_CHECKS_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/final
