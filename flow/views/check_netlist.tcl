@@ -1,6 +1,6 @@
-# VIEWS_LIBERTY (the kit's, one corner), VIEWS_NETLIST, VIEWS_SDC, VIEWS_SPEF and VIEWS_PORTS
-# come from the environment. The netlist is linked, and the parasitics and one mode's constraints
-# are read onto it: every name in them must match.
+# VIEWS_LIBERTY (the kit's, one corner), VIEWS_NETLIST, VIEWS_SDC, VIEWS_MODE, VIEWS_SPEF,
+# VIEWS_CORE_PERIOD_NS and VIEWS_PORTS come from the environment. The netlist is linked, and the
+# parasitics and one mode's constraints are read onto it: every name in them must match.
 source [file join [file dirname [info script]] rtl_ports.tcl]
 lassign [rtl_ports] top ports
 set faults {}
@@ -58,6 +58,33 @@ foreach line [split $messages "\n"] {
 set clocks [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [sta::time_sta_ui [$clock period]] }]
 if {![llength $clocks]} { lappend faults "constraints: $::env(VIEWS_SDC) defines no clock" }
 puts "constraints [file tail $::env(VIEWS_SDC)]: clocks [join $clocks {, }]"
+
+# core period of the design description
+# The functional core clock and the core reset's bound, which the shift mode keeps, both follow
+# it. The constraints are read as written, without the build's environment.
+set core_period [expr {round($::env(VIEWS_CORE_PERIOD_NS) * 1000)}]
+set core_clock [get_clocks -quiet core_clk]
+if {$::env(VIEWS_MODE) eq "func"} {
+    if {$core_clock eq "" || round([sta::time_sta_ui [$core_clock period]]) != $core_period} {
+        lappend faults "constraints: core_clk is not clocked at the design's $core_period ps"
+    }
+}
+close [file tempfile written .sdc]
+write_sdc -no_timestamp $written
+set file [open $written]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set reset_bound {}
+foreach line [split $text "\n"] {
+    if {[regexp {^set_max_delay\s.*-from \[get_ports \{core_rst_n\}\]\s+(-?[\d.]+)\s*$} $line -> bound]} {
+        lappend reset_bound $bound
+    }
+}
+file delete $written
+if {[llength $reset_bound] != 1 || round([lindex $reset_bound 0]) != $core_period} {
+    lappend faults "constraints: core_rst_n is bounded by {$reset_bound} ps, not the design's core period of $core_period ps"
+}
+puts "constraints [file tail $::env(VIEWS_SDC)]: core reset bound $reset_bound ps, design's core period $core_period ps"
 
 foreach fault [lrange $faults 0 19] { puts "check_netlist: $fault" }
 if {[llength $faults]} { error "check_netlist: [llength $faults] faults" }
