@@ -9,7 +9,10 @@ passes through it instead, by the pass-through. The block sustains one
 combined sample per core cycle. In the sustained workload simulation a sector
 of 36 windows took 37,658 core cycles from START to its last output beat and
 36,856 from its first output beat to its last in release 1.4 (37,655 and
-36,856 in releases 1.1 to 1.3), against limits of 37,888 and 36,900.
+36,856 in releases 1.1 to 1.3), against limits of 37,888 and 36,900. A
+derivative that combines five reads at 900 MHz, ``batten_mrc_r5``, is
+delivered as a block of its own with ten SRAMs (Five-read derivative, at the
+end of these notes).
 
 Release 1.4
 -----------
@@ -986,3 +989,399 @@ The power table was rebuilt by ``make power_table`` in the same build, and
 the sign-off command held the committed copy to it. Not run: any timing, DRC
 or LVS of the views at the level that places the block, and reading the SDC
 files in the synthesis or layout tools.
+
+Five-read derivative
+--------------------
+
+``batten_mrc_r5`` is the block at five reads and 900 MHz, delivered as a hard
+block of its own for a drive whose firmware re-reads a failed sector up to
+five times. Its top module of that name holds the RTL of release 1.4 at
+``N_READS`` = 5 as ``u_core``, so its views carry their own cell name and a
+chip library can hold both blocks. It has the ports of ``batten_mrc``, with
+the same widths, edges, layers, drive, load and port budgets, and the
+function of the specification at five reads (Batten-MRC specification,
+Five-read derivative). In the sustained workload simulation at five reads a sector of
+36 windows takes 37,799 core cycles from START to its last output beat and
+36,856 from its first output beat to its last, against limits of 37,888 and
+36,900. The adaptation loop stays at 15 cycles.
+
+The figures of this section come from layouts of the derivative's first
+pass, which are not yet a release (Figures of the derivative, at the end of
+this section).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 225.936 x 146.070 um (33,002 um2). The core is 212.976 x
+133.110 um, a 1.6:1 outline wide east to west, inside a margin of 6.48 um
+that holds the supply ring. Signals use M1 to M7 and the supply grid M8 and
+M9, so no wire of the chip can cross the block. The pin groups keep the
+edges, layers and bit order of the four-read block at places that follow the
+new outline. The south groups stand below the three channels of the lower
+SRAM row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Pin centres (um)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - north, west half
+     - M5
+     - x = 6.396 to 106.572
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - north, east half
+     - M5
+     - x = 119.580 to 219.324
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south, first channel
+     - M5
+     - x = 37.308 to 46.812
+   * - ``core_clk``, ``core_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``,
+       ``cfg_wdata``
+     - south, second channel
+     - M5
+     - x = 82.812 to 92.556
+   * - ``fabric_clk``, ``fabric_rst_n``, ``cfg_ack``, ``cfg_rdata``
+     - south, third channel
+     - M5
+     - x = 128.412 to 138.204
+   * - ``pt_in``
+     - west
+     - M4
+     - y = 7.068 to 47.916
+   * - ``pt_out``
+     - east
+     - M4
+     - y = 7.068 to 47.916
+   * - ``VDD``, ``VSS``
+     - straps over the whole block
+     - M9
+     - 41 shapes each
+
+``doc/pin_table_r5.txt`` lists the outline and every pin shape of the
+derivative, written from the routed layout by the generator of the four-read
+table. The outline, the pin sides and the pin order are fixed from this
+hand-off on. The sign-off command holds the pin table of every later layout
+of the derivative to the committed copy, so a moved, resized or renamed pin,
+or another outline, fails it. The pins are placed by the floorplan script
+before placement, and the floorplan, the placed and the routed layouts give
+the same table.
+
+Pass-through pin order
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pt_out`` carries ``pt_in`` two ``fabric_clk`` cycles later, in the same bit
+order, with bit 0 lowest on both edges. Every bit stands at the height that
+it has in the four-read block, so a chip bus that passes through either block
+keeps its tracks. The height of bit *i*, in um above the die's south edge, is
+
+   y(i) = 7.020 + 0.048 x floor((i + 0.5) x 854 / 288)
+
+on M4, with ``pt_in[i]`` at x = 0 and ``pt_out[i]`` at x = 225.936. Every pin
+is an M4 shape of 0.084 x 0.024 um at the die edge. ``doc/pt_pin_order_r5.txt``
+gives the edge, the centre height and the layer of every bit, written from the
+routed layout like ``doc/pt_pin_order.txt``. The views check holds every
+pass-through pin of the derivative's abstract to it, and the sign-off command
+compares it with the file that ``make r5-views`` writes anew.
+
+SRAMs and supply
+~~~~~~~~~~~~~~~~
+
+The ten ``fakeram_256x64`` SRAMs stand in two rows as one block on the south
+edge, from x = 19.332 to 139.428 um and y = 6.480 to 90.960 um. The lower row
+holds the five sample buffers. The upper row holds the two defect maps and the
+three weight SRAMs, 0.48 um above the lower row so that their pins also sit on
+M4 tracks. In each row the SRAMs pair across 12 um channels with the west one
+mirrored, and the last is mirrored with a channel of its own on its east side,
+so every SRAM's pins face a channel. The lower row's channels lie at x =
+36.052 to 48.052, 81.682 to 93.682 and 127.312 to 139.312 um. The
+pass-through stages are fenced at the west and east ends of the lower row, at
+x = 9.48 to 17.28 um and 208.656 to 216.456 um, and the bus crosses above the
+SRAMs between them.
+
+The supply grid is that of the four-read block. ``VDD`` and ``VSS`` are M9
+straps of 1.2 um every 5.4 um, the two nets alternating every 2.7 um, with a
+ring of 1.6 um on M8 and M9 inside the die margin. Each SRAM's M4 supply
+stripes reach the M9 straps above it through via stacks, and the cells'
+followpin rails reach them the same way. The chip's grid connects to the M9
+pins.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The table gives the block's power in the sustained workload (36 windows of
+five reads), two-read recovery (reads 0 and 2) and idle runs of the
+testbench, at TT and at SS. Each figure comes from the routed netlist with
+its extracted parasitics and the activity of its run, clocked at 1.111 ns.
+The SRAM columns rest on the SRAM's typical-only view and are estimates. The
+last column counts each active SRAM at the specification's 2.0 mW at
+900 MHz instead.
+
+.. include:: power_table_r5.rst
+
+At full load and TT the block takes 23.36 mW by the SRAMs' model, 26.6 pJ
+for each of the 36,864 samples of a sector over its 41,995 ns window, or
+34.64 mW (39.5 pJ) with 2.0 mW for each active SRAM. Cells and clock trees
+take 13.73 mW, 15.6 pJ a sample. Idle standard-cell power is 6.6% of full
+load, within the 15% limit. Two-read recovery takes 80.7% of it, above the
+limit of 65%, for the reason given for the four-read block: the detector
+works on every sample, whatever the number of reads (Known weaknesses).
+
+The block's own static drop may be at most 3% per rail at full load, with
+2.0 mW for each active SRAM, and the drop of the chip's grid up to the M9
+pins adds to it. With the sign-off workload fed over the M9 pins, ten SRAMs
+active and 42.42 mW in all by sign-off's count, the derivative's drop is
+1.19% (8.3 mV), an estimate that rests on the SRAM's typical-only view.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+   * - ``core_clk``
+     - 900 MHz (1.111 ns)
+     - 100 MHz (10 ns)
+   * - ``fabric_clk``
+     - 500 MHz (2.0 ns)
+     - 100 MHz (10 ns)
+
+The clocks are asynchronous to each other, the resets are those of the
+four-read block, and the uncertainty, derates, drivers, loads and port
+budgets are those of Clocks and resets and Port budgets above with a core
+period of 1.111 ns. The functional-mode scan port budget, a quarter of the
+period, is 278 ps, and the core reset and the crossings into the core clock
+are bounded by 1,111 ps. The project's constraints read the core period from
+``CORE_PERIOD_PS``. The delivered constraints of each mode and corner hold it
+as a number, and the copies of the mode constraints among the views set it on
+their first line.
+
+The port budgets count from the mean clock arrival at the registers, and the
+chip's clock must be balanced to that point. On the routed block, with the
+clock pins driven by a BUFx4_ASAP7_75t_L, that insertion delay is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 255.7 ps
+     - 190.5 ps
+     - 153.7 ps
+   * - ``fabric_clk``
+     - 139.0 ps
+     - 105.2 ps
+     - 86.4 ps
+
+The timing models carry the insertion delay in their arcs and must be timed
+with propagated clocks, as the four-read models (Hand-off views). The views
+check times the SS model against every port budget of the functional
+constraints, from a mean clock arrival of 244.7 ps on ``core_clk`` and
+124.5 ps on ``fabric_clk``, measured from an ideal edge at the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Worst margin in the SS model (ps)
+   * - ``s_axis_*`` inputs
+     - 500
+     - 106.3
+   * - ``s_axis_tready``
+     - 500
+     - 345.7
+   * - ``m_axis_tready``
+     - 450
+     - 223.4
+   * - ``m_axis_*`` outputs
+     - 450
+     - 415.7
+   * - ``cfg_*`` inputs
+     - 1,100
+     - 563.2
+   * - ``cfg_*`` outputs
+     - 1,100
+     - 656.0
+   * - ``pt_in``
+     - 1,000
+     - 819.2
+   * - ``pt_out``
+     - 1,000
+     - 777.0
+   * - ``scan_in``, functional mode
+     - 278
+     - 575.5
+   * - ``scan_out``, functional mode
+     - 278
+     - 496.2
+
+Sign-off timed the block with its own parasitics in both modes at SS, TT
+and FF: setup +48.1 ps at SS and hold +6.9 ps at FF in the functional mode,
+and setup +901.1 ps at SS in the shift mode.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports and the register port's protocol are those of the four-read block.
+What software and the buffer manager see differently is the read count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``batten_mrc``
+     - ``batten_mrc_r5``
+   * - ID (0x00)
+     - 0x4D524304
+     - 0x4D524305
+   * - READ_EN in CONFIG (0x03), and CONFIG after reset
+     - bits 3:0, 0x0003240F
+     - bits 4:0, 0x0003241F
+   * - scale registers, read only
+     - SCALE_0 to SCALE_3 at 0x10 to 0x13
+     - SCALE_0 to SCALE_4 at 0x10 to 0x14
+   * - unmapped addresses above the scales, whose writes set ERR_ADDR
+     - 0x14 to 0xFF
+     - 0x15 to 0xFF
+   * - ``s_axis_tuser`` values accepted as reads
+     - 0 to 3
+     - 0 to 4
+   * - ``s_axis_tuser`` values that set ERR_READ whatever READ_EN holds
+     - 4 to 7
+     - 5 to 7
+   * - input beats of a window, cycles to load it
+     - 512, at most 585
+     - 640, at most 731
+
+A beat for read 4, like one for any read, sets ERR_READ and is dropped while
+its READ_EN bit is 0. Every other register, field and reset value is that of
+the four-read block (Batten-MRC interface, Registers).
+
+Scan chains and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the nine chains of the four-read block, stitched from its
+own placement: chain 0 holds 1,147 flops and chains 1 to 7 hold 1,146 each,
+all on ``core_clk``, and chain 8 holds the 659 flops of ``fabric_clk``. The
+test runs as in Scan test above, for 1,147 shift cycles. The chain
+description is delivered as ``batten_mrc_r5_scan_chains.txt``. The block holds
+480 spare cells and 60 ties in the groups and kinds of the four-read block
+(Spare cells), placed by the derivative's own placement, all unused.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make r5-views`` writes the derivative's views into ``build/r5/views/`` and
+checks them as the four-read views are checked. ``make r5-signoff`` builds
+the derivative from a clean checkout to GDS with its views and power table,
+runs the sign-off command on its own configuration, and gathers the hand-off
+in ``build/r5/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, LEF, netlist
+     - ``batten_mrc_r5.gds``, ``batten_mrc_r5.lef`` (225.936 x 146.070 um,
+       pins on M4, M5 and M9, obstructions on M1 to M9), ``batten_mrc_r5.v``
+   * - Liberty
+     - ``batten_mrc_r5_ss.lib``, ``batten_mrc_r5_ff.lib``
+   * - SPEF
+     - ``batten_mrc_r5_ss.spef``, ``batten_mrc_r5_tt.spef``,
+       ``batten_mrc_r5_ff.spef``
+   * - SDC
+     - ``batten_mrc_r5_func_ss.sdc`` and the same for TT and FF, and for
+       ``shift``
+   * - pass-through pin order, power table, scan chains
+     - ``pt_pin_order.txt``, ``power_table.rst``,
+       ``batten_mrc_r5_scan_chains.txt``
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of run R5-3 gave the same sign-off slacks as runs R5-1 and R5-2
+and the same power in all three workloads (Batten-MRC runs, First pass of the
+five-read derivative and Hand-off views of the five-read derivative). The
+release build of the derivative replaces every figure below from its own
+layout. The outline, the pins and the pass-through pin order stay, since the
+sign-off command holds them to their committed copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Replaced by the release build
+   * - outline, pin places, pass-through pin order
+     - R5-3
+     - no, fixed
+   * - sector, stream and adaptation loop cycles
+     - R5-2, sign-off's testbench
+     - yes
+   * - power table and the energy per sample
+     - R5-3, ``make r5-power_table``
+     - yes, with the committed ``doc/power_table_r5.rst``
+   * - idle and two-read shares
+     - R5-2 and R5-3
+     - yes
+   * - static drop and sign-off's total power
+     - R5-2, the whole sign-off command
+     - yes
+   * - insertion delays, sign-off slacks
+     - R5-3, sign-off's slack, electrical and clocks checks
+     - yes
+   * - mean clock arrival and port margins of the SS model
+     - R5-3, ``make r5-views``
+     - yes
+   * - scan chain lengths, spare cells
+     - R5-3
+     - yes
+
+Known weaknesses of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative is not signed off. Two-read recovery takes 80.7% of
+  full-load standard-cell power against a limit of 65%.
+* No release build of the derivative has run. Its views come from a layout
+  of its first pass, and the placement scripts may still change it.
+* The power of the SRAMs and the static drop rest on the SRAM's typical-only
+  view and are estimates.
+* The fifth sample buffer's read nets are about half of the SRAM read wiring,
+  since its capture registers stand away from its pins (Batten-MRC runs,
+  Release 1.5).
+* The copies of the mode constraints among the views set ``CORE_PERIOD_PS``
+  in the environment of the session that reads them. The delivered
+  constraints of each mode and corner do not.
+* The weaknesses of the four-read views hold for the derivative's too
+  (Known weaknesses above).
+
+What was run for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R5-3 built the derivative to GDS with ``make r5-final``, then ran ``make
+r5-views``, whose checks all passed, and ``make r5-power_table`` on the
+routed netlist. The sign-off command's slack, electrical and clocks checks
+passed on the same layout, and ``make r5-handoff`` with those checks' run
+wrote the stand-alone constraints of both modes at SS, TT and FF, reproduced
+its port slacks within 0.002 ps and gathered 17 files in
+``build/r5/handoff``. The sign-off command's rebuilt check then found the
+committed pin order, pin table and power table equal to the built ones, and
+failed on a pin table with one pin moved by 0.048 um. The netlist check of
+the views failed on copies of the mode constraints that leave the core
+period at 1,000 ps, in both modes. Not run: the whole sign-off command and
+``make r5-signoff`` on the derivative, the project's other checks on this
+layout, and any timing, DRC or LVS of the views at the level that places the
+block.

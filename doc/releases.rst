@@ -1076,7 +1076,10 @@ ratios, release targets, gated share, Vt mix, four-state reset simulation),
 the scan shift simulation, and a check of the stand-alone constraints against
 the sign-off run, and gathers the hand-off in ``build/handoff``. It fails
 while any of them fails. ``SIGNOFF_RUN_ARGS=--record`` makes the sign-off
-command write its record, ``runs/signoff.csv``.
+command write its record, ``runs/signoff.csv``. ``make r5-signoff`` does the
+same for the five-read derivative on ``signoff/batten_mrc_r5.toml``, in
+``build/r5``, with its hand-off in ``build/r5/handoff`` and its project checks
+without the release targets of release 1.4.
 
 ``make views``, ``make power_table`` and ``make power_breakdown`` build parts
 of the hand-off and the records alone from a routed layout. ``make

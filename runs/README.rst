@@ -444,6 +444,17 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 34, 26, 16 and 35 edges
      - not run
      - as run R5-1
+   * - Derivative, run R5-3, the first pass's build again, with its hand-off
+       views
+     - ``r5/flow``, ``r5/views``, ``r5/signoff/timing``, ``r5/handoff``
+     - GDS, views, power table, hand-off; sign-off's slack, electrical and
+       clocks checks
+     - +48.1 ps routed
+     - 0
+     - +6.9 ps routed
+     - not recorded
+     - not run
+     - as run R5-1
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -467,7 +478,8 @@ checks that the release 1.4 scripts brought in Own checks on bad inputs, and
 the release build of release 1.4 in Release 1.4. The planted register port
 faults and the bench runs at drifting phase follow the own checks in the same
 record. The derivative's first synthesis, floorplan trial and first full pass
-are in First pass of the five-read derivative.
+are in First pass of the five-read derivative, and run R5-3, which wrote its
+first hand-off views, in Hand-off views of the five-read derivative.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows

@@ -76,9 +76,9 @@ specification, Five-read derivative). Its first full pass, run again as R5-2 by
 56,073 cells synthesized, core 28,349 um² and die 33,002 um², setup +48.1 ps
 at SS, hold +6.9 ps at FF, static drop 1.19%. Its project checks pass but
 the two-read share, 80.7% against 65%, open in `signoff/pending`. Four
-mutants of its draw survive. It has no hand-off views or release yet
-(Batten-MRC runs, First pass of the five-read derivative). Its picture is
-`doc/images/batten_mrc_r5.png`.
+mutants of its draw survive. Its views come from that layout (R5-3)
+and it has no release yet (Batten-MRC runs, First pass of the five-read
+derivative). Its picture is `doc/images/batten_mrc_r5.png`.
 
 ## Building a release
 
@@ -113,7 +113,7 @@ through global placement with its constraint, macro, supply and equivalence
 checks, the floorplan and scan check, and the early sign-off. It then runs
 the derivative's bench, also at drifting phase.
 
-`make r5-signoff` builds the derivative in `build/r5` without hand-off views,
+`make r5-signoff` builds the derivative with its hand-off in `build/r5`,
 and any target runs on the derivative as `make r5-TARGET`.
 `make signoff` builds release 1.4 to GDS and the hand-off views, runs the whole
 sign-off command and the project's checks, and fails while any of them fails
