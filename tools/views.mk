@@ -159,8 +159,8 @@ SIGNOFF_HANDOFF ?= yes
 SIGNOFF_CHECKS_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 SIGNOFF_CHECKS_DIR = $(CHECKS_DIR)/final
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-block
+signoff-block:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory $(STAMPED) synth
