@@ -163,3 +163,18 @@ R5_VARIABLES := TOP=batten_mrc_r5 DESIGN_JSON=designs/batten_mrc_r5.json FLOW_CO
     FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59" DRIFT_PERIODS="1.108 1.114"
 r5-%:
 	$(MAKE) --no-print-directory $(R5_VARIABLES) $*
+
+# release build of both blocks, one after the other, each to its views, sign-off command and
+# checks; make signoff-block and make r5-signoff build one of them
+SIGNOFF_BLOCKS_FAILED := build/signoff_blocks_failed.txt
+.PHONY: signoff r5-signoff
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_BLOCKS_FAILED))
+	@rm -f $(SIGNOFF_BLOCKS_FAILED)
+	$(MAKE) --no-print-directory signoff-block || echo $(TOP) >> $(SIGNOFF_BLOCKS_FAILED)
+	$(MAKE) --no-print-directory $(R5_VARIABLES) signoff-block || echo batten_mrc_r5 >> $(SIGNOFF_BLOCKS_FAILED)
+	@if [ -s $(SIGNOFF_BLOCKS_FAILED) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_BLOCKS_FAILED))"; exit 1; fi
+	@echo "signoff: both blocks passed"
+
+r5-signoff:
+	$(MAKE) --no-print-directory $(R5_VARIABLES) signoff-block
