@@ -287,8 +287,9 @@ so this bounds the routed figure from above.
 Scan and clock tree
 -------------------
 
-The nine chains hold 1,146 to 1,147 flip-flops each, all on ``core_clk``
-(9,828 scan flip-flops, 34 spare flip-flops left out), and the routed
+Eight chains on ``core_clk`` hold 1,146 or 1,147 flip-flops each and the
+ninth holds the 659 on ``fabric_clk`` (9,828 scan flip-flops, 34 spare
+flip-flops left out), and the routed
 netlist shifts a pattern through all nine in the shift mode
 (``make r5-scan_shift``, passed). The tree reaches 9,169 registers with a
 mean insertion delay of 266.4 ps and a spread of 32.2 ps at SS. The SRAM
