@@ -65,20 +65,23 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 CHECK_DIR := build/flow/checks
 CHECK_ENV = KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" CHECK_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb
 
+# Every check runs even after one has failed, and the target fails at the end.
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	@mkdir -p $(CHECK_DIR)
-	@echo "layout check: macros and supplies, report in $(CHECK_DIR)/layout.txt"
-	@$(CHECK_ENV) CHECK_REPORT=$(CHECK_DIR)/layout.txt \
+	@failed=""; \
+	echo "layout check: macros and supplies, report in $(CHECK_DIR)/layout.txt"; \
+	$(CHECK_ENV) CHECK_REPORT=$(CHECK_DIR)/layout.txt \
 	    $(LAYOUT) -exit flow/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
-	    || { tail -5 $(CHECK_DIR)/layout.log; exit 1; }
-	@for mode in flow func shift; do \
+	    || { tail -5 $(CHECK_DIR)/layout.log; failed="$$failed layout"; }; \
+	for mode in flow func shift; do \
 	    echo "constraint check: $$mode mode, report in $(CHECK_DIR)/$${mode}_sdc.txt"; \
 	    sdc=constraints/$$mode.sdc; [ $$mode = flow ] && sdc=constraints/func.sdc; \
 	    $(CHECK_ENV) CHECK_REPORT=$(CHECK_DIR)/$${mode}_sdc.txt CHECK_MODE=$$mode CHECK_SDC=$$sdc \
 	        $(LAYOUT) -exit flow/check_constraints.tcl > $(CHECK_DIR)/$${mode}_sdc.log 2>&1 \
-	        || { tail -5 $(CHECK_DIR)/$${mode}_sdc.log; exit 1; }; \
-	done
+	        || { tail -5 $(CHECK_DIR)/$${mode}_sdc.log; failed="$$failed $$mode"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "layout-checks: failed:$$failed"; exit 1; fi
 
 # failing endpoints by class on a placed or clock-tree database, in the layout tool
 # make timing-classes CLASSES_DB=<odb> CLASSES_STAGE=place|cts [CLASSES_LABEL=<text>] [CLASSES_THREADS=<n>]
@@ -130,7 +133,8 @@ equivalence: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	    $(LAYOUT) -exit flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	    || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@sed "s|LIBRARIES|$(EQUIV_LIBS)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@sed -e "s|LIBRARIES|$(EQUIV_LIBS)|" -e "s|DESIGN_TOP|$(TOP)|" -e "s|THREAD_COUNT|$(THREADS)|" tools/eqcheck.yaml \
+	    > $(EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	    || { code=$$?; tail -20 run.log; echo "equivalence: exit $$code"; exit 1; }
 	@grep -h "Verdict" $$(realpath $(EQUIV_DIR))/run.log | sed 's/.*Verdict/equivalence: verdict/' | cut -c1-100
