@@ -29,7 +29,7 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/views.mk
 
-.PHONY: all synth place cts grt route final ci ci-flow images check-floorplan clean-flow
+.PHONY: all synth place cts grt route final ci images check-floorplan clean-flow
 
 all: place
 
@@ -92,13 +92,21 @@ check-floorplan:
 
 # continuous integration: synthesis, layout through global placement with its checks, the
 # equivalence of the placed netlist and the floorplan check; the DEF goes to the early sign-off
-# It works in build/ci, apart from the layout in build/flow.
+# It works in build/ci (build/r5/ci for the derivative), apart from the layout in build/flow.
 CI_WORK := build/ci
 CI_VARIABLES := LAYOUT_WORK=$(CI_WORK) CHECK_DIR=$(CI_WORK)/checks EQUIV_DIR=$(CI_WORK)/equivalence
-ci-flow:
+.PHONY: ci-place ci-flow ci-early ci-layout
+ci-place:
 	rm -rf $(CI_WORK)
 	$(MAKE) --no-print-directory $(CI_VARIABLES) $(CI_WORK)/results/asap7/$(TOP)/base/3_3_place_gp.odb
+
+ci-flow: ci-place
 	$(MAKE) --no-print-directory $(CI_VARIABLES) layout-checks equivalence check-floorplan
+
+ci-early: ci-place
+	$(MAKE) --no-print-directory $(CI_VARIABLES) early
+
+ci-layout: ci-flow ci-early
 
 # reference model and its generated cases
 .PHONY: model-test cases cases-check
@@ -114,15 +122,18 @@ cases-check:
 	python3 model/make_cases.py --reads 5 --check
 
 # sign-off command: each partial run gets its own folder, since a run empties it
+# SIGNOFF_JOBS caps the cores of these runs; left empty, the command takes its own default.
 SIGNOFF_CONFIG := signoff/batten_mrc.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?=
 .PHONY: bench early
 BENCH_ITEMS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_ITEMS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS:%=-j %) --only $(BENCH_ITEMS) --out $(SIGNOFF_OUT)/bench
 
 early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS:%=-j %) --early $(LAYOUT_RESULTS)/3_3_place_gp.def \
+	    --out $(SIGNOFF_OUT)/early
 
 # timing and electrical checks between layouts; the whole sign-off build is in tools/views.mk
 .PHONY: signoff-timing
@@ -137,10 +148,12 @@ bench-drift: bench-drift-runs
 	$(PYTHON) scripts/bench_runs.py judge $(DESIGN_JSON) $(DRIFT_DIR) $(DRIFT_PERIODS)
 
 # the test command of continuous integration
-ci: model-test cases-check bench bench-drift ci-flow
-	$(MAKE) --no-print-directory $(CI_VARIABLES) early
-	$(MAKE) --no-print-directory r5-bench BENCH_ITEMS=lock,design,bench
-	$(MAKE) --no-print-directory r5-bench-drift
+# Both blocks' parts run side by side, each in its own folders, and a failed part stops none of
+# the others. make fails at the end if any part failed.
+CI_JOBS ?= 8
+CI_PARTS := model-test cases-check bench bench-drift ci-layout r5-bench r5-bench-drift r5-ci-layout
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(LAYOUT_WORK)/,$(LAYOUT_STAGES)) $(CHECK_DIR) $(EQUIV_DIR) $(IMAGE_DIR)
