@@ -96,9 +96,11 @@ check-floorplan:
 CI_WORK := build/ci
 CI_VARIABLES := LAYOUT_WORK=$(CI_WORK) CHECK_DIR=$(CI_WORK)/checks EQUIV_DIR=$(CI_WORK)/equivalence
 .PHONY: ci-place ci-flow ci-early ci-layout
+# The make flow runs with one job, since in parallel it looks for a stage's SDC before the stage
+# has written it.
 ci-place:
 	rm -rf $(CI_WORK)
-	$(MAKE) --no-print-directory $(CI_VARIABLES) $(CI_WORK)/results/asap7/$(TOP)/base/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -j1 $(CI_VARIABLES) $(CI_WORK)/results/asap7/$(TOP)/base/3_3_place_gp.odb
 
 ci-flow: ci-place
 	$(MAKE) --no-print-directory $(CI_VARIABLES) layout-checks equivalence check-floorplan
