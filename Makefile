@@ -148,6 +148,9 @@ clean-flow:
 # stand-alone constraints of the hand-off, after the sign-off folders above
 include tools/views_sdc.mk
 
+# proofs that the mutant records rest on, outside CI
+include tests/proof/proof.mk
+
 # five-read derivative
 # The same rules build it from its own top, design description, settings and folder:
 # make r5-TARGET, for example make r5-place or make r5-signoff.

@@ -299,13 +299,38 @@ Take after the sector's last beat (90)
    line 59), and ``out_room`` is registered with ``~formed_next``, which
    includes the next value of ``sector_formed``. After the first clock edge
    ``out_room`` and ``sector_formed`` are therefore never 1 together, and
-   ``take`` is the same in the design and the mutant in every cycle. A proof by
-   induction on ``mrc_output`` alone (SymbiYosys, with each clock gate replaced
-   by its clock, which the enables inside the gated blocks allow) showed that
-   the two are never both 1, and the same proof fails at step 1 on a copy whose
-   ``out_room`` leaves out ``formed_next``. The sign-off's own proof of this
-   mutant reached no verdict within its time limit. No run of the testbench
-   saw ``advance`` and ``sector_formed`` high together.
+   ``take`` is the same in the design and the mutant in every cycle. The
+   sign-off's own proof of this mutant reached no verdict within its time
+   limit. No run of the testbench saw ``advance`` and ``sector_formed`` high
+   together.
+
+   ``make proof-output`` proves it by induction on ``mrc_output`` alone, in
+   SymbiYosys with Yosys and the Yices solver, outside CI (``tests/proof/``).
+   After a reset over two rising edges it asserts that ``out_room`` and
+   ``sector_formed`` are never both 1, and, with ``advance`` assumed only
+   where ``out_room`` is 1, that ``advance``, ``dec_valid`` and
+   ``sector_formed`` are never all 1. The clock gates stay in, with the kit
+   gate cell's model of the testbench, and the clock makes one edge a proof
+   step. The proof passed by k-induction at depth 30 in 2 s. The target
+   applies ``PROOF_PATCH`` to its copies of the RTL, and on the copy whose
+   ``out_room`` leaves out ``formed_next``
+   (``tests/proof/out_room_without_formed_next.patch``) the base case found a
+   trace from reset:
+
+   .. code-block:: text
+
+      $ make proof-output PROOF_PATCH=tests/proof/out_room_without_formed_next.patch
+      summary: engine_0 (smtbmc yices) returned FAIL for basecase
+      summary:   failed assertion output_room_proof._witness_.check_assert_output_room_sv_73_14 at output_room.sv:73.21-73.58 step 21
+      DONE (FAIL, rc=2)
+      proof-output: no proof, exit 2 (see build/proof/output/sby.log)
+
+   The target takes only a run that ends in ``DONE (PASS, rc=0)`` as a proof.
+   It also failed with ``sby`` off the path (``proof-output: sby not found``)
+   and with ``PROOF_TIMEOUT=0.3`` (``timed out after 0.3 s``, exit 124). At
+   depth 12, run by hand on the same copy, the base case passed and the
+   induction failed, which SymbiYosys reports as ``DONE (UNKNOWN, rc=4)`` and
+   the target would take as a failure.
 
 Beat stored while the input is cleared (95 and 112)
    ``mrc_input.v`` line 117: ``store`` no longer looks at ``clear``. Mutant 95
