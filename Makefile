@@ -175,7 +175,8 @@ R5_VARIABLES := TOP=batten_mrc_r5 DESIGN_JSON=designs/batten_mrc_r5.json FLOW_CO
     LAYOUT_WORK=$(R5_WORK) CHECK_DIR=$(R5_WORK)/checks EQUIV_DIR=$(R5_WORK)/equivalence IMAGE_DIR=$(R5_WORK)/images \
     CHECKS_DIR=build/r5/checks SCAN_DIR=build/r5/scan VIEWS_DIR=build/r5/views VIEWS_CHECK_DIR=build/r5/checks/views \
     SIGNOFF_CONFIG=signoff/batten_mrc_r5.toml SIGNOFF_OUT=build/r5/signoff CI_WORK=build/r5/ci \
-    README_PICTURE=doc/images/batten_mrc_r5.png SRAM_CHECK=check_floorplan_block_r5.tcl HANDOFF_DIR=build/r5/handoff \
+    README_PICTURE=doc/images/batten_mrc_r5.png SRAM_CHECK=check_floorplan_block_r5.tcl MACRO_ROWS=tracks \
+    HANDOFF_DIR=build/r5/handoff \
     VIEWS_PIN_ORDER=doc/pt_pin_order_r5.txt POWER_TABLE_ARGS="--target r5-power_table --estimates" \
     PASS_THROUGH=u_core/u_pass_through SIGNOFF_CHECKS="power_ratios gated_share vt_share reset_xcheck" \
     FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59" DRIFT_PERIODS="1.108 1.114"

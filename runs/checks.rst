@@ -27,6 +27,15 @@ A missing input, tool or report section fails each of them too.
        supply pin disconnected
      - four macro faults and ``supply pin _2334_/VDD is not on a POWER net``,
        exit 1
+   * - layout check of the derivative (``MACRO_ROWS=tracks``)
+     - the derivative's CI placement, whose upper row of SRAMs stands ten M4
+       pitches above the lower one, checked against the row grid
+       (``MACRO_ROWS=rows``), then with the SRAM ``g_weight[1]`` moved up
+       20 nm and checked against the M4 tracks, and with ``MACRO_ROWS=x``
+     - ``macro ... is off the placement grid in y`` for each of the five
+       upper SRAMs, then ``has 139 pins off the M4 tracks, rd_out[0] first``,
+       then ``MACRO_ROWS is x, not rows or tracks``, exit 1 each; the placement
+       as built passes with ``tracks``
    * - equivalence in CI
      - the placed netlist with one AND2 cell changed to an OR2
      - no proof within the budget (exit 2), which the target takes as a
