@@ -2,8 +2,9 @@ Batten-MRC releases
 ===================
 
 Batten-MRC is one flat block on ASAP7, ``batten_mrc``, with seven 256x64
-SRAMs and about 50,000 cells. A release is a commit from which ``make
-signoff`` rebuilds the layout, the hand-off views and the power table on a
+SRAMs and about 50,000 cells, and from release 1.5 its five-read derivative
+``batten_mrc_r5`` with ten. A release is a commit from which ``make
+signoff`` rebuilds the layouts, the hand-off views and the power tables on a
 clean checkout, and then runs the sign-off command and the project's own
 checks on them. Releases 1.1 and 1.3 are ECOs on the routed layout of the
 release before, so their build first rebuilds that layout. Outline, pins and
@@ -22,6 +23,12 @@ stands in ``signoff/pending``.
      - Core clock
      - Change
      - Build from a clean checkout
+   * - 1.5
+     - ``RELCOMMIT``
+     - 1.000 ns; derivative 1.111 ns
+     - five-read derivative signed off beside release 1.4's layout
+     - RELTIME, SIGNOFF PASS with 31 checks (four reads) and 30
+       (derivative)
    * - 1.4
      - ``63156bf``
      - 1.000 ns
@@ -53,6 +60,205 @@ stands in ``signoff/pending``.
 Every build passed the sign-off command and failed on the project's checks
 alone, as each release expected. Each one is recorded in Batten-MRC runs,
 under the title of its release.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the five-read derivative ``batten_mrc_r5`` (Batten-MRC
+specification, Five-read derivative) beside the four-read block of release
+1.4, whose RTL, layout and routed DEF it keeps
+(``f8e904f56d6d548bd2035932c8bdbeae``). The derivative is a top of its own
+around ``batten_mrc`` at five reads, with ten 256x64 SRAMs in two rows on the
+south edge, clocked at 1.111 ns (900 MHz). Its outline is frozen from this
+release on: die 225.936 x 146.070 um (33,002 um², the locked limit is
+33,020), core 212.976 x 133.110 um (28,349 um²). Its pin sides, its pin
+table and its pass-through pin order are committed and compared at sign-off
+(``doc/pin_table_r5.txt``, ``doc/pt_pin_order_r5.txt``), as release 1.1's are
+for the four-read block, and so is its power table
+(``doc/power_table_r5.rst``).
+
+The RTL is that of release 1.4. Release 1.5 changes the derivative's
+floorplan scripts, the checks, the testbench's fabric reset and ABORT runs,
+continuous integration and the build, which now signs off both blocks.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Effect
+   * - Derivative's goals
+     - setup at SS at least +15 ps, hold at FF at least +3 ps in both modes,
+       at most 66,689 placed cells (the first pass's 60,135 without spare
+       and tie cells plus 10%, with the 540 spare and tie cells), in
+       ``signoff/batten_mrc_r5.toml`` with their reasons
+     - the sign-off command judges eight goals on each block
+   * - Capture registers of the sample buffers
+     - regions that hold the sample buffers' capture registers beside their
+       read pins (``SRAM_CAPTURE`` in ``flow/r5/floorplan.tcl``), tried in
+       three forms
+     - every form raised global-route overflow above the first pass's 12
+       edges, so none was kept and the layout is the first pass's
+       (Batten-MRC runs, Release 1.5, Capture registers of the sample
+       buffers)
+   * - Hand-off of the derivative
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+       in ``build/r5/handoff``, with the checks of the views; power table of
+       the three workloads at five reads; a section of the integration notes
+     - ``make signoff`` builds them and compares the committed tables
+   * - Testbench
+     - the ``fabric_reset`` run holds the fabric reset low for the four
+       cycles of the interface specification; the ``stream_errors`` run
+       sweeps ABORT against registered input beats
+     - Batten-MRC runs, Surviving mutants
+   * - Layout check
+     - the derivative's SRAMs are held to the site grid in x and their M4
+       pins to the M4 tracks (``MACRO_ROWS=tracks``), since its upper row
+       stands ten M4 pitches above the lower one
+     - the derivative's layout checks pass in continuous integration
+   * - Continuous integration
+     - the derivative's flow through global placement with the constraint,
+       macro, supply and equivalence checks, its floorplan and scan check,
+       early sign-off, coverage and mutants, beside the four-read block's,
+       both blocks' parts side by side
+     - Batten-MRC runs, Release 1.5, Continuous integration
+
+Figures
+~~~~~~~
+
+The figures of both blocks come from ``make signoff`` on a clean checkout of
+the release commit, beside the locked limits and with an empty ``build/``
+(Batten-MRC runs, Release 1.5). The four-read block's are those of release
+1.4, from the same routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification or release goal
+     - Four-read block, 1.000 ns
+     - Five-read derivative, 1.111 ns
+     - Source
+   * - Setup at SS, functional mode
+     - at least +15 ps
+     - +32.1 ps
+     - +48.1 ps, defect scanner 0's word into the pass's ``mean``
+     - sign-off goal
+   * - Hold at FF, both modes
+     - at least +3 ps
+     - +6.6 ps
+     - +6.9 ps, pass-through input ``pt_in[57]`` into its west stage
+     - sign-off goals
+   * - Scan shift mode, 100 MHz, setup at SS
+     - met
+     - +818.7 ps
+     - +901.1 ps
+     - sign-off, shift
+   * - Port budgets
+     - scan 250 ps at 1.000 ns, 278 ps at 1.111 ns; others as release 1.4
+     - met, port registers within 9.6 ps of the mean
+     - met, within 17.2 ps (core clock) and 6.0 ps (fabric clock) at SS
+     - sign-off clocks
+   * - Sector, stream, adaptation loop
+     - at most 37,888 and 36,900 cycles; 20 cycles
+     - 37,658, 36,856 and 15
+     - 37,799, 36,856 and 15
+     - testbench at the core period
+   * - Die
+     - fixed; derivative at most 33,020 um²
+     - 26,886 um²
+     - 33,002 um²
+     - sign-off goal
+   * - Cells
+     - about 50,000 at four reads
+     - 49,930 synthesized, 55,051 placed
+     - 56,063 synthesized, 60,675 placed
+     - sign-off size and placement
+   * - Placed cells with the 540 spare and tie cells
+     - at most 58,640; 66,689
+     - 55,051
+     - 60,675
+     - sign-off goal
+   * - Starting utilization
+     - at most 52.5%
+     - 51.9%
+     - 52.3%
+     - floorplan check
+   * - Hold buffers in the final netlist
+     - at most 1,000 at four reads
+     - 462
+     - 231, counted as ``make release_targets`` counts them
+     - final netlist
+   * - Cells and clock trees, full load, TT
+     - at most 14.2 mW at four reads and 1.0 GHz
+     - 13.97 mW
+     - 13.73 mW, 42.42 mW with the ten SRAMs' typical model
+     - power table, sign-off power
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 6.4%
+     - 6.6%
+     - ``make power_ratios``
+   * - Two-read standard-cell power
+     - at most 65% of full load
+     - 87.7%, open
+     - 80.7%, open
+     - ``make power_ratios``
+   * - Vt mix of the standard cells
+     - SLVT at most 25% of cells
+     - LVT 89.8%, SLVT 10.2% (8.0% of area)
+     - LVT 96.6%, SLVT 3.4% (2.8% of area)
+     - ``make vt_share``
+   * - Gated flip-flops
+     - at least 90%
+     - 99.6% of 7,926
+     - 99.7% of 9,252
+     - ``make gated_share``
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.95% VDD, 0.84% VSS
+     - 1.19% VDD, 0.94% VSS
+     - sign-off ir
+   * - DRC, LVS, equivalence, routing
+     - clean, signals up to M7
+     - passed, signals M2 to M7
+     - passed, signals M2 to M7, no router violation
+     - sign-off
+   * - Coverage and mutants
+     - 90%; 26 of 30 and 14 of 20 (four reads), 85% and 70% (five reads)
+     - 100% and 99.8%; 28 of 30, 20 of 20
+     - 100% and 99.8%; 29 of 30, 17 of 20
+     - sign-off
+   * - Scan chains and four-state reset
+     - every chain shifts, no unknown control output
+     - 9 chains, both passed
+     - 9 chains (eight core chains of 1,146 or 1,147 flip-flops and the
+       fabric clock's 659), both passed
+     - ``make scan_shift``, ``make reset_xcheck``
+
+Neither block is signed off: two-read recovery takes more than 65% of
+full-load standard-cell power in both, and ``power_ratios`` and
+``batten_mrc_r5.power_ratios`` stand in ``signoff/pending``. The SRAM power,
+and the drop that it implies, rest on the SRAMs' typical-only model and are
+estimates.
+
+Known weaknesses of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fifth sample buffer's read nets are 4,543 of the 8,666 um of SRAM read
+  wiring. Its bits drive the serializer's and its scanner's capture gates
+  directly, and every region that held the registers beside the pins raised
+  global-route overflow.
+- Its south pins follow the SRAM block, which a chip's floorplan must meet.
+- It shares ``constraints/func.sdc`` and ``constraints/shift.sdc`` with the
+  four-read block and takes its period from ``CORE_PERIOD_PS``; read without
+  it, they time the core at 1.000 ns. The hand-off's SDC files hold the
+  numbers of 1.111 ns.
+- Mutants 16, 90, 95 and 112 of its draw survive (Batten-MRC runs, Surviving
+  mutants).
 
 Release 1.4
 -----------
@@ -1068,14 +1274,17 @@ applicable.
 Build targets
 ~~~~~~~~~~~~~
 
-``make signoff`` builds the current release from a clean checkout:
-synthesis, the layout to GDS, its hand-off views and power table with the
-power breakdowns, and the whole sign-off command on
-``signoff/batten_mrc.toml``. It then runs the project's own checks (power
+``make signoff`` builds the current release from a clean checkout, first the
+four-read block and then the derivative: for each, synthesis, the layout to
+GDS, its hand-off views and power table with the power breakdowns, and the
+whole sign-off command on ``signoff/batten_mrc.toml`` or
+``signoff/batten_mrc_r5.toml``. It then runs the project's own checks (power
 ratios, release targets, gated share, Vt mix, four-state reset simulation),
 the scan shift simulation, and a check of the stand-alone constraints against
-the sign-off run, and gathers the hand-off in ``build/handoff``. It fails
-while any of them fails. ``SIGNOFF_RUN_ARGS=--record`` makes the sign-off
+the sign-off run, and gathers the hand-off in ``build/handoff`` and
+``build/r5/handoff``. It fails while any of them fails in either block, and
+names the failed blocks in ``build/signoff_blocks_failed.txt``. ``make
+signoff-block`` builds the four-read block alone. ``SIGNOFF_RUN_ARGS=--record`` makes the sign-off
 command write its record, ``runs/signoff.csv``. ``make r5-signoff`` does the
 same for the five-read derivative on ``signoff/batten_mrc_r5.toml``, in
 ``build/r5``, with its hand-off in ``build/r5/handoff`` and its project checks

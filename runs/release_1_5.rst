@@ -105,3 +105,55 @@ default holds no registers and the derivative keeps the first pass's layout.
 The read nets of the fifth sample buffer stay long, listed as a weakness. Any
 form is rebuilt with, for example,
 ``SRAM_CAPTURE=open SRAM_CAPTURE_LIFT=8.1 make r5-grt R5_WORK=build/r5/trial_open8``.
+
+Build of both blocks before the release
+---------------------------------------
+
+Run ``pre15``: ``make signoff`` on a clean checkout of commit ``3ec7d1d``,
+beside the locked limits, with an empty ``build/`` and 8 layout threads, the
+first build of both blocks by one command. It took 71 minutes 29 seconds.
+The four-read block's routed DEF had the MD5 sum of release 1.4
+(``f8e904f56d6d548bd2035932c8bdbeae``), and the derivative's layout gave the
+figures of its first pass (run R5-2): setup +48.1 ps at SS, hold +6.9 ps at
+FF, 60,675 placed cells. Its rebuilt pin order, pin table and power table
+were equal to the committed ones.
+
+.. code-block:: text
+
+   SIGNOFF PASS batten_mrc: 31 passed; not applicable: frozen, antenna, levels
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   SIGNOFF PASS batten_mrc_r5: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 80.7% of full load, above 65%
+   signoff: failed: batten_mrc,batten_mrc_r5
+
+Every other project check of both blocks passed. The record check compared
+22 figures of each block with ``runs/signoff.csv`` and passed, so the record
+was not written again.
+
+Continuous integration
+----------------------
+
+``make ci`` runs both blocks' parts side by side under ``make -k -j 8``: the
+model's self-tests, the case check, the sign-off command's lock, design,
+bench, coverage and mutant checks of each block, each block's bench runs at
+drifting phase (0.997 and 1.003 ns; 1.108 and 1.114 ns), and each block's
+flow through global placement with its constraint, macro, supply and
+equivalence checks, floorplan and scan check and early sign-off. Each run
+below was ``.ci/run`` in a fresh clone, with an empty ``HOME``, on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Outcome
+   * - ``71a6ea8``
+     - 4 min 41 s
+     - failed: the derivative's layout check found its five upper SRAMs off
+       the placement grid in y. Its upper row stands ten M4 pitches above the
+       lower one so that its pins sit on M4 tracks, which the check did not
+       allow for. Every other part passed.
+   * - ``3ec7d1d``
+     - 4 min 45 s
+     - passed, with the layout check holding the derivative's SRAMs to the M4
+       tracks (``MACRO_ROWS=tracks``)
