@@ -449,11 +449,6 @@ What is left:
   such as ``sink_limit`` in the quality sweep and the sink's mode after
   ``wait_outputs``. Both simulators gave the same ports in every run that
   could be compared, so they were left as they are.
-* The fabric resets in mid-sector of the fabric_reset run hold
-  ``fabric_rst_n`` low for three fabric cycles, one fewer than the four that
-  the interface specification requires. The front end saw three low samples
-  in sign-off's bench before the change and sees three in both simulators
-  now. This was left so that the run does not move.
 * The activity runs of the power checks simulate the netlist in the
   simulator and cut their windows at ``sector_start_ns`` and
   ``sector_end_ns`` of their own run. Those of Release 1.3 at 1.0 GHz were
@@ -471,3 +466,80 @@ buffers), and the routed DEF was release 1.4's. ``make signoff`` on commit
 7456d5c, with the table written again, gave SIGNOFF PASS with 31 checks
 (faults 3 of 3, rebuilt 3 of 3), the hand-off of 17 files and every project
 check but ``power_ratios``, on the routed DEF of release 1.4 (MD5 f8e904f5).
+
+Fabric reset width
+------------------
+
+The interface specification (Ports) holds ``fabric_rst_n`` low for at least
+four fabric cycles. The fabric resets in mid-sector of the fabric_reset run,
+each cutting a CONFIG write, held it low for three. They now hold it for
+four, as the other fabric resets of the testbench did already: five in the
+idle-port loop of the same run and in the registers and quality runs, four
+where a fabric reset cuts a START, and eight at power-on. The four-state
+reset check holds it for four.
+
+Both blocks were run before and after the change with
+
+.. code-block:: text
+
+   signoff run signoff/batten_mrc.toml --only lock,design,bench,coverage,mutants -j 3 --out build/{base,fr}_r4
+   signoff run signoff/batten_mrc_r5.toml --only lock,design,bench,coverage,mutants -j 3 --out build/{base,fr}_r5
+
+and with ``make bench-drift`` and ``make r5-bench-drift``, the testbench
+before the change given as ``CHECKS_TB``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four reads, before
+     - Four reads, after
+     - Five reads, before
+     - Five reads, after
+   * - fabric_reset run, end of simulation
+     - 3,864.5 ns
+     - 4,010.5 ns
+     - 4,380.1 ns
+     - 4,422.3 ns
+   * - fabric_reset run, wall time
+     - 0.03 s
+     - 0.08 s
+     - 0.04 s
+     - 0.04 s
+   * - twelve runs, wall time summed
+     - 2.9 s
+     - 2.4 s
+     - 2.7 s
+     - 2.8 s
+   * - lines covered
+     - 963 of 963
+     - 963 of 963
+     - 964 of 964
+     - 964 of 964
+   * - branches covered
+     - 487 of 488
+     - 487 of 488
+     - 488 of 489
+     - 488 of 489
+   * - mutants caught, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - survivors
+     - 24, 27
+     - 24, 27
+     - 16, 90, 95, 112
+     - 16, 90, 95, 112
+
+Every run passed in all four, and in the drifting-phase runs (0.997, 1.003,
+1.108 and 1.114 ns), 48 before and 48 after. Only the fabric_reset run moved.
+Its only printed line that changed is the time of the window note, and in
+sign-off's bench the run ends 146 ns later at four reads and 42 ns later at
+five. The sector, stream and adaptation loop figures of the workload,
+tworead and idle runs, and their activity windows, are those of before. The
+drifting-phase logs are the same as before, line for line. The mutant
+verdicts are the same. Three of the five-read mutants are named against
+another run that catches them (erased for 3 and 26, stream_errors for 96,
+where quality was named before). The wall times are those of a shared
+machine and vary by more than the change.

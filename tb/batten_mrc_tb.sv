@@ -1825,7 +1825,7 @@ module batten_mrc_tb;
       repeat (delay) @(posedge fabric_clk);
       fabric_reset_assert();
       reg_lower();
-      repeat (3) @(posedge fabric_clk);
+      repeat (4) @(posedge fabric_clk);
       @(negedge fabric_clk);
       fabric_rst_n <= 1'b1;
       reg_read(ADDR_CONFIG, value);

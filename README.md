@@ -63,8 +63,6 @@ releases, Release 1.4.
   visible at the ports.
 - Power differences under 0.1 mW between layouts are within run spread.
 - 480 spare cells and 60 tie cells stand unused.
-- The fabric_reset run holds the fabric reset low for three cycles, not four
-  (Batten-MRC runs, Own checks on bad inputs).
 - Sign-off's DRC runs on 59 of the die's 294 windows.
 
 ## Five-read derivative
