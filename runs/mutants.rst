@@ -347,10 +347,20 @@ Beat stored while the input is cleared (95 and 112)
    slot 0. The next sector loads every word of each enabled read before its
    pass reads it, and the combiner reads only words that the sector's own
    loads and pass have written, so the word is overwritten before anything
-   reads it. In the
-   twelve runs no ABORT met a registered beat. A further run aborted 40
-   sectors at swept points of a two-window load and followed each with the
-   short case, checked beat by beat against the model. The ABORT met a
-   registered beat 40 times at 1.000 ns, 37 times at 0.997 ns and 37 times at
-   five reads and 1.111 ns, the mutant wrote the SRAM in each of them, and
-   the ports were the same as the design's in every cycle.
+   reads it.
+
+   The ``stream_errors`` run now sweeps ABORT against registered beats at
+   both read counts: 40 sectors of the two-window ``guard`` case are each
+   aborted at a point spread over the load, and each is followed by the
+   ``short`` case, checked beat by beat against the model. Two marker beats
+   follow each ABORT, and the status bits that they set tell whether the
+   ABORT met a beat registered in the cycle before the clear; the run fails
+   if none of the 40 met one. In the sign-off command's bench, coverage and
+   mutant runs on the testbench of this change (``--only
+   lock,design,bench,coverage,mutants``, one for each block), the ABORT met a
+   registered beat 35 times of 40 at four reads and 1.000 ns, and 25 times at
+   five reads and 1.111 ns. The run takes 1.2 and 1.5 s. Mutants 95 and 112
+   still survive at five reads: the beat that the mutant stores is written
+   to a word that the next sector loads again before anything reads it, so
+   the ports are the same. At four reads the survivors stay 24 and 27, and
+   coverage and the other verdicts of both blocks did not move.

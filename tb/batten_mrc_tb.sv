@@ -211,6 +211,8 @@ module batten_mrc_tb;
   int source_pause_left = 0;
   int source_gate = -1;
   longint source_first_cycle = -1;
+  longint source_last_cycle = -1;
+  longint source_previous_cycle = -1;
   real source_first_ns = 0.0;
 
   always @(posedge core_clk) begin
@@ -222,6 +224,8 @@ module batten_mrc_tb;
         source_first_cycle = core_cycle;
         source_first_ns = $realtime;
       end
+      source_previous_cycle = source_last_cycle;
+      source_last_cycle = core_cycle;
       source_accepted++;
     end
     if (source_withdraw || source_flush) begin
@@ -458,6 +462,7 @@ module batten_mrc_tb;
     #0.01;
     case (test_name)
       "workload": limit_ns = 150000.0 * core_period_ns;
+      "stream_errors": limit_ns = 250000.0 * core_period_ns;
       default: limit_ns = 60000.0 * core_period_ns;
     endcase
     #(limit_ns);
@@ -2007,6 +2012,7 @@ module batten_mrc_tb;
     wait_core(64);
     expect_status(DONE | ERR_READ | ERR_LAST | ERR_OVERRUN, "short with bad beats");
     abort_against_overrun();
+    abort_against_beat();
   endtask
 
   // ABORT against an overrun beat with tlast
@@ -2058,6 +2064,140 @@ module batten_mrc_tb;
     end
     note($sformatf("overrun beat against ABORT: both error bits %0d times, neither %0d times", both, neither));
     if (both == 0 || neither == 0) fail("the overrun beat did not cross the ABORT");
+  endtask
+
+  // ABORT against a registered beat
+  //
+  // A beat that the input takes in the cycle before ABORT clears it is dropped without a trace at
+  // the ports, so two marker beats follow each ABORT of the sweep. The first has read index 7 and
+  // sets ERR_READ only if it is taken before the clear. The second is the next beat of the load
+  // with tlast inverted and sets ERR_LAST only if it is stored. ERR_READ without ERR_LAST, with the
+  // two taken at consecutive edges, means that the second one was taken in the cycle before the
+  // clear. Nothing else is offered from the end of the load to the markers, so an ABORT that meets
+  // neither marker meets no beat. The request crosses into the core in a number of cycles that
+  // varies with the period and the phase, so each miss moves the markers one cycle towards the
+  // ABORT for the next point, unless the input held the first marker back in the cycle before a
+  // slot 0.
+  localparam int ABORT_SWEEP = 40;
+  localparam int MARKER_LEAD = 4;
+  localparam int SWEEP_INPUT_MAX = 2048;
+  localparam int SWEEP_OUTPUT_MAX = 256;
+
+  logic [67:0] sweep_input [0:SWEEP_INPUT_MAX-1];
+  logic [48:0] sweep_expected [0:SWEEP_OUTPUT_MAX-1];
+  logic [39:0] sweep_config [0:CONFIG_MAX-1];
+  int sweep_input_count, sweep_expected_count, sweep_config_count;
+
+  task automatic abort_against_beat();
+    logic [31:0] weight;
+    int rel_low;
+    int lead = MARKER_LEAD;
+    int met = 0;
+    int early = 0;
+    int late = 0;
+    int unresolved = 0;
+
+    // the two-window guard case is loaded up to each point, and the short case follows
+    load_case("guard");
+    if (case_input_count > SWEEP_INPUT_MAX || case_expected_count > SWEEP_OUTPUT_MAX) begin
+      fail("guard case too long for the ABORT sweep");
+      return;
+    end
+    for (int i = 0; i < case_input_count; i++) sweep_input[i] = case_input[i];
+    for (int i = 0; i < case_expected_count; i++) sweep_expected[i] = case_expected[i];
+    for (int i = 0; i < case_config_count; i++) sweep_config[i] = case_config[i];
+    sweep_input_count = case_input_count;
+    sweep_expected_count = case_expected_count;
+    sweep_config_count = case_config_count;
+    weight = case_weight(1);
+    rel_low = case_quality[0];
+    load_case("short");
+
+    for (int point = 0; point < ABORT_SWEEP; point++) begin
+      int beats = (2 * point + 1) * sweep_input_count / (2 * ABORT_SWEEP);
+      logic [67:0] marked = sweep_input[beats];
+      logic [31:0] status;
+      longint release_cycle;
+      bit held;
+      string label = $sformatf("ABORT after %0d beats", beats);
+      marked[67] = ~marked[67];
+
+      // load up to the point, markers held back
+      stream_reset();
+      for (int i = 0; i < beats; i++) stream_push(sweep_input[i]);
+      stream_push(random_beat(1'b0, 7));
+      stream_push(marked);
+      stream_count = beats;
+      for (int i = 0; i < sweep_config_count; i++) begin
+        if (sweep_config[i][39:32] != ADDR_CONTROL) reg_write(sweep_config[i][39:32], sweep_config[i][31:0]);
+      end
+      reg_write(ADDR_WEIGHT, weight);
+      clear_status();
+      sink_restart(SINK_COLLECT, READY_ALWAYS);
+      reg_write(ADDR_CONTROL, CMD_START);
+      source_on = 1'b1;
+      slot_check = 1'b1;
+      wait_inputs(beats, sector_limit(beats, 0, 1), label);
+      slot_check = 1'b0;
+
+      // markers released a lead after the request rises
+      fork
+        reg_write(ADDR_CONTROL, CMD_ABORT);
+        begin
+          @(posedge cfg_req);
+          wait_core(lead);
+          @(negedge core_clk);
+          stream_count = beats + 2;
+          release_cycle = core_cycle;
+        end
+      join
+      wait_inputs(beats + 2, 400, {label, ", markers"});
+      held = source_previous_cycle > release_cycle + 1;
+      source_on = 1'b0;
+      wait_core(64);
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~(ERR_READ | ERR_LAST)) != (DISCARD | ABORTED)) fail($sformatf("%s: STATUS %08h", label, status));
+      if ((status & ERR_READ) == 0) begin
+        if ((status & ERR_LAST) != 0) fail($sformatf("%s: ERR_LAST without ERR_READ", label));
+        early++;
+        if (lead > 0 && !held) lead--;
+      end else if ((status & ERR_LAST) != 0) begin
+        late++;
+        if (!held) lead++;
+      end else if (source_last_cycle - source_previous_cycle == 1) begin
+        met++;
+      end else begin
+        unresolved++;
+      end
+
+      // beats of the model up to ABORT, then the closing beat
+      if (log_count == 1 || log_count > sweep_expected_count) begin
+        fail($sformatf("%s: %0d output beats", label, log_count));
+      end else begin
+        int erasures = 0;
+        int low = 0;
+        for (int k = 0; k < log_count - 1; k++) begin
+          if (log_mem[k] !== sweep_expected[k]) begin
+            fail($sformatf("%s: output beat %0d is %013h, expected %013h", label, k, log_mem[k], sweep_expected[k]));
+            break;
+          end
+        end
+        if (log_count > 0 && log_mem[log_count - 1] !== {1'b1, CLOSING_BEAT}) begin
+          fail($sformatf("%s: closing beat %013h", label, log_mem[log_count - 1]));
+        end
+        for (int k = 0; k < log_count; k++) add_beat_quality(log_mem[k][47:0], rel_low, erasures, low);
+        expect_counts(erasures, low, label);
+      end
+      sink_set(SINK_QUIET, READY_ALWAYS);
+
+      // a clean sector after it
+      restore_defaults();
+      case_sector({"short after ", label}, READY_ALWAYS, 0, 0, 1);
+    end
+
+    note($sformatf("ABORT against a registered beat: %0d of %0d met one, %0d came before the markers, %0d after them, %0d unresolved",
+                   met, ABORT_SWEEP, early, late, unresolved));
+    if (met == 0) fail("no ABORT of the sweep met a registered beat");
   endtask
 
   // sector quality counts
