@@ -228,7 +228,7 @@ the release commit, beside the locked limits and with an empty ``build/``
      - passed, signals M2 to M7, no router violation
      - sign-off
    * - Coverage and mutants
-     - 90%; 26 of 30 and 14 of 20 (four reads), 85% and 70% (five reads)
+     - 90%; mutants 85% of all and 70% of control
      - 100% and 99.8%; 28 of 30, 20 of 20
      - 100% and 99.8%; 29 of 30, 17 of 20
      - sign-off
