@@ -455,6 +455,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - not recorded
      - not run
      - as run R5-1
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       3ec7d1d, before release 1.5
+     - ``pre15``
+     - both blocks to GDS and views; SIGNOFF PASS with 31 checks (four
+       reads) and 30 (derivative), the record and goals of both compared;
+       every project check but the two power ratios passed
+     - +32.1 ps and +48.1 ps
+     - 0
+     - +6.6 ps and +6.9 ps, 462 and 231 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - as release 1.4 and run R5-1
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -479,7 +491,9 @@ the release build of release 1.4 in Release 1.4. The planted register port
 faults and the bench runs at drifting phase follow the own checks in the same
 record. The derivative's first synthesis, floorplan trial and first full pass
 are in First pass of the five-read derivative, and run R5-3, which wrote its
-first hand-off views, in Hand-off views of the five-read derivative.
+first hand-off views, in Hand-off views of the five-read derivative. The
+capture register trials, the build of both blocks before release 1.5 and the
+release build of release 1.5 are in Release 1.5.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows

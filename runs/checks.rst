@@ -27,6 +27,13 @@ A missing input, tool or report section fails each of them too.
        supply pin disconnected
      - four macro faults and ``supply pin _2334_/VDD is not on a POWER net``,
        exit 1
+   * - ABORT sweep of the ``stream_errors`` run
+     - a copy of the testbench whose marker beats are released 200 core
+       cycles later than the sweep sets, so that no ABORT can meet them, run
+       at four reads and 1.000 ns
+     - ``ABORT against a registered beat: 0 of 40 met one, 40 came before
+       the markers`` and ``BENCH FAIL stream_errors ... no ABORT of the sweep
+       met a registered beat``
    * - layout check of the derivative (``MACRO_ROWS=tracks``)
      - the derivative's CI placement, whose upper row of SRAMs stands ten M4
        pitches above the lower one, checked against the row grid
