@@ -24,10 +24,10 @@ stands in ``signoff/pending``.
      - Change
      - Build from a clean checkout
    * - 1.5
-     - ``RELCOMMIT``
+     - ``1f1e498``
      - 1.000 ns; derivative 1.111 ns
      - five-read derivative signed off beside release 1.4's layout
-     - RELTIME, SIGNOFF PASS with 31 checks (four reads) and 30
+     - 65 minutes 21 seconds, SIGNOFF PASS with 31 checks (four reads) and 30
        (derivative)
    * - 1.4
      - ``63156bf``
@@ -64,7 +64,7 @@ under the title of its release.
 Release 1.5
 -----------
 
-Release 1.5 adds the five-read derivative ``batten_mrc_r5`` (Batten-MRC
+Release 1.5 is commit ``1f1e498``. It adds the five-read derivative ``batten_mrc_r5`` (Batten-MRC
 specification, Five-read derivative) beside the four-read block of release
 1.4, whose RTL, layout and routed DEF it keeps
 (``f8e904f56d6d548bd2035932c8bdbeae``). The derivative is a top of its own

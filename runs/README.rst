@@ -467,6 +467,17 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - not recorded
      - 0 markers outside the stock classes
      - as release 1.4 and run R5-1
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       1f1e498, release 1.5
+     - ``release15``
+     - as run ``pre15``, in 65 minutes 21 seconds, with the bench's ABORT
+       sweep; SIGNOFF PASS with 31 and 30 checks
+     - +32.1 ps and +48.1 ps
+     - 0
+     - +6.6 ps and +6.9 ps
+     - not recorded
+     - 0 markers outside the stock classes
+     - as release 1.4 and run R5-1
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

@@ -130,6 +130,34 @@ Every other project check of both blocks passed. The record check compared
 22 figures of each block with ``runs/signoff.csv`` and passed, so the record
 was not written again.
 
+Release build
+-------------
+
+Run ``release15``: ``make signoff`` on a clean checkout of commit
+``1f1e498``, the release commit, beside the locked limits, with an empty
+``build/`` and 8 layout threads, in 65 minutes 21 seconds. The four-read
+block's routed DEF had the MD5 sum of release 1.4
+(``f8e904f56d6d548bd2035932c8bdbeae``), and the derivative's layout gave the
+figures of runs R5-2 and ``pre15``. Both blocks' rebuilt pin order, pin
+table and power table equalled the committed ones, and the record and the
+eight goals of each passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS batten_mrc: 31 passed; not applicable: frozen, antenna, levels
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   release_targets: PASS
+   SIGNOFF PASS batten_mrc_r5: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 80.7% of full load, above 65%
+   gated_share: PASS, 99.7% of the own flip-flops are gated (at least 90%)
+   vt_share: PASS, 3.4% of the standard cells are SLVT (at most 25%)
+   signoff: failed: batten_mrc,batten_mrc_r5
+
+Every other project check of both blocks passed (gated share, Vt share,
+four-state reset on RTL and netlist, scan shift, port slacks), and each
+hand-off holds 17 files. ``make signoff`` fails on the two power ratios
+alone, which stand in ``signoff/pending``.
+
 Continuous integration
 ----------------------
 

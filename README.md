@@ -15,8 +15,9 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The figures are from `make signoff` on a clean checkout of
-commit `3ec7d1d` (run `pre15`, Batten-MRC runs, Release 1.5), which gave
+is open in both. The figures are those of release 1.5, commit `1f1e498`, from
+`make signoff` on a clean checkout (run `release15`, Batten-MRC runs,
+Release 1.5), which gave
 `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF PASS batten_mrc_r5: 30
 passed`; every project check passed but the two power ratios. The four-read block keeps release 1.4's routed DEF.
 SRAM power and IR drop rest on a typical-only model and are estimates.
@@ -71,7 +72,7 @@ Each is detailed in Batten-MRC releases, Release 1.5 and Release 1.4.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.5 | this commit | `make signoff` (both blocks) |
+| 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
 | 1.4 | `63156bf` | `git checkout 63156bf && make signoff` |
 | 1.3 | `bcf6622` | `git checkout bcf6622 && make signoff` (builds release 1.2, then its ECO) |
 | 1.2 | `eb36fb6` | `git checkout eb36fb6 && make signoff` |
