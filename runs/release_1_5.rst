@@ -185,3 +185,6 @@ below was ``.ci/run`` in a fresh clone, with an empty ``HOME``, on 15 cores:
      - 4 min 45 s
      - passed, with the layout check holding the derivative's SRAMs to the M4
        tracks (``MACRO_ROWS=tracks``)
+   * - ``1f1e498``, release 1.5
+     - 4 min 22 s
+     - passed, with the ABORT sweep in both blocks' benches

@@ -93,7 +93,7 @@ For both blocks side by side, it runs the model's self-tests and the case
 check, the sign-off command's lock, design, bench, coverage and mutant checks,
 every bench run at drifting phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
-check, and the early sign-off. It took 4 minutes 45 seconds on 15 cores at commit `3ec7d1d`.
+check, and the early sign-off. It took 4 minutes 22 seconds on 15 cores at release 1.5.
 
 `make signoff` builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
