@@ -7,13 +7,15 @@ THREADS := 8
 
 # synthesis
 SYNTH_DIR := build/flow/synth
+# gatesyn's price of the leakiest Vt twin (set_layout_estimate leak_price); a block may set its own
+SYNTH_LEAK_PRICE ?= 0.3
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(SYNTHESIS) tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
 	@SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(SYNTH_DIR) \
-	    SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_LEFS="$(KIT_LEFS)" \
+	    SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_LEFS="$(KIT_LEFS)" \
 	    $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log

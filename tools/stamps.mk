@@ -7,7 +7,7 @@ SYNTH_STAMP := $(STAMP_DIR)/synthesis.stamp
 LAYOUT_STAMP := $(STAMP_DIR)/layout.stamp
 
 SYNTH_INPUTS := $(RTL) tools/synth.tcl constraints/func.sdc
-SYNTH_SETTINGS = $(SYNTHESIS) top $(TOP) $(KIT_SLOW_LIBS) $(KIT_LEFS)
+SYNTH_SETTINGS = $(SYNTHESIS) top $(TOP) period $(CORE_PERIOD_PS) leak_price $(SYNTH_LEAK_PRICE) $(KIT_SLOW_LIBS) $(KIT_LEFS)
 LAYOUT_INPUTS := $(FLOW_SCRIPTS)
 LAYOUT_SETTINGS = $(LAYOUT_MAKE)
 

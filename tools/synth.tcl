@@ -14,8 +14,10 @@ flow_source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* SDF*}
 set_tie_cells -per_port
 
-# SLVT is taken only where a path needs it, to hold its share of the cells under a quarter
-set_layout_estimate -figures {leak_price 0.3}
+# SLVT is taken only where a path needs it, to hold its share of the cells under a quarter. The
+# price is a setting of each block (SYNTH_LEAK_PRICE, 0.3 unless a block sets its own).
+set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.3}]
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # design
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
