@@ -1,6 +1,6 @@
 # core clock
-# 1.0 GHz, the 4.0 GS/s sample clock divided by four, for the four-read block. The five-read
-# derivative runs at the specification's 900 MHz and sets CORE_PERIOD_PS to 1111. The reset and
+# 1.0 GHz, the 4.0 GS/s sample clock divided by four. The five-read derivative sets
+# CORE_PERIOD_PS, 1000 from its release 1.6 on (1111, 900 MHz, in release 1.5). The reset and
 # crossing bounds and the scan port budgets below are derived from this period.
 set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]

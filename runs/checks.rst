@@ -34,6 +34,14 @@ A missing input, tool or report section fails each of them too.
      - ``ABORT against a registered beat: 0 of 40 met one, 40 came before
        the markers`` and ``BENCH FAIL stream_errors ... no ABORT of the sweep
        met a registered beat``
+   * - four-read netlist check (``make netlist-check``)
+     - the four-read block synthesized with the derivative's SLVT price of
+       0.04 in place of its own 0.3 (``SYNTH_LEAK_PRICE=0.04``), as a
+       setting changed in the shared synthesis script would do
+     - ``netlist-check: FAIL, ... has MD5 19d784894f4f62aacbe09b07115187a0,
+       release 1.4's netlist 757aefdc72f4ef48838c55930e673344``, exit 1;
+       the netlist built from commit 63156bf and the one from this
+       project's head both pass
    * - layout check of the derivative (``MACRO_ROWS=tracks``)
      - the derivative's CI placement, whose upper row of SRAMs stands ten M4
        pitches above the lower one, checked against the row grid

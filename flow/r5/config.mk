@@ -4,7 +4,7 @@ include flow/config.mk
 # design
 export DESIGN_NAME = batten_mrc_r5
 export DESIGN_NICKNAME = batten_mrc_r5
-export CORE_PERIOD_PS = 1111
+export CORE_PERIOD_PS = 1000
 
 # floorplan
 # The first synthesis of the derivative gave 14,697 um2 of cells and SRAMs (7,675 um2 of cells
