@@ -38,10 +38,11 @@ POWER_BREAKDOWNS := $(POWER_DIR)/workload.breakdown.txt $(POWER_DIR)/tworead.bre
 power_ratios: $(POWER_REPORTS) $(POWER_BREAKDOWNS) scripts/power_ratios.py scripts/core_period.py $(DESIGN_JSON)
 	$(PYTHON) scripts/power_ratios.py --design-json $(DESIGN_JSON) $(POWER_REPORTS)
 
-# release 1.4: full-load cell power, idle share, hold buffers and placed cells of the netlist
+# full-load cell power, idle share, hold buffers and placed cells of the netlist, against the
+# targets of the block that TOP names
 release_targets: $(POWER_REPORTS) $(CHECKS_NETLIST) scripts/release_targets.py scripts/core_period.py $(DESIGN_JSON)
 	$(PYTHON) scripts/release_targets.py --workload $(POWER_DIR)/workload.txt --idle $(POWER_DIR)/idle.txt \
-	    --tworead $(POWER_DIR)/tworead.txt --netlist $(CHECKS_NETLIST) --design-json $(DESIGN_JSON)
+	    --tworead $(POWER_DIR)/tworead.txt --netlist $(CHECKS_NETLIST) --design-json $(DESIGN_JSON) --block $(TOP)
 
 $(POWER_DIR)/activity_top.v: $(CHECKS_NETLIST) scripts/activity.py
 	@mkdir -p $(@D)
