@@ -203,7 +203,7 @@ R5_VARIABLES := TOP=batten_mrc_r5 SYNTH_LEAK_PRICE=0.04 NETLIST_CHECK= DESIGN_JS
     README_PICTURE=doc/images/batten_mrc_r5.png SRAM_CHECK=check_floorplan_block_r5.tcl MACRO_ROWS=tracks \
     HANDOFF_DIR=build/r5/handoff \
     VIEWS_PIN_ORDER=doc/pt_pin_order_r5.txt POWER_TABLE_ARGS="--target r5-power_table --estimates" \
-    PASS_THROUGH=u_core/u_pass_through SIGNOFF_CHECKS="power_ratios gated_share vt_share reset_xcheck" \
+    PASS_THROUGH=u_core/u_pass_through SIGNOFF_CHECKS="power_ratios gated_share vt_share reset_xcheck release_targets" \
     FIXED_DIE="0 0 225.936 146.07" FIXED_CORE="6.48 6.48 219.456 139.59" DRIFT_PERIODS="0.997 1.003 1.108 1.114"
 r5-%:
 	$(MAKE) --no-print-directory $(R5_VARIABLES) $*

@@ -42,6 +42,14 @@ A missing input, tool or report section fails each of them too.
        release 1.4's netlist 757aefdc72f4ef48838c55930e673344``, exit 1;
        the netlist built from commit 63156bf and the one from this
        project's head both pass
+   * - derivative's release targets (``make r5-release_targets``)
+     - the full-load power report of the derivative's release 1.6 layout
+       with its cell power raised from 15.69 to 16.50 mW; then the true
+       reports with a block name that has no targets
+     - ``full-load cell power at TT 16.50 mW at most 16.0 mW MISSED`` and
+       ``release_targets: FAIL, missed: full-load cell power at TT``, exit
+       1; ``release_targets: FAIL, no targets for the block
+       batten_mrc_r6``, exit 1
    * - layout check of the derivative (``MACRO_ROWS=tracks``)
      - the derivative's CI placement, whose upper row of SRAMs stands ten M4
        pitches above the lower one, checked against the row grid

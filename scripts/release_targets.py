@@ -7,13 +7,17 @@ import sys
 
 from core_period import PeriodError, activity_line, check_period, design_period_ns
 
-# release 1.4, the 1.0 GHz speed grade
-PERIOD_NS = 1.0
-CELL_POWER_MW = 14.2
+# Targets of each block at its 1.0 GHz speed grade: the four-read block's of release 1.4 and the
+# five-read derivative's of release 1.6. The derivative's full-load figure is release 1.5's
+# 13.73 mW at 1.111 ns scaled to 1.000 ns, plus 5%; its placed cells are release 1.5's ceiling of
+# 66,689 less its 540 spare and tie cells, which are counted apart.
+TARGETS = {
+    "batten_mrc": {"period_ns": 1.0, "cell_power_mw": 14.2, "placed_cells": 58100},
+    "batten_mrc_r5": {"period_ns": 1.0, "cell_power_mw": 16.0, "placed_cells": 66149},
+}
 IDLE_SHARE_PCT = 15.0
 TWOREAD_SHARE_PCT = 65.0
 HOLD_BUFFERS = 1000
-PLACED_CELLS = 58100
 # cells that the layout places without a function: taps, fill and decaps
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -87,15 +91,21 @@ def main():
     parser.add_argument("--tworead", required=True, help="power report of the two-read run at TT")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--design-json", default="design.json", help="design description with the core period")
+    parser.add_argument("--block", default="batten_mrc", help="block whose targets apply: " + ", ".join(TARGETS))
     args = parser.parse_args()
+    if args.block not in TARGETS:
+        fail(f"no targets for the block {args.block}")
+    target_period_ns = TARGETS[args.block]["period_ns"]
+    cell_power_mw = TARGETS[args.block]["cell_power_mw"]
+    placed_cells = TARGETS[args.block]["placed_cells"]
 
     try:
         period_ns = design_period_ns(args.design_json)
         macros = set(json.load(open(args.design_json)).get("macros", []))
     except (PeriodError, OSError, ValueError) as error:
         fail(str(error))
-    if abs(period_ns - PERIOD_NS) > 1e-9:
-        fail(f"{args.design_json} clocks the core at {period_ns:g} ns, the targets are set at {PERIOD_NS:g} ns")
+    if abs(period_ns - target_period_ns) > 1e-9:
+        fail(f"{args.design_json} clocks the core at {period_ns:g} ns, the targets are set at {target_period_ns:g} ns")
     if not macros:
         fail(f"{args.design_json} names no SRAM macro")
 
@@ -115,15 +125,15 @@ def main():
     placed = len(cells) - spares - ties
 
     rows = [
-        ("full-load cell power at TT", f"{full_load:.2f} mW", f"at most {CELL_POWER_MW} mW",
-         full_load <= CELL_POWER_MW),
+        ("full-load cell power at TT", f"{full_load:.2f} mW", f"at most {cell_power_mw} mW",
+         full_load <= cell_power_mw),
         ("idle share", f"{idle_share:.1f}%", f"at most {IDLE_SHARE_PCT:.0f}%", idle_share <= IDLE_SHARE_PCT),
         ("two-read share", f"{two_read_share:.1f}%", f"{TWOREAD_SHARE_PCT:.0f}% (power_ratios)", None),
         ("hold buffers", f"{holds} of {len(cells)} cells", f"at most {HOLD_BUFFERS:,}", holds <= HOLD_BUFFERS),
-        ("placed cells", f"{placed:,} ({spares} spare, {ties} other tie aside)", f"at most {PLACED_CELLS:,}",
-         placed <= PLACED_CELLS),
+        ("placed cells", f"{placed:,} ({spares} spare, {ties} other tie aside)", f"at most {placed_cells:,}",
+         placed <= placed_cells),
     ]
-    print(f"release_targets: core clock {period_ns:g} ns, windows measured at it")
+    print(f"release_targets: {args.block}, core clock {period_ns:g} ns, windows measured at it")
     for name, value, limit, passed in rows:
         verdict = "not judged" if passed is None else "pass" if passed else "MISSED"
         print(f"release_targets: {name:28} {value:>34}  {limit:24} {verdict}")
