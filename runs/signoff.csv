@@ -20,22 +20,22 @@ batten_mrc,synth_cells,49930
 batten_mrc,timed_endpoints,36104
 batten_mrc,wire_length_um,382421
 batten_mrc_r5,bench_adapt_loop_cycles,15
-batten_mrc_r5,bench_idle_end_ns,11268
-batten_mrc_r5,bench_idle_start_ns,158
-batten_mrc_r5,bench_sector_cycles,37799
-batten_mrc_r5,bench_sector_end_ns,42303
-batten_mrc_r5,bench_sector_start_ns,308
+batten_mrc_r5,bench_idle_end_ns,10148
+batten_mrc_r5,bench_idle_start_ns,148
+batten_mrc_r5,bench_sector_cycles,37802
+batten_mrc_r5,bench_sector_end_ns,38086
+batten_mrc_r5,bench_sector_start_ns,283
 batten_mrc_r5,bench_stream_cycles,36856
-batten_mrc_r5,cell_area_um2,9019.92
+batten_mrc_r5,cell_area_um2,9204.43
 batten_mrc_r5,core_area_um2,28349.2
 batten_mrc_r5,die_area_um2,33002.5
 batten_mrc_r5,excepted_endpoints,316
 batten_mrc_r5,exceptions,18
-batten_mrc_r5,hold_slack_ns,0.006854
-batten_mrc_r5,max_delays_ns,3.111
-batten_mrc_r5,period_ns,1.111
-batten_mrc_r5,power_mw,42.4216
-batten_mrc_r5,setup_slack_ns,0.048056
-batten_mrc_r5,synth_cells,56063
+batten_mrc_r5,hold_slack_ns,0.009104
+batten_mrc_r5,max_delays_ns,3
+batten_mrc_r5,period_ns,1
+batten_mrc_r5,power_mw,45.0949
+batten_mrc_r5,setup_slack_ns,0.034947
+batten_mrc_r5,synth_cells,56826
 batten_mrc_r5,timed_endpoints,41728
-batten_mrc_r5,wire_length_um,447184
+batten_mrc_r5,wire_length_um,446977
