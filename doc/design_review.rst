@@ -409,3 +409,72 @@ may stand between an SRAM and its capture register (R14-2).
        from the derivative's own first synthesis.
      - the first synthesis (56,073 cells) and the outline at 52.3% in
        runs/first_r5.rst
+
+Derivative at 1.0 GHz plan review
+---------------------------------
+
+The review of the plan for the derivative's 1.0 GHz speed grade, in the
+outline and pins of release 1.5 with the RTL and testbench frozen, found the
+four cases below, and each fix was taken into the plan. Each row names the
+run or test that answers it (Batten-MRC runs, Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - 52.5% of the 28,349 um² core leaves 43 um² over release 1.5's
+       start. Synthesis at 1.000 ns sized the shared detector 119 um² larger
+       in the four-read block, so the derivative's first synthesis at
+       1.000 ns would start near 52.8% and fail the floorplan check.
+     - high
+     - Before the first synthesis at 1.000 ns the derivative's synthesis
+       gets a setting of its own: its price on SLVT cells is lowered, so
+       that paths are closed by SLVT twins of the same footprint rather than
+       larger cells, and the first report gives area beside timing.
+     - the synthesis trials at five SLVT prices (the four-read block's 0.3
+       started at 53.0%; 0.04 at 52.48%, 38.8 um² over release 1.5) and the
+       floorplan check of run R6-1 and of the release run
+   * - R16-2
+     - At 1.000 ns the add-compare-select loop (+86.4 ps after the clock
+       tree of run R5-1 at 1.111 ns) and the clock-gate enables (+115.4 ps)
+       would fall to about -24.7 and +4.3 ps, under the +15 ps goal, and the
+       plan named only five classes.
+     - high
+     - Both classes are in the budget, and the goal holds in every class;
+       the detector, whose RTL the frozen four-read netlist shares, is closed
+       by Vt and placement, and the result ring's two free stages are the
+       only registers that may move.
+     - the first report by class of run R6-1 (after the clock tree the loop
+       had +78.2 ps and the enables +151.1 ps, every class +28.2 ps or more)
+       and the sign-off timing of the release run, whose worst path at SS
+       is over +15 ps in every class
+   * - R16-3
+     - SRAM read data had +610.6 ps at 1.111 ns; every form of holding the
+       capture registers in release 1.5 raised routing overflow and moved the
+       long wire onto the scanner and serializer paths, which fail first at
+       1.000 ns.
+     - medium
+     - The capture registers stay placed freely, the item leaves the closure
+       work, and the fifth sample buffer's long read nets stay a listed
+       weakness.
+     - the SRAM read-data class of run R6-1 (+507.7 ps after the clock tree)
+       and the read-net lengths measured on its placement, listed in the
+       README
+   * - R16-4
+     - ``make signoff`` rebuilds the four-read block from the same synthesis
+       script, hooks and constraints, so a setting changed there for the
+       derivative moves the four-read DEF and power table off release 1.4's,
+       and nothing compares them before the release run.
+     - medium
+     - Every choice for the derivative alone goes into its own settings
+       with today's values as defaults, and CI compares the four-read
+       synthesized netlist with release 1.4's.
+     - ``make netlist-check`` in CI, seen to fail on a four-read netlist
+       synthesized with the derivative's SLVT price (Own checks on bad
+       inputs), and the release run's four-read DEF

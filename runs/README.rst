@@ -478,6 +478,37 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - not recorded
      - 0 markers outside the stock classes
      - as release 1.4 and run R5-1
+   * - Derivative at 1.000 ns, synthesis at five SLVT prices
+     - ``/var/cache`` trial folders and ``r5/flow/synth``
+     - netlist
+     - +13 to +24 ps by synthesis's estimate
+     -
+     - not timed
+     -
+     - not run
+     - 14,735.6 to 14,891.5 um² (56,773 to 58,225 cells); 14,735.6 um² kept
+   * - Derivative at 1.000 ns, run R6-1, commit b354cff
+     - ``r5/flow``, ``r5/signoff/timing``
+     - routed and final; sign-off's slack, electrical and clocks checks
+     - -113.1 ps after placement, +28.2 ps after the clock tree, +34.9 ps
+       routed
+     - -11,940.5 ps over 323 endpoints after placement, 0 after the tree
+     - -3.4 ps after placement, +8.7 ps after the tree, +9.1 ps routed
+     - 63 edges (62 on M6)
+     - not run
+     - 52.4% at the floorplan, 56.5% placed
+   * - Derivative at 1.000 ns, run R6-2, ``make r5-signoff`` with
+       ``--record`` on the content of commit 8afe5d4
+     - ``r5/flow``, ``r5/signoff/full``, ``r5/checks/final``, ``r5/handoff``
+     - GDS, views, power table, hand-off; 28 sign-off checks passed, rebuilt
+       failed on the power table of 1.111 ns, which was then committed; every
+       project check but ``power_ratios`` passed
+     - +34.9 ps routed
+     - 0
+     - +9.1 ps routed, 669 hold buffers
+     - 63 edges
+     - 0 markers outside the stock classes
+     - 9,204.4 um² of standard cells, 63,229 placed cells (57.7%)
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -504,11 +535,14 @@ record. The derivative's first synthesis, floorplan trial and first full pass
 are in First pass of the five-read derivative, and run R5-3, which wrote its
 first hand-off views, in Hand-off views of the five-read derivative. The
 capture register trials, the build of both blocks before release 1.5 and the
-release build of release 1.5 are in Release 1.5.
+release build of release 1.5 are in Release 1.5. The derivative's synthesis at 1.000 ns,
+its first report by class (run R6-1), its build with the record (run R6-2)
+and the release build of release 1.6 are in Release 1.6.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows
 were last written by the sign-off of the release 1.4 layout with the record,
-and those of ``batten_mrc_r5`` by run R5-2.
+and those of ``batten_mrc_r5`` by run R6-2 at 1.000 ns (by run R5-2 at
+1.111 ns before).
 Those of the ECO configurations of releases 1.1 and 1.3, ``batten_mrc_eco``,
 are at their release commits.

@@ -364,3 +364,85 @@ Beat stored while the input is cleared (95 and 112)
    to a word that the next sector loads again before anything reads it, so
    the ports are the same. At four reads the survivors stay 24 and 27, and
    coverage and the other verdicts of both blocks did not move.
+
+   A fuller record of the sweep, with its counts at the drifting periods,
+   was written at release 1.5 but did not land and was not recovered. The
+   counts below were taken again in release 1.6, with the testbench of
+   release 1.5 unchanged: the 1.000 ns figures from the sign-off command's
+   bench runs (four reads at release 1.5, five reads on commit b354cff), the
+   others from ``make bench-drift`` and ``make r5-bench-drift`` on commit
+   b354cff. A sweep ABORT either met a beat registered in the cycle before
+   it, came before the marker beats, came after them, or left the markers'
+   status unresolved, as the run's note counts them.
+
+   .. list-table:: ABORTs of the sweep that met a registered beat, of 40
+      :header-rows: 1
+
+      * - Block
+        - Core period
+        - Met
+        - Before the markers
+        - After them
+        - Unresolved
+      * - four reads
+        - 1.000 ns
+        - 35
+        - 
+        - 
+        - 
+      * - four reads
+        - 0.997 ns
+        - 29
+        - 3
+        - 0
+        - 8
+      * - four reads
+        - 1.003 ns
+        - 33
+        - 0
+        - 0
+        - 7
+      * - five reads
+        - 1.000 ns
+        - 34
+        - 6
+        - 0
+        - 0
+      * - five reads
+        - 0.997 ns
+        - 33
+        - 4
+        - 0
+        - 3
+      * - five reads
+        - 1.003 ns
+        - 33
+        - 4
+        - 0
+        - 3
+      * - five reads
+        - 1.108 ns
+        - 20
+        - 12
+        - 7
+        - 1
+      * - five reads
+        - 1.114 ns
+        - 18
+        - 11
+        - 8
+        - 3
+      * - five reads (release 1.5)
+        - 1.111 ns
+        - 25
+        - 
+        - 
+        - 
+
+   The split of the 1.000 ns four-read run and of release 1.5's five-read
+   run was not kept. Every run of the sweep met a registered beat at least
+   18 times, so none comes near the failure that the run reports when none
+   does. The sweep's failure on a bad copy of the bench is recorded in Own
+   checks on bad inputs (marker beats released 200 cycles late); the fuller
+   record's own demonstration, with the markers 64 cycles late, was not run
+   again.
