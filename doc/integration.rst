@@ -10,9 +10,88 @@ combined sample per core cycle. In the sustained workload simulation a sector
 of 36 windows took 37,658 core cycles from START to its last output beat and
 36,856 from its first output beat to its last in release 1.4 (37,655 and
 36,856 in releases 1.1 to 1.3), against limits of 37,888 and 36,900. A
-derivative that combines five reads at 900 MHz, ``batten_mrc_r5``, is
-delivered as a block of its own with ten SRAMs (Five-read derivative, at the
-end of these notes).
+derivative that combines five reads, ``batten_mrc_r5``, is delivered as a
+block of its own with ten SRAMs, at 1.0 GHz from release 1.6 on (Release 1.6,
+and Five-read derivative at the end of these notes).
+
+Release 1.6
+-----------
+
+Release 1.6 is the five-read derivative ``batten_mrc_r5`` closed at 1.0 GHz:
+``core_clk`` at 1.000 ns, for the drive that moves to the 4.0 GS/s channel.
+It replaces the derivative of release 1.5 (900 MHz), since the part closed at
+1.0 GHz also serves the 900 MHz drive. Its RTL and its behaviour at the ports
+are those of release 1.5, held by the testbench that release 1.5 ran. The
+outline, every pin shape and the pass-through pin order are those of release
+1.5: the sign-off command holds the layout's pin table and pin order to
+``doc/pin_table_r5.txt`` and ``doc/pt_pin_order_r5.txt``. The chip's
+floorplan and routing to the block stand. The four-read block is unchanged:
+it keeps release 1.4's netlist and routed layout, and its views are those of
+release 1.4.
+
+What changes for the chip team, for the derivative:
+
+* Clock: ``core_clk`` may run at up to 1.0 GHz (1.000 ns) with the
+  uncertainty, derates and port budgets of the four-read block at 1.000 ns.
+  ``fabric_clk`` stays at 500 MHz and the shift clock at 100 MHz. The
+  insertion delay of ``core_clk`` to the registers is 272.8 ps at SS, 17.1 ps
+  more than in release 1.5, and that of ``fabric_clk`` 161.0 ps, 22.0 ps
+  more, so the chip's clock balance for the block is redone from the new
+  views.
+* Ports: the same ports, budgets, drive and load. The functional-mode scan
+  port budget, a quarter of the period, is 250 ps, against 278 ps at
+  1.111 ns. Nothing else is seen at the ports but the period: the worst
+  margins of the port groups in the SS model moved by -118 to +35 ps against
+  release 1.5, with the new layout, and every one stays positive, the least
+  89.0 ps at ``s_axis_tuser[0]`` (Five-read derivative, Clocks and
+  constraints). A sector takes 37,802 core cycles from START to its last
+  beat in the sustained workload at 1.000 ns, within the limit of 37,888,
+  against 37,799 at 1.111 ns; the stream of 36,856 cycles and the adaptation
+  loop of 15 are unchanged.
+* Power and energy per combined sample, at full load with five reads and TT:
+  the block takes 26.11 mW with the SRAMs by their typical-only model,
+  26.8 pJ for each of the 36,864 samples of a sector over its 37,803 ns
+  window (release 1.5 at 900 MHz: 23.36 mW and 26.6 pJ). Cells and clock
+  trees take 15.69 mW, 16.1 pJ a sample (release 1.5: 13.73 mW and
+  15.6 pJ), within the release goal of 16.0 mW. Two-read recovery takes
+  18.90 mW and idle 2.77 mW (Five-read derivative, Power and IR drop).
+* SRAM power: the specification's 2.0 mW for each active SRAM is its figure
+  at 900 MHz. At 1.0 GHz it is about 2.22 mW, an estimate, which puts the
+  derivative at about 38.8 mW at full load (39.8 pJ a sample) with cells,
+  trees and the pass-through as measured. The static drop that sign-off
+  gives, with 2.0 mW for each SRAM, is 0.53% on ``VDD`` and 0.63% on ``VSS``;
+  with 2.22 mW it is estimated at 0.56% to 0.59% on ``VDD`` and 0.66% to
+  0.70% on ``VSS``, scaled from that figure by the block's total power (1.05
+  times) and, at most, by the SRAMs' own (1.11 times), against the limit of
+  3%. The routed drop of sign-off is the figure of record.
+
+Every view of the derivative must be replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.6
+   * - GDS, LEF, netlist
+     - from the new layout; the LEF's pins and outline are unchanged, and the
+       netlist holds the 480 spare cells and 60 ties, all unused
+   * - Liberty, SS and FF
+     - from the new layout, with the arcs and insertion delays at 1.000 ns
+   * - SPEF
+     - sign-off's own extraction at SS, TT and FF
+   * - SDC
+     - one file for each mode and corner, with the core clock at 1.000 ns
+       and every port budget as a number
+   * - Power table
+     - the three workloads at five reads and 1.0 GHz,
+       ``doc/power_table_r5.rst``
+   * - Scan chain description
+     - ``batten_mrc_r5_scan_chains.txt``; the chains are stitched again from
+       the new placement, with the same lengths (1,146 or 1,147 flops on the
+       core clock, 659 on the fabric clock) and a new order
+
+Each view of release 1.6 is built by ``make r5-signoff`` (and by ``make
+signoff`` with the four-read block) and gathered in ``build/r5/handoff``.
 
 Release 1.4
 -----------
@@ -993,21 +1072,20 @@ files in the synthesis or layout tools.
 Five-read derivative
 --------------------
 
-``batten_mrc_r5`` is the block at five reads and 900 MHz, delivered as a hard
-block of its own for a drive whose firmware re-reads a failed sector up to
+``batten_mrc_r5`` is the block at five reads and 1.0 GHz (900 MHz in release
+1.5), delivered as a hard block of its own for a drive whose firmware re-reads a failed sector up to
 five times. Its top module of that name holds the RTL of release 1.4 at
 ``N_READS`` = 5 as ``u_core``, so its views carry their own cell name and a
 chip library can hold both blocks. It has the ports of ``batten_mrc``, with
 the same widths, edges, layers, drive, load and port budgets, and the
 function of the specification at five reads (Batten-MRC specification,
-Five-read derivative). In the sustained workload simulation at five reads a sector of
-36 windows takes 37,799 core cycles from START to its last output beat and
-36,856 from its first output beat to its last, against limits of 37,888 and
-36,900. The adaptation loop stays at 15 cycles.
+Five-read derivative). In the sustained workload simulation at five reads and
+1.000 ns a sector of 36 windows takes 37,802 core cycles from START to its
+last output beat and 36,856 from its first output beat to its last, against
+limits of 37,888 and 36,900. The adaptation loop stays at 15 cycles.
 
-The figures of this section come from layouts of the derivative's first
-pass, which are not yet a release (Figures of the derivative, at the end of
-this section).
+The figures of this section come from the derivative's layout of release 1.6
+(Figures of the derivative, at the end of this section).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1117,26 +1195,30 @@ Power and IR drop
 The table gives the block's power in the sustained workload (36 windows of
 five reads), two-read recovery (reads 0 and 2) and idle runs of the
 testbench, at TT and at SS. Each figure comes from the routed netlist with
-its extracted parasitics and the activity of its run, clocked at 1.111 ns.
+its extracted parasitics and the activity of its run, clocked at 1.000 ns.
 The SRAM columns rest on the SRAM's typical-only view and are estimates. The
 last column counts each active SRAM at the specification's 2.0 mW at
 900 MHz instead.
 
 .. include:: power_table_r5.rst
 
-At full load and TT the block takes 23.36 mW by the SRAMs' model, 26.6 pJ
-for each of the 36,864 samples of a sector over its 41,995 ns window, or
-34.64 mW (39.5 pJ) with 2.0 mW for each active SRAM. Cells and clock trees
-take 13.73 mW, 15.6 pJ a sample. Idle standard-cell power is 6.6% of full
-load, within the 15% limit. Two-read recovery takes 80.7% of it, above the
-limit of 65%, for the reason given for the four-read block: the detector
+At full load and TT the block takes 26.11 mW by the SRAMs' model, 26.8 pJ
+for each of the 36,864 samples of a sector over its 37,803 ns window, or
+36.57 mW (37.5 pJ) with 2.0 mW for each active SRAM, and about 38.8 mW
+(39.8 pJ) with the 2.22 mW that an SRAM takes at 1.0 GHz, an estimate. Cells
+and clock trees take 15.69 mW, 16.1 pJ a sample. Idle standard-cell power is
+7.1% of full load, within the 15% limit. Two-read recovery takes 81.1% of it,
+above the limit of 65%, for the reason given for the four-read block: the detector
 works on every sample, whatever the number of reads (Known weaknesses).
 
 The block's own static drop may be at most 3% per rail at full load, with
 2.0 mW for each active SRAM, and the drop of the chip's grid up to the M9
 pins adds to it. With the sign-off workload fed over the M9 pins, ten SRAMs
-active and 42.42 mW in all by sign-off's count, the derivative's drop is
-1.19% (8.3 mV), an estimate that rests on the SRAM's typical-only view.
+active and 45.09 mW in all by sign-off's count, the derivative's drop is
+0.53% on ``VDD`` and 0.63% (4.41 mV) on ``VSS``, an estimate that rests on
+the SRAM's typical-only view, and the figure of record. With 2.22 mW for each
+SRAM it is estimated at 0.56% to 0.59% on ``VDD`` and 0.66% to 0.70% on
+``VSS`` (Release 1.6).
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1148,7 +1230,7 @@ Clocks and constraints
      - Functional mode
      - Shift mode
    * - ``core_clk``
-     - 900 MHz (1.111 ns)
+     - 1.0 GHz (1.000 ns)
      - 100 MHz (10 ns)
    * - ``fabric_clk``
      - 500 MHz (2.0 ns)
@@ -1157,9 +1239,9 @@ Clocks and constraints
 The clocks are asynchronous to each other, the resets are those of the
 four-read block, and the uncertainty, derates, drivers, loads and port
 budgets are those of Clocks and resets and Port budgets above with a core
-period of 1.111 ns. The functional-mode scan port budget, a quarter of the
-period, is 278 ps, and the core reset and the crossings into the core clock
-are bounded by 1,111 ps. The project's constraints read the core period from
+period of 1.000 ns. The functional-mode scan port budget, a quarter of the
+period, is 250 ps, and the core reset and the crossings into the core clock
+are bounded by 1,000 ps. The project's constraints read the core period from
 ``CORE_PERIOD_PS``. The delivered constraints of each mode and corner hold it
 as a number, and the copies of the mode constraints among the views set it on
 their first line.
@@ -1176,19 +1258,19 @@ clock pins driven by a BUFx4_ASAP7_75t_L, that insertion delay is:
      - TT
      - FF
    * - ``core_clk``
-     - 255.7 ps
-     - 190.5 ps
-     - 153.7 ps
+     - 272.8 ps
+     - 203.5 ps
+     - 164.2 ps
    * - ``fabric_clk``
-     - 139.0 ps
-     - 105.2 ps
-     - 86.4 ps
+     - 161.0 ps
+     - 120.6 ps
+     - 97.4 ps
 
 The timing models carry the insertion delay in their arcs and must be timed
 with propagated clocks, as the four-read models (Hand-off views). The views
 check times the SS model against every port budget of the functional
-constraints, from a mean clock arrival of 244.7 ps on ``core_clk`` and
-124.5 ps on ``fabric_clk``, measured from an ideal edge at the clock pin:
+constraints, from a mean clock arrival of 259.9 ps on ``core_clk`` and
+149.3 ps on ``fabric_clk``, measured from an ideal edge at the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -1198,38 +1280,39 @@ constraints, from a mean clock arrival of 244.7 ps on ``core_clk`` and
      - Worst margin in the SS model (ps)
    * - ``s_axis_*`` inputs
      - 500
-     - 106.3
+     - 89.0
    * - ``s_axis_tready``
      - 500
-     - 345.7
+     - 228.0
    * - ``m_axis_tready``
      - 450
-     - 223.4
+     - 195.5
    * - ``m_axis_*`` outputs
      - 450
-     - 415.7
+     - 304.4
    * - ``cfg_*`` inputs
      - 1,100
-     - 563.2
+     - 566.5
    * - ``cfg_*`` outputs
      - 1,100
-     - 656.0
+     - 691.2
    * - ``pt_in``
      - 1,000
-     - 819.2
+     - 767.0
    * - ``pt_out``
      - 1,000
-     - 777.0
+     - 741.4
    * - ``scan_in``, functional mode
-     - 278
-     - 575.5
+     - 250
+     - 506.3
    * - ``scan_out``, functional mode
-     - 278
-     - 496.2
+     - 250
+     - 403.0
 
 Sign-off timed the block with its own parasitics in both modes at SS, TT
-and FF: setup +48.1 ps at SS and hold +6.9 ps at FF in the functional mode,
-and setup +901.1 ps at SS in the shift mode.
+and FF: setup +34.9 ps at SS and hold +9.1 ps at FF in the functional mode,
+and setup +762.4 ps at SS in the shift mode, whose worst path is the
+register port's crossing, bounded by the functional core period.
 
 Ports and registers
 ~~~~~~~~~~~~~~~~~~~
@@ -1312,56 +1395,24 @@ in ``build/r5/handoff/``:
 Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of run R5-3 gave the same sign-off slacks as runs R5-1 and R5-2
-and the same power in all three workloads (Batten-MRC runs, First pass of the
-five-read derivative and Hand-off views of the five-read derivative). The
-release build of the derivative replaces every figure below from its own
-layout. The outline, the pins and the pass-through pin order stay, since the
-sign-off command holds them to their committed copies.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run
-     - Replaced by the release build
-   * - outline, pin places, pass-through pin order
-     - R5-3
-     - no, fixed
-   * - sector, stream and adaptation loop cycles
-     - R5-2, sign-off's testbench
-     - yes
-   * - power table and the energy per sample
-     - R5-3, ``make r5-power_table``
-     - yes, with the committed ``doc/power_table_r5.rst``
-   * - idle and two-read shares
-     - R5-2 and R5-3
-     - yes
-   * - static drop and sign-off's total power
-     - R5-2, the whole sign-off command
-     - yes
-   * - insertion delays, sign-off slacks
-     - R5-3, sign-off's slack, electrical and clocks checks
-     - yes
-   * - mean clock arrival and port margins of the SS model
-     - R5-3, ``make r5-views``
-     - yes
-   * - scan chain lengths, spare cells
-     - R5-3
-     - yes
+Every figure of this section comes from the derivative's layout of release
+1.6, built by ``make r5-signoff`` (run R6-2, Batten-MRC runs, Release 1.6)
+and again by the release build of both blocks. The outline, the pins and the
+pass-through pin order are those of release 1.5, held by the sign-off
+command to their committed copies.
 
 Known weaknesses of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The derivative is not signed off. Two-read recovery takes 80.7% of
+* The derivative is not signed off. Two-read recovery takes 81.1% of
   full-load standard-cell power against a limit of 65%.
-* No release build of the derivative has run. Its views come from a layout
-  of its first pass, and the placement scripts may still change it.
 * The power of the SRAMs and the static drop rest on the SRAM's typical-only
-  view and are estimates.
-* The fifth sample buffer's read nets are about half of the SRAM read wiring,
-  since its capture registers stand away from its pins (Batten-MRC runs,
-  Release 1.5).
+  view and are estimates. The specification's 2.0 mW for each SRAM is its
+  figure at 900 MHz; the 2.22 mW at 1.0 GHz is scaled, not measured.
+* The fourth and fifth sample buffers' read nets take 10,500 of the
+  15,845 um of SRAM read wiring, since their capture registers stand 78 to
+  103 um from their pins (Batten-MRC runs, Release 1.6). Read data keeps
+  about +500 ps of setup, so this costs wire and power, not timing.
 * The copies of the mode constraints among the views set ``CORE_PERIOD_PS``
   in the environment of the session that reads them. The delivered
   constraints of each mode and corner do not.
@@ -1371,17 +1422,13 @@ Known weaknesses of the derivative
 What was run for the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R5-3 built the derivative to GDS with ``make r5-final``, then ran ``make
-r5-views``, whose checks all passed, and ``make r5-power_table`` on the
-routed netlist. The sign-off command's slack, electrical and clocks checks
-passed on the same layout, and ``make r5-handoff`` with those checks' run
-wrote the stand-alone constraints of both modes at SS, TT and FF, reproduced
-its port slacks within 0.002 ps and gathered 17 files in
-``build/r5/handoff``. The sign-off command's rebuilt check then found the
-committed pin order, pin table and power table equal to the built ones, and
-failed on a pin table with one pin moved by 0.048 um. The netlist check of
-the views failed on copies of the mode constraints that leave the core
-period at 1,000 ps, in both modes. Not run: the whole sign-off command and
-``make r5-signoff`` on the derivative, the project's other checks on this
-layout, and any timing, DRC or LVS of the views at the level that places the
+Run R6-2 built the derivative from synthesis to GDS with ``make r5-signoff``,
+wrote and checked its views, built its power table, ran the whole sign-off
+command on its configuration, the project's checks, the scan shift and the
+hand-off, which reproduced the port slacks of the delivered constraints
+within 0.002 ps and gathered 17 files in ``build/r5/handoff``. The sign-off
+command passed every check but the rebuilt power table, which was then
+committed from that run, and the project's checks failed only on the
+two-read share. The release build repeats all of it on a clean checkout.
+Not run: any timing, DRC or LVS of the views at the level that places the
 block.

@@ -3,7 +3,7 @@ Batten-MRC releases
 
 Batten-MRC is one flat block on ASAP7, ``batten_mrc``, with seven 256x64
 SRAMs and about 50,000 cells, and from release 1.5 its five-read derivative
-``batten_mrc_r5`` with ten. A release is a commit from which ``make
+``batten_mrc_r5`` with ten, at 1.0 GHz from release 1.6 on. A release is a commit from which ``make
 signoff`` rebuilds the layouts, the hand-off views and the power tables on a
 clean checkout, and then runs the sign-off command and the project's own
 checks on them. Releases 1.1 and 1.3 are ECOs on the routed layout of the
@@ -23,6 +23,12 @@ stands in ``signoff/pending``.
      - Core clock
      - Change
      - Build from a clean checkout
+   * - 1.6
+     - the release commit
+     - 1.000 ns, both blocks
+     - five-read derivative closed at 1.0 GHz in release 1.5's outline and
+       pins, beside release 1.4's layout
+     - recorded with the release build
    * - 1.5
      - ``1f1e498``
      - 1.000 ns; derivative 1.111 ns
@@ -60,6 +66,153 @@ stands in ``signoff/pending``.
 Every build passed the sign-off command and failed on the project's checks
 alone, as each release expected. Each one is recorded in Batten-MRC runs,
 under the title of its release.
+
+Release 1.6
+-----------
+
+Release 1.6 closes the five-read derivative ``batten_mrc_r5`` at a core
+period of 1.000 ns (1.0 GHz, the 4.0 GS/s sample clock divided by four) in
+the outline, pin table and pass-through pin order of release 1.5, so that it
+drops into the chip's floorplan in its place. The part also serves the
+900 MHz drive, so it replaces the 1.111 ns derivative, and release 1.5 stays
+buildable from its commit. The four-read block keeps release 1.4's
+synthesized netlist and routed DEF (``f8e904f56d6d548bd2035932c8bdbeae``).
+No RTL file and no testbench file changed.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Effect
+   * - Derivative's period
+     - its design description, configuration, constraints and build take a
+       core period of 1.000 ns; the functional-mode scan port budget is
+       250 ps, the core reset and the crossings into the core clock are
+       bounded by 1,000 ps; a period goal of 1.000 ns in
+       ``signoff/batten_mrc_r5.toml``
+     - every bench, gate-level, mutant and activity run of the derivative
+       clocks at 1.000 ns, and the power scripts refuse other windows
+   * - Derivative's synthesis
+     - its own price on SLVT cells (``SYNTH_LEAK_PRICE=0.04``, the four-read
+       block keeps 0.3)
+     - starts at 52.4% of the fixed core by the floorplan check, where the
+       four-read price gave 53.0% (Batten-MRC runs, Release 1.6, Synthesis
+       at 1.000 ns)
+   * - Four-read netlist check
+     - ``make netlist-check`` compares the four-read synthesized netlist
+       with release 1.4's by its MD5, in continuous integration
+     - a change for the derivative that moves the four-read block fails
+       before the release build
+   * - Release targets of the derivative
+     - ``make r5-release_targets``: full-load cell power at most 16.0 mW
+       (release 1.5's 13.73 mW scaled to 1.0 GHz, plus 5%), idle at most 15%,
+       hold buffers at most 1,000 and placed cells at most 66,149 without
+       the spare and tie cells, at 1.000 ns
+     - part of ``make signoff`` for the derivative
+   * - Drifting-phase runs
+     - the derivative's at 0.997 and 1.003 ns beside 1.108 and 1.114 ns
+     - 48 runs in continuous integration
+   * - Layout
+     - none: the first report by class after the clock tree had every class
+       at +28.2 ps or more, and sign-off +34.9 ps
+     - the derivative's layout comes from the settings of release 1.5
+
+Figures
+~~~~~~~
+
+The four-read block's figures are those of release 1.4, from the same
+synthesized netlist and routed DEF, as in release 1.5. The derivative's come
+from run R6-2 (``make r5-signoff`` with the record), whose synthesis and
+layout the release build repeats (Batten-MRC runs, Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Derivative, 1.000 ns
+     - Source
+   * - Core period
+     - at most 1.000 ns
+     - 1.000 ns
+     - sign-off goal
+   * - Setup at SS, functional mode
+     - at least +15 ps in every class
+     - +34.9 ps, defect scanner 0's ``oldest`` into its ``base_part``
+     - sign-off goal
+   * - Hold at FF, both modes
+     - at least +3 ps
+     - +9.1 ps, a survivor shift of the detector
+     - sign-off goals
+   * - Scan shift mode, setup at SS
+     - met
+     - +762.4 ps
+     - sign-off
+   * - Sector, stream, adaptation loop
+     - at most 37,888 and 36,900 cycles; 20 cycles
+     - 37,802, 36,856 and 15
+     - testbench at 1.000 ns
+   * - Placed cells with spare and tie cells
+     - at most 66,689
+     - 63,229 (56,826 synthesized)
+     - sign-off goal
+   * - Starting utilization
+     - at most 52.5%
+     - 52.4%
+     - floorplan check
+   * - Hold buffers
+     - at most 1,000
+     - 669
+     - ``make r5-release_targets``
+   * - Cells and clock trees, full load, TT, 1.0 GHz
+     - at most 16.0 mW
+     - 15.69 mW, 16.1 pJ a sample
+     - ``make r5-release_targets``
+   * - Idle and two-read standard-cell power
+     - at most 15%; at most 65%
+     - 7.1%; 81.1%, open
+     - ``make r5-release_targets``, ``make r5-power_ratios``
+   * - Vt mix
+     - SLVT at most 25% of cells
+     - SLVT 16.4% (13.0% of area), leakage at TT 0.153 mW (release 1.5:
+       3.4%, 0.085 mW)
+     - ``make r5-vt_share``, power table
+   * - Gated flip-flops
+     - at least 90%
+     - 99.7% of 9,252
+     - ``make r5-gated_share``
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.53% VDD, 0.63% VSS; with 2.22 mW an SRAM about 0.59% and 0.70%
+     - sign-off ir; the scaled figure an estimate
+   * - Outline, pin table, pass-through pin order
+     - those of release 1.5
+     - compared, equal
+     - sign-off rebuilt
+   * - Four-read synthesized netlist
+     - release 1.4's
+     - MD5 757aefdc, equal
+     - ``make netlist-check``
+
+Known weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two-read row stays open in both blocks.
+- The fourth and fifth sample buffers' read nets take 10,500 of 15,845 um of
+  SRAM read wiring, and global routing ends with 63 overflowing edges on M6
+  over the SRAMs, which detailed routing clears. The capture registers stay
+  placed freely (design review, R16-3).
+- Hold needs 669 buffers, against 231 at 1.111 ns.
+- The starting utilization is 52.4% against 52.5%: 4.7 um² of cells remain
+  before the floorplan check fails.
+- The 2.22 mW of an SRAM at 1.0 GHz, and the drop scaled with it, are
+  estimates; sign-off counts the specification's 2.0 mW.
+- Mutants 16, 90, 95 and 112 of the derivative's draw and 24 and 27 of the
+  four-read one survive.
 
 Release 1.5
 -----------
@@ -1288,7 +1441,9 @@ signoff-block`` builds the four-read block alone. ``SIGNOFF_RUN_ARGS=--record`` 
 command write its record, ``runs/signoff.csv``. ``make r5-signoff`` does the
 same for the five-read derivative on ``signoff/batten_mrc_r5.toml``, in
 ``build/r5``, with its hand-off in ``build/r5/handoff`` and its project checks
-without the release targets of release 1.4.
+with the derivative's release targets of release 1.6. ``make netlist-check``
+compares the four-read block's synthesized netlist with release 1.4's, in
+continuous integration.
 
 ``make views``, ``make power_table`` and ``make power_breakdown`` build parts
 of the hand-off and the records alone from a routed layout. ``make
@@ -1297,5 +1452,6 @@ database by class. The scripted ECO stage on the routed layout, ``make
 build/flow/results/asap7/batten_mrc/eco/6_final.gds``, repairs slew, setup
 and hold on the parasitics that sign-off extracted (``ECO_SPEF``, by default
 those of ``make signoff-timing``) and places and routes only the new and
-resized cells. Release 1.4 closed without it. ``make picture`` draws the
-README's picture of the routed layout, at present that of release 1.4.
+resized cells. Releases 1.4 to 1.6 closed without it. ``make picture`` draws the
+README's picture of the routed layout, at present that of release 1.4, and
+``make r5-picture`` the derivative's, at present that of release 1.6.

@@ -1245,7 +1245,9 @@ Five-read derivative
 firmware re-reads a failed sector up to five times. Its top module of that
 name instantiates ``batten_mrc`` with ``N_READS`` = 5 as ``u_core`` and has
 the same ports, so that its views carry a cell name of their own. Its core
-clock is 900 MHz (1.111 ns). Every rule of this document holds for it with
+clock is 1.0 GHz (1.000 ns) from release 1.6 on, as the four-read block's,
+and the part also serves a 900 MHz drive, the clock of release 1.5. Every
+rule of this document holds for it with
 ``N_READS`` = 5, and throughput stays one combined sample per cycle. The
 items that change are these:
 

@@ -6,7 +6,7 @@ re-reads of a failed sector, weighting each sample by its defect flags and its
 agreement with the other reads, and detects the sum with a whitening filter and
 a 16-state Viterbi detector. It is one flat ASAP7 block, `batten_mrc`, with
 seven 256x64 SRAMs and about 50,000 cells at 1.0 GHz, and a five-read
-derivative, `batten_mrc_r5`, with ten SRAMs at 900 MHz.
+derivative, `batten_mrc_r5`, with ten SRAMs, also at 1.0 GHz from release 1.6.
 
 ![Routed layout of the four-read block](doc/images/batten_mrc.png)
 
@@ -15,48 +15,50 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The figures are those of release 1.5, commit `1f1e498`, from
-`make signoff` on a clean checkout (run `release15`, Batten-MRC runs,
-Release 1.5), which gave
-`SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF PASS batten_mrc_r5: 30
-passed`; every project check passed but the two power ratios. The four-read block keeps release 1.4's routed DEF.
-SRAM power and IR drop rest on a typical-only model and are estimates.
+is open in both. The four-read figures are release 1.4's, whose synthesized
+netlist and routed DEF it keeps. The derivative's are from `make r5-signoff`
+on the content of commit `8afe5d4` (run R6-2, Batten-MRC runs, Release 1.6):
+28 sign-off checks passed and the power table of 1.111 ns failed the rebuilt
+check, since committed from that run; every project check passed but the
+two-read share. SRAM power and IR drop rest on a typical-only model.
 
-| Target | Goal | Four-read, 1.000 ns | Five-read, 1.111 ns | Source |
+| Target | Goal | Four-read, 1.000 ns | Five-read, 1.000 ns | Source |
 |---|---|---|---|---|
-| Setup at SS, functional | at least +15 ps | +32.1 ps | +48.1 ps | sign-off goal |
-| Hold at FF, both modes | at least +3 ps | +6.6 ps | +6.9 ps | sign-off goals |
-| Scan shift at 100 MHz, setup at SS | met | +818.7 ps | +901.1 ps | sign-off |
-| Fabric clock and port budgets | met | met | met | sign-off |
-| Sector, stream, adaptation loop | at most 37,888, 36,900, 20 cycles | 37,658, 36,856, 15 | 37,799, 36,856, 15 | testbench |
+| Setup at SS, functional | at least +15 ps | +32.1 ps | +34.9 ps | sign-off goal |
+| Hold at FF, both modes | at least +3 ps | +6.6 ps | +9.1 ps | sign-off goals |
+| Scan shift, setup at SS | met | +818.7 ps | +762.4 ps | sign-off |
+| Sector, stream, adaptation loop | at most 37,888, 36,900, 20 cycles | 37,658, 36,856, 15 | 37,802, 36,856, 15 | testbench |
 | Die | fixed; five-read at most 33,020 um² | 26,886 um² | 33,002 um² | sign-off |
-| Cells, synthesized and placed | about 50,000 at four reads | 49,930; 55,051 | 56,063; 60,675 | sign-off |
-| Placed cells with spare and tie cells | at most 58,640; 66,689 | 55,051 | 60,675 | sign-off goal |
-| Starting utilization | at most 52.5% | 51.9% | 52.3% | floorplan check |
-| Hold buffers | at most 1,000 | 462 | 231 | final netlist |
-| Cells and clock trees, full load, TT | at most 14.2 mW at four reads | 13.97 mW | 13.73 mW | power table |
-| Idle standard-cell power | at most 15% of full load | 6.4% | 6.6% | `make power_ratios` |
-| Two-read standard-cell power | at most 65% of full load | 87.7%, open | 80.7%, open | `make power_ratios` |
-| Vt mix of the cells | SLVT at most 25% | LVT 89.8%, SLVT 10.2% | LVT 96.6%, SLVT 3.4% | `make vt_share` |
+| Cells, synthesized and placed | about 50,000 at four reads | 49,930; 55,051 | 56,826; 63,229 | sign-off |
+| Placed cells with spare and tie cells | at most 58,640; 66,689 | 55,051 | 63,229 | sign-off goal |
+| Starting utilization | at most 52.5% | 51.9% | 52.4% | floorplan check |
+| Hold buffers | at most 1,000 | 462 | 669 | release targets |
+| Cells and clock trees, full load, TT | at most 14.2 mW; 16.0 mW | 13.97 mW | 15.69 mW | release targets |
+| Idle standard-cell power | at most 15% of full load | 6.4% | 7.1% | release targets |
+| Two-read standard-cell power | at most 65% of full load | 87.7%, open | 81.1%, open | `make power_ratios` |
+| SLVT share of the cells | at most 25% | 10.2% | 16.4% | `make vt_share` |
 | Gated flip-flops | at least 90% | 99.6% of 7,926 | 99.7% of 9,252 | `make gated_share` |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.95%, 0.84% | 1.19%, 0.94% | sign-off |
-| Outline, pin table, pass-through pin order | committed | compared, equal | compared, equal | sign-off |
-| Routing, DRC, LVS, equivalence | signals to M7, clean | M2 to M7, passed | M2 to M7, passed | sign-off |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.95%, 0.84% | 0.53%, 0.63% | sign-off |
+| Outline, pin table, pass-through pin order | committed | equal | equal to release 1.5's | sign-off |
+| Routing, DRC, LVS, equivalence | signals to M7, clean | passed | passed | sign-off |
 | Line and branch coverage | at least 90% | 100%, 99.8% | 100%, 99.8% | sign-off |
 | Mutants, all and control | at least 85%, 70% | 28/30, 20/20 | 29/30, 17/20 | sign-off |
-| Scan chains, four-state reset | every chain shifts, no unknown output | 9 chains, passed | 9 chains, passed | `make scan_shift`, `make reset_xcheck` |
+| Scan chains, four-state reset | every chain shifts, no unknown output | passed | passed | `make scan_shift`, `make reset_xcheck` |
 
 ## Open rows and known weaknesses
 
-Each is detailed in Batten-MRC releases, Release 1.5 and Release 1.4.
+Each is detailed in Batten-MRC releases, Release 1.6 and Release 1.5.
 
 - `power_ratios` and `batten_mrc_r5.power_ratios`, open in `signoff/pending`:
   the detector and combiner work on every sample whatever the number of
   reads. `make signoff` fails on them alone.
-- Hold at FF is 3.6 ps (four reads) and 3.9 ps (five) over the goal.
-- The derivative's fifth sample buffer has 4,543 of its 8,666 um of SRAM read
-  wiring; regions holding its capture registers raised routing overflow.
-- The placer's logs give no reason for buffers taking three quarters of repair power.
+- The derivative's fourth and fifth sample buffers have 10,500 of its
+  15,845 um of SRAM read wiring, and its global routing ends with 63 M6
+  overflow edges over the SRAMs, which detailed routing clears.
+- The derivative starts 4.7 um² under the utilization bound, and its SLVT
+  price (`SYNTH_LEAK_PRICE=0.04`) raised its hold buffers from 231 to 669.
+- SRAM power at 1.0 GHz (about 2.22 mW) and the drop scaled with it are
+  estimates; sign-off counts 2.0 mW.
 - Mutants 24 and 27 of the four-read draw and 16, 90, 95 and 112 of the
   derivative's survive (Batten-MRC runs, Surviving mutants).
 - The four-state reset check is X-optimistic on the RTL.
@@ -66,12 +68,17 @@ Each is detailed in Batten-MRC releases, Release 1.5 and Release 1.4.
 - A clear branch of the quality unit and the cycle of a count update are not
   visible at the ports.
 - 480 spare cells and 60 tie cells stand unused in each block.
-- Sign-off's DRC runs on 59 of 294 windows (four reads) and 69 of 345 (five).
+- Sign-off's DRC runs on a sample of windows.
+- The testbench, locked for release 1.6, leaves 3 to 8 of the 40 ABORTs of
+  its sweep unresolved at the drifting periods, where the marker beats do not
+  tell whether the ABORT met a registered beat; a later bench should settle
+  each one.
 
 ## Building a release
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
+| 1.6 | this commit | `make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
 | 1.4 | `63156bf` | `git checkout 63156bf && make signoff` |
 | 1.3 | `bcf6622` | `git checkout bcf6622 && make signoff` (builds release 1.2, then its ECO) |
@@ -80,8 +87,8 @@ Each is detailed in Batten-MRC releases, Release 1.5 and Release 1.4.
 | 1.0 | `81296e8` | `git checkout 81296e8 && make signoff` |
 
 Each release commit holds its own RTL, flow, constraints and sign-off
-configuration; the lock holds the limits of both blocks and the four-read test
-cases (Batten-MRC releases, Rebuilding a release).
+configuration; the lock holds the limits of both blocks, the testbench and
+the test cases (Batten-MRC releases, Rebuilding a release).
 
 ## Use
 
@@ -93,7 +100,9 @@ For both blocks side by side, it runs the model's self-tests and the case
 check, the sign-off command's lock, design, bench, coverage and mutant checks,
 every bench run at drifting phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
-check, and the early sign-off. It took 4 minutes 22 seconds on 15 cores at release 1.5.
+check, the early sign-off and the comparison of the four-read synthesized
+netlist with release 1.4's. It took 4 minutes 22 seconds on 15 cores at
+release 1.5.
 
 `make signoff` builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
