@@ -24,11 +24,12 @@ stands in ``signoff/pending``.
      - Change
      - Build from a clean checkout
    * - 1.6
-     - the release commit
+     - ``06d79c4``
      - 1.000 ns, both blocks
      - five-read derivative closed at 1.0 GHz in release 1.5's outline and
        pins, beside release 1.4's layout
-     - recorded with the release build
+     - 156 minutes 16 seconds, SIGNOFF PASS with 31 checks (four reads) and
+       30 (derivative)
    * - 1.5
      - ``1f1e498``
      - 1.000 ns; derivative 1.111 ns
@@ -70,7 +71,7 @@ under the title of its release.
 Release 1.6
 -----------
 
-Release 1.6 closes the five-read derivative ``batten_mrc_r5`` at a core
+Release 1.6 is commit ``06d79c4``. It closes the five-read derivative ``batten_mrc_r5`` at a core
 period of 1.000 ns (1.0 GHz, the 4.0 GS/s sample clock divided by four) in
 the outline, pin table and pass-through pin order of release 1.5, so that it
 drops into the chip's floorplan in its place. The part also serves the
@@ -124,10 +125,12 @@ Changes
 Figures
 ~~~~~~~
 
-The four-read block's figures are those of release 1.4, from the same
-synthesized netlist and routed DEF, as in release 1.5. The derivative's come
-from run R6-2 (``make r5-signoff`` with the record), whose synthesis and
-layout the release build repeats (Batten-MRC runs, Release 1.6).
+The figures come from ``make signoff`` on a clean checkout of the release
+commit with an empty ``build/`` (run ``release16``, Batten-MRC runs, Release
+1.6), which gave ``SIGNOFF PASS`` on both configurations (31 and 30 checks)
+and failed on the two power ratios alone. The four-read block's figures are
+those of release 1.4, from the same synthesized netlist and routed DEF. The
+derivative's equal those of run R6-2, from the same routed DEF.
 
 .. list-table::
    :header-rows: 1

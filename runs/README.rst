@@ -509,6 +509,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 63 edges
      - 0 markers outside the stock classes
      - 9,204.4 um² of standard cells, 63,229 placed cells (57.7%)
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       06d79c4, release 1.6
+     - ``release16``
+     - both blocks to GDS and views in 156 minutes 16 seconds; SIGNOFF PASS
+       with 31 checks (four reads, release 1.4's DEF) and 30 (derivative);
+       every project check but the two power ratios passed
+     - +32.1 ps and +34.9 ps
+     - 0
+     - +6.6 ps and +9.1 ps, 462 and 669 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - as release 1.4 and run R6-2
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

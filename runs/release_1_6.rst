@@ -414,3 +414,47 @@ The project's checks on the routed netlist (``build/r5/checks/final``):
 81.1%, the open row ``batten_mrc_r5.power_ratios``. The hand-off gathered
 17 files and reproduced the port slacks of the delivered constraints within
 0.002 ps.
+
+Release build, run release16
+----------------------------
+
+``make signoff`` on a clean checkout of the release commit 06d79c4, with an
+empty ``build/`` (a link to a new folder under ``/var/cache``), built both
+blocks one after the other in 156 minutes 16 seconds on 15 cores, the first
+8 of them beside the CI run below. It ended ``signoff: failed: batten_mrc,
+batten_mrc_r5``, each block on its project checks alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS batten_mrc: 31 passed; not applicable: frozen, antenna, levels
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   SIGNOFF PASS batten_mrc_r5: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 81.1% of full load, above 65%
+
+* Four-read block: synthesized netlist MD5 757aefdc (release 1.4's) and
+  routed DEF MD5 f8e904f56d6d548bd2035932c8bdbeae (release 1.4's); setup
+  +32.1 ps at SS, hold +6.6 ps at FF, 55,051 placed cells, 462 hold
+  buffers, 13.97 mW of cells and trees at full load, idle 6.4%, SLVT 10.2%,
+  99.6% gated; release targets, gated share, Vt mix, reset check, scan shift
+  and hand-off (17 files) passed.
+* Derivative: routed DEF MD5 9283f479034dab837dc8d2aa76c90572, that of runs
+  R6-1 and R6-2; every sign-off figure and project figure equal to run
+  R6-2's: setup +34.9 ps at SS, hold +9.1 ps at FF in both modes, shift
+  setup +762.4 ps, 63,229 placed cells, 669 hold buffers, 15.69 mW of cells
+  and trees at full load (idle 7.1%, two-read 81.1%), SLVT 16.4%, 99.7% of
+  9,252 flip-flops gated, drop 0.53% on VDD and 0.63% on VSS, 45.09 mW by
+  sign-off's count; the record, the nine goals and the rebuilt pin table,
+  pin order and power table passed; release targets, gated share, Vt mix,
+  reset check, scan shift and hand-off (17 files) passed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of the release commit 06d79c4, with ``HOME``
+unset, passed in 8 minutes 27 seconds on 15 cores, beside the start of the
+release build. Both blocks' parts ran side by side: the model's tests and
+the case check, each block's lock, design, bench, coverage and mutant items,
+the drifting-phase runs (24 of the four-read block, 48 of the derivative),
+the flow through global placement with its checks, equivalence, the
+floorplan check (51.9% and 52.4%) and the early sign-off, and
+``netlist-check``, which found the four-read netlist equal to release 1.4's.

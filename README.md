@@ -15,12 +15,12 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The four-read figures are release 1.4's, whose synthesized
-netlist and routed DEF it keeps. The derivative's are from `make r5-signoff`
-on the content of commit `8afe5d4` (run R6-2, Batten-MRC runs, Release 1.6):
-28 sign-off checks passed and the power table of 1.111 ns failed the rebuilt
-check, since committed from that run; every project check passed but the
-two-read share. SRAM power and IR drop rest on a typical-only model.
+is open in both. The figures are those of release 1.6, commit `06d79c4`,
+from `make signoff` on a clean checkout (run `release16`, Batten-MRC runs,
+Release 1.6), which gave `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF
+PASS batten_mrc_r5: 30 passed`; every project check passed but the two power
+ratios. The four-read block keeps release 1.4's netlist and routed DEF. SRAM
+power and IR drop rest on a typical-only model.
 
 | Target | Goal | Four-read, 1.000 ns | Five-read, 1.000 ns | Source |
 |---|---|---|---|---|
@@ -78,7 +78,7 @@ Each is detailed in Batten-MRC releases, Release 1.6 and Release 1.5.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.6 | this commit | `make signoff` (both blocks) |
+| 1.6 | `06d79c4` | `git checkout 06d79c4 && make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
 | 1.4 | `63156bf` | `git checkout 63156bf && make signoff` |
 | 1.3 | `bcf6622` | `git checkout bcf6622 && make signoff` (builds release 1.2, then its ECO) |
@@ -101,10 +101,10 @@ check, the sign-off command's lock, design, bench, coverage and mutant checks,
 every bench run at drifting phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
 check, the early sign-off and the comparison of the four-read synthesized
-netlist with release 1.4's. It took 4 minutes 22 seconds on 15 cores at
-release 1.5.
+netlist with release 1.4's. It took 8 minutes 27 seconds on 15 cores at
+release 1.6.
 
-`make signoff` builds both blocks to GDS and their hand-off views (in
+`make signoff` (156 minutes at release 1.6) builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
 each configuration and the project's checks, and fails while any of them
 fails. `make signoff-block` and `make r5-signoff` build one block, and any
