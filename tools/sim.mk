@@ -47,6 +47,21 @@ $(RESET_XCHECK_DIR)/netlist.log: tests/reset_xcheck_tb.v $(CHECKS_NETLIST) $(CEL
 	tools/reset_xcheck.sh netlist $@.run $(BENCH_DEFINES) tests/reset_xcheck_tb.v tb/models/fakeram_256x64.v $(CELL_MODELS) $(CHECKS_NETLIST)
 	mv $@.run $@
 
+# the register port's crossing wires at every delay that the functional constraints allow
+CROSSING_DIR := $(CHECKS_DIR)/crossing
+CROSSING_RTL := rtl/mrc_register_port_front.v rtl/mrc_register_port_core.v rtl/mrc_sync.v rtl/mrc_reset_sync.v \
+    rtl/mrc_clock_gate.v
+
+$(CROSSING_DIR)/bounds.txt: tests/crossing_bounds.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS)) tclsh tests/crossing_bounds.tcl constraints/func.sdc > $@.run
+	mv $@.run $@
+
+$(CROSSING_DIR)/rtl.log: $(CROSSING_DIR)/bounds.txt tests/crossing_delay_tb.v $(CROSSING_RTL) \
+        tb/models/ICGx1_ASAP7_75t_L.v tools/crossing_sim.sh
+	tools/crossing_sim.sh $@.run $< tests/crossing_delay_tb.v tb/models/ICGx1_ASAP7_75t_L.v $(CROSSING_RTL)
+	mv $@.run $@
+
 # every run of the testbench on the RTL at core periods that do not divide the fabric period,
 # two simulations at a time
 DRIFT_PERIODS ?= 0.997 1.003
