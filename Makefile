@@ -166,6 +166,12 @@ signoff-timing: $(LAYOUT_RESULTS)/6_final.gds
 # every bench run also at core periods of 0.997 and 1.003 ns (1.108 and 1.114 ns for the
 # derivative), which do not divide the fabric period, so the register port and reset crossings
 # meet the fabric clock at drifting phases
+# the register port's front end and core with a transport delay on each crossing wire, at delays
+# up to the bounds of the functional constraints, through two core resets close together with a
+# write pending: each write must be executed once (tests/crossing_delay_tb.v)
+.PHONY: crossing-test
+crossing-test: $(CROSSING_DIR)/rtl.log
+
 .PHONY: bench-drift
 bench-drift: bench-drift-runs
 	$(PYTHON) scripts/bench_runs.py judge $(DESIGN_JSON) $(DRIFT_DIR) $(DRIFT_PERIODS)
@@ -174,7 +180,8 @@ bench-drift: bench-drift-runs
 # Both blocks' parts run side by side, each in its own folders, and a failed part stops none of
 # the others. make fails at the end if any part failed.
 CI_JOBS ?= 8
-CI_PARTS := model-test cases-check bench bench-drift ci-layout r5-bench r5-bench-drift r5-ci-layout
+CI_PARTS := model-test cases-check crossing-test bench bench-drift ci-layout r5-crossing-test r5-bench r5-bench-drift \
+    r5-ci-layout
 ci:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 

@@ -82,6 +82,20 @@ A missing input, tool or report section fails each of them too.
        the window, a log without the window's figures
      - each stops with its message; on the real design it fails on the
        two-read ratio
+   * - register port crossing test (``make crossing-test``)
+     - the register port RTL at the bounds of the functional constraints
+       before their come-up guard bounds (commit 555f3ab): 2,000 ps into the
+       fabric clock and 1,000 ps into the core clock
+     - ``CROSSING FAIL: 1833 of 21600 trials in 216 delay sets executed the
+       write other than once after the second reset``, exit 1; the first
+       miss has 1,000 ps on ``up`` and 500 ps on ``request`` and ``confirm``
+       and executes the write twice
+   * - bounds of the crossing test (``tests/crossing_bounds.tcl``)
+     - the functional constraints without the ``fabric_clk`` to ``core_clk``
+       bound; a bounds file holding a word that is no plusarg
+     - ``no set_max_delay ... bounds the request wire (fabric_clk to
+       core_clk)``, exit 1; the simulator stops on the word, and the run
+       fails with ``crossing: the simulator stopped the run with exit 1``
    * - four-state reset check (``make reset_xcheck``)
      - an RTL copy whose reset synchronizer output is tied to 0
      - ``s_axis_tready is x at 7.500 ns``
