@@ -26,6 +26,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
 set_keep_hierarchy -all -across
+# The functional constraints leave their layout-only bounds out where ::sdc_for_synthesis is set.
+set ::sdc_for_synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
