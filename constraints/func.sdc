@@ -87,6 +87,36 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
+# come-up guard of the register port
+# After a core reset the register port's core takes confirm 1 and request 0 from the front end, on
+# two samples in a row, as proof that the front end saw it down. A confirmation left from before
+# the reset must therefore have fallen, or the request have risen, by the second sample. With the
+# reset seen on four core edges, the two samples come four and five core periods after the edge at
+# which up fell. The front end may take up's last high level at a fabric edge just before the fall
+# arrives, and then drops confirm and raises request two fabric periods later. So the guard holds if
+#     d(up) + d(confirm or request) < 5 core periods - 2 fabric periods,
+# which is 1,000 ps at 1.0 GHz and 500 MHz. 200 ps of it are kept for both clocks' uncertainty and
+# the skew between the flops of each domain (the capturing flop's setup is checked on top), and each
+# of the two crossings gets half the rest: 400 ps. The names match the register port in both tops.
+# The bounds hold wires, which only the layout has. Synthesis, which reads these constraints with
+# ::sdc_for_synthesis set, skips them: read there, they changed the four-read netlist (50,003 cells
+# for 49,937) for paths whose layout already meets them by far.
+set guard_bound [expr {(5 * $core_period - 2 * 2000 - 200) / 2}]
+if {![info exists ::sdc_for_synthesis] || !$::sdc_for_synthesis} {
+    # up into the front end's synchronizer
+    set_max_delay $guard_bound -ignore_clock_latency \
+        -from [get_cells {*u_register_port/u_core/up$_SDFF_PP0_}] \
+        -to [get_pins {*u_register_port/u_front/u_up_sync/stage1$_SDFF_PP0_/D}]
+    # confirm into the core's synchronizer
+    set_max_delay $guard_bound -ignore_clock_latency \
+        -from [get_cells {*u_register_port/u_front/confirm$_SDFF_PP0_}] \
+        -to [get_pins {*u_register_port/u_core/u_confirm_sync/stage1$_SDFF_PP0_/D}]
+    # request into the core's synchronizer
+    set_max_delay $guard_bound -ignore_clock_latency \
+        -from [get_cells {*u_register_port/u_front/request$_SDFF_PP0_}] \
+        -to [get_pins {*u_register_port/u_core/u_request_sync/stage1$_SDFF_PP0_/D}]
+}
+
 # scan chains
 # The chains shift only in the shift mode, but their ends are timed here too, at a quarter of
 # the core period (250 ps of 1,000 ps, 278 ps of 1,111 ps), so that every endpoint stays

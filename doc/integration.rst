@@ -317,7 +317,9 @@ Clocks and resets
    * - ``fabric_clk``
      - 500 MHz (2.0 ns)
      - 100 MHz (10 ns)
-     - asynchronous to ``core_clk``
+     - asynchronous to ``core_clk``; no slower, since the register port's
+       come-up after a core reset counts on two fabric periods of 2.0 ns
+       (Batten-MRC specification, Crossings)
    * - ``core_rst_n``
      - active low
      - active low

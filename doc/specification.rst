@@ -643,10 +643,27 @@ like every other status register.
   side captures them.
 * The core raises its acknowledge level with the read data in a register
   without reset, stable until the acknowledge falls.
-* The core's ``up`` level is 0 during its reset and rises only after the front
-  end has confirmed, through a synchronizer, that it saw the core down and its
-  request level is low. Until then the core ignores requests. A request can
-  therefore not be executed twice across a short core reset.
+* The core's ``up`` level is 0 during its reset and rises only after the core
+  has seen, on two samples in a row, the front end's confirmation that it saw
+  the core down with its request level low (``confirm`` 1, ``request`` 0).
+  Until then the core ignores requests. So that a request is not executed
+  twice across a short core reset, a confirmation left from before the reset
+  must have fallen by the second sample. The guard needs three things:
+
+  - the core reset seen on at least four ``core_clk`` edges, so that the two
+    samples come four and five core periods after ``up`` fell;
+  - ``fabric_clk`` at 500 MHz: the front end drops ``confirm`` and raises
+    ``request`` two fabric periods after it last takes ``up`` high;
+  - the delay of ``up`` into the front end's synchronizer, added to that of
+    ``confirm`` or ``request`` into the core's, under five core periods less
+    two fabric periods: 1,000 ps at 1.0 GHz.
+
+  The functional constraints bound each of these three crossings to 400 ps,
+  half of that margin after 200 ps for clock uncertainty and skew, and
+  sign-off times them. The crossing test (``make crossing-test``) runs the
+  register port with transport delays on every crossing wire at the bounds
+  of the constraints and counts the executions of a write across two core
+  resets close together.
 
 The outcomes at the port are listed in :doc:`interface`.
 

@@ -48,9 +48,13 @@ module mrc_register_port_core (
   );
 
   // coming up after reset
-  // The confirmation must be seen on two samples in a row. One left over from before this reset
-  // falls at most two fabric cycles (4 ns) after up fell, while the first sample after a reset of
-  // four core cycles comes 4.4 ns after, so the second sample leaves more than a core cycle spare.
+  // The confirmation must be seen on two samples in a row. After a reset seen on four core edges,
+  // the two samples are taken four and five core periods after the edge at which up fell. A
+  // confirmation left over from before this reset falls, and the request rises, two fabric periods
+  // after the front end last took up high, and reach the core after the delay of up into the front
+  // end and their own into the core. The guard therefore needs
+  //   d(up) + d(confirm or request) < 5 core periods - 2 fabric periods,
+  // 1,000 ps at 1.0 GHz and 500 MHz, and the functional constraints bound each of the two to 400 ps.
   wire quiet = confirm_seen & ~request_seen;
 
   // access on a rising request level
