@@ -317,9 +317,9 @@ Clocks and resets
    * - ``fabric_clk``
      - 500 MHz (2.0 ns)
      - 100 MHz (10 ns)
-     - asynchronous to ``core_clk``; no slower, since the register port's
-       come-up after a core reset counts on two fabric periods of 2.0 ns
-       (Batten-MRC specification, Crossings)
+     - asynchronous to ``core_clk``; no slower while a register access is
+       pending, since the register port's come-up after a core reset counts
+       on two fabric periods of 2.0 ns (Batten-MRC specification, Crossings)
    * - ``core_rst_n``
      - active low
      - active low
@@ -329,9 +329,11 @@ Clocks and resets
      - active low
      - at least four ``fabric_clk`` cycles, with ``fabric_clk`` running
 
-The two clocks need no phase or frequency relation. Inside the block they
-meet only at the register port's handshake and at the core's reset state,
-both through two-flop synchronizers.
+The two clocks need no phase relation, and ``core_clk`` must be at least as
+fast as ``fabric_clk``. ``fabric_clk`` may stop while the register port is
+idle (``cfg_req`` and ``cfg_ack`` 0). Inside the block they meet only at the
+register port's handshake and at the core's reset state, both through
+two-flop synchronizers.
 
 Each reset pin may be asserted and released at any time relative to its
 clock, because it passes a two-flop synchronizer in its own domain. Every
@@ -1346,9 +1348,10 @@ What software and the buffer manager see differently is the read count:
    * - ``s_axis_tuser`` values that set ERR_READ whatever READ_EN holds
      - 4 to 7
      - 5 to 7
-   * - input beats of a window, cycles to load it
-     - 512, at most 585
-     - 640, at most 731
+   * - input beats of a window; cycles from its first beat to its last, both
+       counted, at full input rate
+     - 512; at most 585
+     - 640; at most 732
 
 A beat for read 4, like one for any read, sets ERR_READ and is dropped while
 its READ_EN bit is 0. Every other register, field and reset value is that of

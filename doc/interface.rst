@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.000 ns
+     - core clock, 1.000 ns; at least as fast as ``fabric_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -195,7 +195,7 @@ at a rising edge of ``core_clk``. Beat *b* of read *r*'s window holds samples
    * - Case
      - Outcome
    * - ``tuser`` of N_READS or more, or of a read disabled in CONFIG
-     - accepted and dropped, ERR_READ set
+     - accepted and dropped, ERR_READ set and no other error bit
    * - beat for a read that already has 128 beats in the loading window
      - accepted and dropped, ERR_OVERRUN set, and ERR_LAST as well if the
        beat carries ``tlast``
@@ -206,13 +206,17 @@ at a rising edge of ``core_clk``. Beat *b* of read *r*'s window holds samples
        reset)
      - ``s_axis_tready`` is 0
    * - after ABORT, until the next START
-     - ``s_axis_tready`` is 1 and every beat is dropped, so that the buffer
-       manager can stop without a stale beat entering the next sector
+     - ``s_axis_tready`` is 1 and every beat is dropped without setting an
+       error bit, so that the buffer manager can stop without a stale beat
+       entering the next sector
 
 ``s_axis_tready`` is 0 in the cycle before each slot 0 of the SRAM frame,
-during a pass, while no half is free for loading, for two cycles after START,
-in the cycle after the beat that completes a window, and during a core reset.
-While discarding it is 1 in every cycle.
+during a pass, while no half is free for loading, in the cycle after the beat
+that completes a window, during a core reset, and for two cycles after a START
+from idle; after a START taken while discarding it stays 1 for one more cycle,
+in which a beat is still dropped, and is then 0 for one cycle. It is 1 in
+every other cycle while a window is loading. While discarding it is 1 in every
+cycle.
 
 Decision output
 ---------------
@@ -224,9 +228,9 @@ beat is 1 for a bit of value +1. A sector gives exactly WINDOWS x 128 beats,
 and the last one carries ``m_axis_tlast``.
 
 On ABORT, the beat on offer is kept until accepted and the rest of the output
-buffer is discarded. If the sector had sent at least one beat and not its
-last, one closing beat follows with decisions 0, every erasure flag 1,
-reliabilities 0 and ``m_axis_tlast`` 1.
+buffer is discarded. If the sector has sent at least one beat, the beat on
+offer at the ABORT included, and not its last, one closing beat follows with
+decisions 0, every erasure flag 1, reliabilities 0 and ``m_axis_tlast`` 1.
 
 Register port
 -------------
@@ -335,9 +339,10 @@ errors). Reserved bits read 0.
      - SCALE_r
      - RO
      - 0
-     - bits 9:0 accumulator of read r (r below N_READS)
+     - bits 9:0 accumulator of read r (r below N_READS); after ABORT,
+       max(1, SCALE_INIT) x 64
 
-DEPTH_SEL selects a survivor depth of 16, 20, 24 or 32.
+DEPTH_SEL 0, 1, 2 and 3 select a survivor depth of 16, 20, 24 and 32.
 
 STATUS bits 8, 9 and 16 to 21 are sticky. Each is set by its own event and
 stays set until a STATUS write with a 1 in that bit, or a core reset, clears
@@ -397,22 +402,24 @@ Commands
      - State
      - Outcome
    * - START
-     - idle or discarding
+     - BUSY 0 (idle or discarding)
      - a sector starts with the configuration as it stands; BUSY is 1, the
        input accepts window 0
    * - START
-     - BUSY
+     - BUSY 1, also while the closing beat waits
      - ignored, ERR_START set
    * - START
      - any, with WINDOWS = 0 or no read enabled
      - ignored, ERR_START set
    * - ABORT
-     - BUSY
+     - BUSY 1 and DISCARD 0
      - the sector stops, the pipeline and SRAM state are cleared, the output
        closes as described above, DISCARD is 1, ABORTED is set and BUSY falls
-       when the closing beat, if any, is accepted
+       when the closing beat, if any, is accepted; with no beat on offer and
+       none to close, at the second ``core_clk`` edge after the core executes
+       the ABORT
    * - ABORT
-     - idle or discarding
+     - BUSY 0, or DISCARD 1
      - no effect
    * - START and ABORT together
      - any
@@ -459,7 +466,8 @@ Where requests meet
        beat are counted when they are transferred, so the closing beat adds 8
        to SECTOR_ERASURES and nothing to SECTOR_LOW_REL. The counts are final
        when BUSY falls
-   * - ABORT with the sector's last beat on offer, or before any beat
+   * - ABORT with the sector's last beat on offer, or with no beat sent or on
+       offer
      - the counts are left as they are; no closing beat is sent, so none is
        counted
    * - a refused write and a W1C write of ERR_ADDR
@@ -514,9 +522,10 @@ Resets
    * - core reset while ``cfg_ack`` is 1
      - the handshake completes normally with the read data already returned
    * - fabric reset, port idle
-     - ``cfg_ack`` is 0, the pass-through keeps running without reset and its
-       output is unknown for two fabric cycles. The core side is untouched: a
-       sector runs on and its counts go on counting
+     - ``cfg_ack`` is 0 from the third rising edge of ``fabric_clk`` after
+       ``fabric_rst_n`` falls; the pass-through keeps running, and ``pt_out``
+       still carries ``pt_in`` two fabric cycles later. The core side is
+       untouched: a sector runs on and its counts go on counting
    * - fabric reset with a request in flight
      - the access is executed once or not at all, never partially; the
        requester sees ``cfg_ack`` 0 and must issue it again. The requester

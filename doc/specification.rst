@@ -160,7 +160,7 @@ one stream across the windows of a sector:
   beyond the sector's end as 0, and write words 126 and 127 of that window.
 
 A pass lasts about 147 cycles. Load and pass of a window together take at
-most 585 + 155 cycles at ``N_READS`` = 4 (731 + 155 at 5), against 1,024
+most 585 + 155 cycles at ``N_READS`` = 4 (732 + 155 at 5), against 1,024
 cycles to combine a window, so combining never waits once the first window
 has been combined.
 
@@ -1298,14 +1298,15 @@ items that change are these:
    * - weight sum Q
      - at most 900, 10 bits
      - at most 1,125, 11 bits
-   * - beats of a window, cycles to load it
-     - 512, at most 585
-     - 640, at most 731
+   * - beats of a window; cycles from its first beat to its last, both
+       counted, at full input rate
+     - 512; at most 585
+     - 640; at most 732
 
 The unused bits of the second defect map and the third weight SRAM are
 written as 0. A pass reads all five sample buffers in one step, so it takes
 as many cycles as at four reads, and a five-read window is loaded and
-passed within 731 + 155 of the 1,024 cycles that combining the previous
+passed within 732 + 155 of the 1,024 cycles that combining the previous
 window takes. Only the first window of a sector loads longer, so a sector of
 36 windows takes about 140 cycles more than at four reads, and the stream
 from the first to the last output beat is unchanged. The combiner sums five
