@@ -1107,7 +1107,7 @@ The figures below are those of layout run D.
 * Once the trees are built and these branches set, the constraints are read
   again so that the port budgets count from the registers' mean clock
   arrival, and setup and hold are repaired. The layout's constraints carry
-  13 ps of hold uncertainty, 5 ps over sign-off's 8 ps for its hold goal of
+  16 ps of hold uncertainty, 8 ps over sign-off's 8 ps for its hold goal of
   3 ps and for what routing changes, and the repair pads only the ends that
   miss it. Run D has 3,620 hold buffers, two thirds of them on scan shift
   paths, and none at an SRAM; at 1.000 ns run H3 has 369 (runs, Hold

@@ -9,8 +9,9 @@ source constraints/func.sdc
 set_false_path -hold -from [get_ports scan_en]
 
 # hold guard of the layout's repairs
-# Hold is repaired against 13 ps of uncertainty, 5 ps above sign-off's 8 ps: sign-off asks for
-# 3 ps of hold slack at FF, and the worst ends moved by up to 2 ps between the estimate after
-# global routing and the extracted layout. The repairs' own margin is just under zero (flow
-# settings), so that they pad only the ends that miss this.
-set_clock_uncertainty -hold 13 [all_clocks]
+# Hold is repaired against 16 ps of uncertainty, 8 ps above sign-off's 8 ps: sign-off asks for
+# 3 ps of hold slack at FF, and the worst ends moved by up to 4.1 ps between the estimate after
+# global routing and the extracted layout (the derivative's pass-through inputs, from +7.0 ps at
+# global routing to +2.9 ps at sign-off, with a guard of 13 ps). The repairs' own margin is just
+# under zero (flow settings), so that they pad only the ends that miss this.
+set_clock_uncertainty -hold 16 [all_clocks]
