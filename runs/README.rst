@@ -521,6 +521,32 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - not recorded
      - 0 markers outside the stock classes
      - as release 1.4 and run R6-2
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       018f44c, run R7-1, under the come-up guard bounds
+     - ``rel17``
+     - both blocks laid out again from their netlists in 66 minutes 39
+       seconds; rebuilt and record failed on release 1.6's figures, and the
+       derivative missed its hold goal
+     - +41.4 ps and +34.4 ps
+     - 0
+     - +7.4 ps and +2.9 ps (missed), 302 and 118 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - 54,367 and 62,481 placed cells
+   * - ``make signoff SIGNOFF_RUN_ARGS=--record`` of both blocks from a clean
+       checkout of commit 6f48382, run R7-2, hold guard 16 ps
+     - ``rel17b``
+     - both blocks to GDS, views and hand-off in 74 minutes 2 seconds; the
+       record written, rebuilt failed on release 1.6's power tables, which
+       were then committed; every project check but the two power ratios
+       passed
+     - +37.8 ps and +42.3 ps
+     - 0
+     - +7.4 ps and +3.3 ps, 442 and 230 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - 7,946.0 and 9,173.4 um² of standard cells, 54,519 and 62,847 placed
+       cells
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -549,12 +575,13 @@ first hand-off views, in Hand-off views of the five-read derivative. The
 capture register trials, the build of both blocks before release 1.5 and the
 release build of release 1.5 are in Release 1.5. The derivative's synthesis at 1.000 ns,
 its first report by class (run R6-1), its build with the record (run R6-2)
-and the release build of release 1.6 are in Release 1.6.
+and the release build of release 1.6 are in Release 1.6. The register port's
+crossing test, the builds under the come-up guard bounds (runs R7-1 and R7-2)
+and the release build of release 1.7 are in Release 1.7.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows
-were last written by the sign-off of the release 1.4 layout with the record,
-and those of ``batten_mrc_r5`` by run R6-2 at 1.000 ns (by run R5-2 at
-1.111 ns before).
+of both blocks were last written by run R7-2 (before it, by the sign-off of
+the release 1.4 layout with the record and by run R6-2).
 Those of the ECO configurations of releases 1.1 and 1.3, ``batten_mrc_eco``,
 are at their release commits.

@@ -84,7 +84,7 @@ A missing input, tool or report section fails each of them too.
        two-read ratio
    * - register port crossing test (``make crossing-test``)
      - the register port RTL at the bounds of the functional constraints
-       before their come-up guard bounds (commit 555f3ab): 2,000 ps into the
+       before their come-up guard bounds (commit fa27387): 2,000 ps into the
        fabric clock and 1,000 ps into the core clock
      - ``CROSSING FAIL: 1833 of 21600 trials in 216 delay sets executed the
        write other than once after the second reset``, exit 1; the first
