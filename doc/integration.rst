@@ -14,6 +14,43 @@ derivative that combines five reads, ``batten_mrc_r5``, is delivered as a
 block of its own with ten SRAMs, at 1.0 GHz from release 1.6 on (Release 1.6,
 and Five-read derivative at the end of these notes).
 
+Release 1.7
+-----------
+
+Release 1.7 changes both blocks' functional constraints and layouts, not
+their RTL logic, netlists, ports or pins. The register port's come-up after a
+core reset needs the delay of ``up`` into the front end, added to that of
+``confirm`` or ``request`` into the core, under five core periods less two
+fabric periods; the functional constraints now bound each of the three paths
+to 400 ps, and both blocks were laid out again under them from the
+synthesized netlists of releases 1.4 and 1.6 (Batten-MRC specification,
+Crossings).
+
+What changes for the chip team:
+
+* Clocks: ``fabric_clk`` must run at 500 MHz while a register access is
+  pending, ``core_clk`` must be at least as fast as ``fabric_clk``, and
+  ``fabric_clk`` may stop while the register port is idle (Clocks and
+  resets). The insertion delays change with the layouts: 224.7 ps on
+  ``core_clk`` and 153.6 ps on ``fabric_clk`` at SS for the four-read block,
+  239.0 and 139.7 ps for the derivative, so the chip's clock balance for the
+  blocks is redone from the new views.
+* Ports: the same ports, budgets, drive and load; the outline, pin tables
+  and pass-through pin orders are unchanged, as sign-off checks.
+* Power at full load, TT: cells and clock trees 13.95 mW for the four-read
+  block (21.70 mW with the SRAMs by their model) and 15.47 mW for the
+  derivative (25.92 mW, 26.6 pJ a sample); the drop at sign-off is 0.91% and
+  0.88% on ``VDD`` and ``VSS`` for the four-read block and 0.59% and 0.52%
+  for the derivative.
+* Views: every view of both blocks comes from the new layouts (GDS, LEF,
+  netlist, Liberty, SPEF, stand-alone SDC with the three new bounds, power
+  tables, scan chain descriptions). The chains are stitched again from the
+  new placements. ``make signoff`` builds them into ``build/handoff`` and
+  ``build/r5/handoff``.
+
+Figures below that name release 1.4 or 1.6 are of those layouts; those of
+release 1.7 are in Batten-MRC runs, Release 1.7.
+
 Release 1.6
 -----------
 
@@ -360,18 +397,19 @@ arrival, the insertion delay from the clock pin, is:
      - TT
      - FF
    * - ``core_clk``
-     - 221.6 ps
-     - 162.7 ps
-     - 129.4 ps
+     - 224.7 ps
+     - 166.5 ps
+     - 134.0 ps
    * - ``fabric_clk``
-     - 150.9 ps
-     - 112.8 ps
-     - 91.8 ps
+     - 153.6 ps
+     - 116.4 ps
+     - 95.3 ps
 
-These are the figures of the release 1.4 layout in the sign-off run of its
-release build. The layout of release 1.2, which release 1.3 kept, had 218.6,
-160.8 and 128.4 ps on ``core_clk`` and 151.6, 113.1 and 91.6 ps on
-``fabric_clk``, and that of release 1.0 252.5, 187.0 and 149.8 ps and 174.5,
+These are the figures of the release 1.7 layout in the sign-off run of its
+build with the record (run R7-2). The layout of release 1.4 had 221.6, 162.7
+and 129.4 ps on ``core_clk`` and 150.9, 112.8 and 91.8 ps on ``fabric_clk``;
+that of release 1.2, which release 1.3 kept, had 218.6, 160.8 and 128.4 ps
+and 151.6, 113.1 and 91.6 ps, and that of release 1.0 252.5, 187.0 and 149.8 ps and 174.5,
 129.5 and 103.8 ps, so the chip's clock balance for the block changes with
 the views of each release.
 
@@ -463,16 +501,16 @@ pins to its cells, with 2.0 mW for each active SRAM. The drop of the chip's
 grid up to these pins adds to it, so the chip's IR-drop budget must hold the
 block's 3% on top of its own grid's share. On the routed block, with the power
 of the sustained workload fed over the M9 pins, the block's own drop in
-release 1.4 is 0.95% on ``VDD`` and 0.84% on ``VSS`` (0.81% and 0.91% in
-release 1.2). The block then draws 34.8 mW at TT by sign-off's count, which
+release 1.7 is 0.91% on ``VDD`` and 0.88% on ``VSS`` (0.95% and 0.84% in
+release 1.4, 0.81% and 0.91% in release 1.2). The block then draws 34.8 mW at TT by sign-off's count, which
 takes 2.0 mW for each active SRAM. Both figures are estimates (SRAM timing
 view below).
 
 At 1.0 GHz the SRAMs' dynamic power scales with the clock, from the
 specification's 2.0 mW at 900 MHz to about 2.22 mW for each active SRAM. That
 adds about 1.5 mW, 4.4% of sign-off's total, and puts the static drop at an
-estimated 0.99% on ``VDD`` and 0.87% on ``VSS`` if it grows with the whole
-block's power, or 1.05% and 0.93% if the worst point's drop grew with the
+estimated 0.95% on ``VDD`` and 0.92% on ``VSS`` if it grows with the whole
+block's power, or 1.02% and 0.98% if the worst point's drop grew with the
 SRAMs' own 11%. Either stays under the 3% limit. The sign-off limits keep the
 specification's 2.0 mW, so no sign-off run has timed or dropped the block
 with 2.22 mW; these are estimates scaled from the sign-off figure, not
@@ -487,7 +525,7 @@ specification's 2.0 mW for each active SRAM.
 
 .. include:: power_table.rst
 
-The table is that of release 1.4 at 1.0 GHz, each activity run clocked at
+The table is that of release 1.7 at 1.0 GHz, each activity run clocked at
 design.json's period of 1.000 ns, and its last column counts the SRAMs at
 the specification's 2.0 mW. With about 2.22 mW for each active SRAM at
 1.0 GHz (above), the full-load total is about 30.4 mW at TT. Release 1.2,
@@ -502,7 +540,7 @@ Hand-off views
 layout from the flow's results unless ``VIEWS_SOURCE`` names another folder
 that holds a routed layout's final odb, def, gds and spef files.
 ``VIEWS_DIR`` and ``VIEWS_CHECK_DIR`` move the views and the checks' logs. The
-sign-off build writes the views of release 1.4 into ``build/views/`` and
+sign-off build writes the views of the release into ``build/views/`` and
 gathers the delivered files in ``build/handoff/`` (``make handoff``).
 
 .. list-table::
@@ -898,7 +936,7 @@ Known weaknesses
 ----------------
 
 * The block is not signed off. Two-read recovery takes 87.7% of full-load
-  standard-cell power on the sign-off build of release 1.4, against a limit
+  standard-cell power on the sign-off build of release 1.7, against a limit
   of 65%. Every other target is met.
 * The SRAMs' 2.22 mW at 1.0 GHz and the static drop that it implies are
   estimates scaled from the sign-off figures, which take the specification's
@@ -906,6 +944,17 @@ Known weaknesses
 * At 1.000 ns the fabric clock is exactly half the core clock, so the
   testbench of release 1.4 sees the crossings of the register port and the
   resets at one phase only (Batten-MRC specification, Crossings).
+* The register port's come-up after a core reset counts on the reset being
+  seen on four ``core_clk`` edges. A ``core_rst_n`` held low for exactly four
+  core cycles, with both of its edges inside a flop's sampling window, can
+  be seen on three, and a write pending across two such resets close
+  together can then be executed twice; a reset held a little longer than
+  four cycles is seen on four. The guard also needs ``fabric_clk`` at
+  500 MHz while an access is pending (Clocks and resets).
+* The exceptions that name the register port's registers by their
+  synthesized names (the come-up guard's bounds) match only a netlist with
+  those names; a rename of the registers makes the constraints fail to
+  match, which the flow's constraint check and sign-off report.
 * Every figure that rests on the SRAM's typical view is an estimate (SRAM
   timing view above).
 * The stand-alone constraints hold numbers for one layout and its

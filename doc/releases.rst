@@ -23,6 +23,12 @@ stands in ``signoff/pending``.
      - Core clock
      - Change
      - Build from a clean checkout
+   * - 1.7
+     - the release commit of Release 1.7 below
+     - 1.000 ns, both blocks
+     - the register port's come-up guard bounded in the constraints; both
+       blocks laid out again from their netlists
+     - 74 minutes 2 seconds with the record (run R7-2, commit 6f48382)
    * - 1.6
      - ``06d79c4``
      - 1.000 ns, both blocks
@@ -67,6 +73,47 @@ stands in ``signoff/pending``.
 Every build passed the sign-off command and failed on the project's checks
 alone, as each release expected. Each one is recorded in Batten-MRC runs,
 under the title of its release.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the register port's come-up after a core reset. The core
+comes up when it sees the front end's confirmation on two samples in a row,
+and a confirmation left from before a short core reset could still be on
+its way at both samples if the crossing wires were slow. The core then took
+a request meant for before the reset, and a write pending across two core
+resets close together was executed twice. The guard holds if the delay of
+``up`` into the front end, added to that of ``confirm`` or ``request`` into
+the core, stays under five core periods less two fabric periods, 1,000 ps at
+1.0 GHz and 500 MHz (Batten-MRC specification, Crossings). The functional
+constraints now bound each of the three paths to 400 ps, and sign-off times
+them; synthesis leaves the bounds out.
+
+A new test, ``make crossing-test``, runs the register port with transport
+delays on every crossing wire at the bounds that the functional constraints
+give, through two core resets close together with a write pending. On the
+constraints before the mend it failed (1,833 of 21,600 trials executed the
+write twice); with the bounds it passes all 21,600 trials.
+
+No RTL logic changed, and both synthesized netlists are those of the
+releases before (four reads: release 1.4's; derivative: release 1.6's). The
+flow reads the bounds, so both blocks were laid out again; the flow's hold
+guard went from 13 to 16 ps after the derivative's first new layout missed
+its hold goal by 0.05 ps on two pass-through inputs. Outline, pins, pin
+tables and pass-through pin orders are unchanged. The figures of both
+layouts are those of run R7-2 (Batten-MRC runs, Release 1.7): setup +37.8
+and +42.3 ps at SS, hold +7.4 and +3.3 ps at FF, 13.95 and 15.47 mW of cells
+and clock trees at full load, two-read recovery 87.7% and 81.0%, still open.
+
+The documents also state, where they were wrong or silent: ``s_axis_tready``
+after a START taken while discarding, the pass-through through a fabric
+reset, the clock relation (``core_clk`` at least as fast as ``fabric_clk``;
+``fabric_clk`` may stop while the register port is idle), the cycles to load
+a window (at most 585 and 732), the closing beat after an ABORT with the
+first beat on offer, commands while a closing beat waits, BUSY after an
+ABORT with nothing to send, ERR_READ alone on a beat with ``tlast``, no error
+bit for dropped beats while discarding, SCALE_r after ABORT, the DEPTH_SEL
+values and ``cfg_ack`` in a fabric reset (Batten-MRC interface).
 
 Release 1.6
 -----------

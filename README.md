@@ -15,30 +15,35 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The figures are those of release 1.6, commit `06d79c4`,
-from `make signoff` on a clean checkout (run `release16`, Batten-MRC runs,
-Release 1.6), which gave `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF
-PASS batten_mrc_r5: 30 passed`; every project check passed but the two power
-ratios. The four-read block keeps release 1.4's netlist and routed DEF. SRAM
-power and IR drop rest on a typical-only model.
+is open in both. The figures are those of release 1.7, from run R7-2, `make
+signoff` with the record on a clean checkout of commit `6f48382`, whose build
+inputs are those of the release (Batten-MRC runs, Release 1.7). Each block
+then failed only on the power table that it was rebuilding and the two-read
+ratio. Release 1.7 bounds the crossings that the register port's come-up
+after a core reset rests on, and lays both blocks out again from their
+unchanged synthesized netlists (the four-read block's is release 1.4's, the
+derivative's release 1.6's). SRAM power and IR drop rest on a typical-only
+model.
 
 | Target | Goal | Four-read, 1.000 ns | Five-read, 1.000 ns | Source |
 |---|---|---|---|---|
-| Setup at SS, functional | at least +15 ps | +32.1 ps | +34.9 ps | sign-off goal |
-| Hold at FF, both modes | at least +3 ps | +6.6 ps | +9.1 ps | sign-off goals |
-| Scan shift, setup at SS | met | +818.7 ps | +762.4 ps | sign-off |
+| Setup at SS, functional | at least +15 ps | +37.8 ps | +42.3 ps | sign-off goal |
+| Hold at FF, both modes | at least +3 ps | +7.4 ps | +3.3 ps | sign-off goals |
+| Scan shift, setup at SS | met | +831.3 ps | +772.6 ps | sign-off |
+| Come-up guard paths: `up`, `confirm`, `request` | at most 400 ps each | 85 to 100 ps | 89 to 94 ps | sign-off |
+| Write pending across two close core resets | executed once at the constraints' bounds | 21,600 of 21,600 trials | 21,600 of 21,600 trials | `make crossing-test`, `make r5-crossing-test` |
 | Sector, stream, adaptation loop | at most 37,888, 36,900, 20 cycles | 37,658, 36,856, 15 | 37,802, 36,856, 15 | testbench |
 | Die | fixed; five-read at most 33,020 um² | 26,886 um² | 33,002 um² | sign-off |
-| Cells, synthesized and placed | about 50,000 at four reads | 49,930; 55,051 | 56,826; 63,229 | sign-off |
-| Placed cells with spare and tie cells | at most 58,640; 66,689 | 55,051 | 63,229 | sign-off goal |
+| Cells, synthesized and placed | about 50,000 at four reads | 49,930; 54,519 | 56,826; 62,847 | sign-off |
+| Placed cells with spare and tie cells | at most 58,640; 66,689 | 54,519 | 62,847 | sign-off goal |
 | Starting utilization | at most 52.5% | 51.9% | 52.4% | floorplan check |
-| Hold buffers | at most 1,000 | 462 | 669 | release targets |
-| Cells and clock trees, full load, TT | at most 14.2 mW; 16.0 mW | 13.97 mW | 15.69 mW | release targets |
-| Idle standard-cell power | at most 15% of full load | 6.4% | 7.1% | release targets |
-| Two-read standard-cell power | at most 65% of full load | 87.7%, open | 81.1%, open | `make power_ratios` |
-| SLVT share of the cells | at most 25% | 10.2% | 16.4% | `make vt_share` |
+| Hold buffers | at most 1,000 | 442 | 230 | release targets |
+| Cells and clock trees, full load, TT | at most 14.2 mW; 16.0 mW | 13.95 mW | 15.47 mW | release targets |
+| Idle standard-cell power | at most 15% of full load | 6.3% | 6.9% | release targets |
+| Two-read standard-cell power | at most 65% of full load | 87.7%, open | 81.0%, open | `make power_ratios` |
+| SLVT share of the cells | at most 25% | 10.9% | 14.9% | `make vt_share` |
 | Gated flip-flops | at least 90% | 99.6% of 7,926 | 99.7% of 9,252 | `make gated_share` |
-| Static IR drop, VDD and VSS | at most 3% per rail | 0.95%, 0.84% | 0.53%, 0.63% | sign-off |
+| Static IR drop, VDD and VSS | at most 3% per rail | 0.91%, 0.88% | 0.59%, 0.52% | sign-off |
 | Outline, pin table, pass-through pin order | committed | equal | equal to release 1.5's | sign-off |
 | Routing, DRC, LVS, equivalence | signals to M7, clean | passed | passed | sign-off |
 | Line and branch coverage | at least 90% | 100%, 99.8% | 100%, 99.8% | sign-off |
@@ -47,16 +52,26 @@ power and IR drop rest on a typical-only model.
 
 ## Open rows and known weaknesses
 
-Each is detailed in Batten-MRC releases, Release 1.6 and Release 1.5.
+Each is detailed in Batten-MRC releases, Release 1.7, Release 1.6 and
+Release 1.5.
 
 - `power_ratios` and `batten_mrc_r5.power_ratios`, open in `signoff/pending`:
   the detector and combiner work on every sample whatever the number of
   reads. `make signoff` fails on them alone.
-- The derivative's fourth and fifth sample buffers have 10,500 of its
-  15,845 um of SRAM read wiring, and its global routing ends with 63 M6
-  overflow edges over the SRAMs, which detailed routing clears.
-- The derivative starts 4.7 um² under the utilization bound, and its SLVT
-  price (`SYNTH_LEAK_PRICE=0.04`) raised its hold buffers from 231 to 669.
+- The register port's come-up after a core reset counts on the reset being
+  seen on four `core_clk` edges and on `fabric_clk` at 500 MHz while an
+  access is pending. A `core_rst_n` held low for exactly four cycles with
+  both edges inside a flop's sampling window can be seen on three, and a
+  write pending across two such resets can then be executed twice.
+- The come-up guard's bounds name the register port's registers by their
+  synthesized names, and synthesis leaves them out. The crossing test wires
+  the front end and core itself, with one delay for each bus at 0, half or
+  the whole bound, and models neither setup windows nor metastability.
+- The derivative's hold at FF passes by 0.3 ps, on pass-through inputs. Its
+  global routing ends with 101 overflow edges, which detailed routing clears,
+  and in release 1.6's layout its fourth and fifth sample buffers had 10,500
+  of its 15,845 um of SRAM read wiring (not measured again since).
+- The derivative starts 4.7 um² under the utilization bound.
 - SRAM power at 1.0 GHz (about 2.22 mW) and the drop scaled with it are
   estimates; sign-off counts 2.0 mW.
 - Mutants 24 and 27 of the four-read draw and 16, 90, 95 and 112 of the
@@ -78,6 +93,7 @@ Each is detailed in Batten-MRC releases, Release 1.6 and Release 1.5.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
+| 1.7 | this commit | `make signoff` (both blocks) |
 | 1.6 | `06d79c4` | `git checkout 06d79c4 && make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
 | 1.4 | `63156bf` | `git checkout 63156bf && make signoff` |
@@ -97,14 +113,15 @@ The test command, also run by continuous integration:
     make ci
 
 For both blocks side by side, it runs the model's self-tests and the case
-check, the sign-off command's lock, design, bench, coverage and mutant checks,
-every bench run at drifting phase, the flow through global placement with its
+check, the register port's crossing test, the sign-off command's lock,
+design, bench, coverage and mutant checks, every bench run at drifting
+phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
 check, the early sign-off and the comparison of the four-read synthesized
 netlist with release 1.4's. It took 8 minutes 27 seconds on 15 cores at
 release 1.6.
 
-`make signoff` (156 minutes at release 1.6) builds both blocks to GDS and their hand-off views (in
+`make signoff` (74 minutes for run R7-2) builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
 each configuration and the project's checks, and fails while any of them
 fails. `make signoff-block` and `make r5-signoff` build one block, and any
