@@ -24,11 +24,12 @@ stands in ``signoff/pending``.
      - Change
      - Build from a clean checkout
    * - 1.7
-     - the release commit of Release 1.7 below
+     - ``26276b5``
      - 1.000 ns, both blocks
      - the register port's come-up guard bounded in the constraints; both
        blocks laid out again from their netlists
-     - 74 minutes 2 seconds with the record (run R7-2, commit 6f48382)
+     - 75 minutes 56 seconds, SIGNOFF PASS with 31 checks (four reads) and
+       30 (derivative)
    * - 1.6
      - ``06d79c4``
      - 1.000 ns, both blocks
@@ -77,7 +78,7 @@ under the title of its release.
 Release 1.7
 -----------
 
-Release 1.7 mends the register port's come-up after a core reset. The core
+Release 1.7 is commit ``26276b5``. It mends the register port's come-up after a core reset. The core
 comes up when it sees the front end's confirmation on two samples in a row,
 and a confirmation left from before a short core reset could still be on
 its way at both samples if the crossing wires were slow. The core then took

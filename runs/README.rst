@@ -547,6 +547,18 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - 0 markers outside the stock classes
      - 7,946.0 and 9,173.4 um² of standard cells, 54,519 and 62,847 placed
        cells
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       26276b5, release 1.7
+     - ``release17``
+     - both blocks to GDS and views in 75 minutes 56 seconds; SIGNOFF PASS
+       with 31 checks (four reads) and 30 (derivative); every project check
+       but the two power ratios passed
+     - +37.8 ps and +42.3 ps
+     - 0
+     - +7.4 ps and +3.3 ps, 442 and 230 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - as run R7-2
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first

@@ -236,3 +236,35 @@ typical-only model (26.6 pJ).
 The derivative's hold at FF passes by 0.3 ps, on the pass-through's input
 ports, whose margin depends on where the fabric clock's mean arrival falls
 among its registers.
+
+Release build, run release17
+----------------------------
+
+``make signoff`` on a clean checkout of the release commit 26276b5, with an
+empty ``build/`` (a link to a new folder under ``/var/cache``), built both
+blocks one after the other in 75 minutes 56 seconds on 15 cores, the first 5
+of them beside the CI run below. It ended ``signoff: failed: batten_mrc,
+batten_mrc_r5``, each block on its project checks alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS batten_mrc: 31 passed; not applicable: frozen, antenna, levels
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   SIGNOFF PASS batten_mrc_r5: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 81.0% of full load, above 65%
+
+Both blocks came out as in run R7-2: the synthesized netlist of the four-read
+block is release 1.4's (MD5 757aefdc) and the routed DEFs are e88b6538 and
+0ae07dff. The record, the goals, the rebuilt power tables, pin tables and pin
+orders passed, and so did the release targets, gated share, Vt mix, reset
+check, scan shift and hand-off (17 files each). Every figure of the tables
+above was given again.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of the release commit 26276b5, with ``HOME``
+unset, passed in 5 minutes 10 seconds on 15 cores, beside the start of the
+release build. It ran both blocks' parts side by side, the crossing test of
+each among them (``CROSSING PASS: 21600 trials``), and ``netlist-check``
+found the four-read netlist equal to release 1.4's.

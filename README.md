@@ -15,11 +15,12 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The figures are those of release 1.7, from run R7-2, `make
-signoff` with the record on a clean checkout of commit `6f48382`, whose build
-inputs are those of the release (Batten-MRC runs, Release 1.7). Each block
-then failed only on the power table that it was rebuilding and the two-read
-ratio. Release 1.7 bounds the crossings that the register port's come-up
+is open in both. The figures are those of release 1.7, commit `26276b5`,
+from `make signoff` on a clean checkout (run `release17`, Batten-MRC runs,
+Release 1.7), which gave `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF
+PASS batten_mrc_r5: 30 passed`; every project check passed but the two power
+ratios. The same figures came first from run R7-2 on commit `6f48382`, with
+the same build inputs. Release 1.7 bounds the crossings that the register port's come-up
 after a core reset rests on, and lays both blocks out again from their
 unchanged synthesized netlists (the four-read block's is release 1.4's, the
 derivative's release 1.6's). SRAM power and IR drop rest on a typical-only
@@ -93,7 +94,7 @@ Release 1.5.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.7 | this commit | `make signoff` (both blocks) |
+| 1.7 | `26276b5` | `git checkout 26276b5 && make signoff` (both blocks) |
 | 1.6 | `06d79c4` | `git checkout 06d79c4 && make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
 | 1.4 | `63156bf` | `git checkout 63156bf && make signoff` |
@@ -118,10 +119,10 @@ design, bench, coverage and mutant checks, every bench run at drifting
 phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
 check, the early sign-off and the comparison of the four-read synthesized
-netlist with release 1.4's. It took 8 minutes 27 seconds on 15 cores at
-release 1.6.
+netlist with release 1.4's. It took 5 minutes 10 seconds on 15 cores at
+release 1.7.
 
-`make signoff` (74 minutes for run R7-2) builds both blocks to GDS and their hand-off views (in
+`make signoff` (76 minutes at release 1.7) builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
 each configuration and the project's checks, and fails while any of them
 fails. `make signoff-block` and `make r5-signoff` build one block, and any
