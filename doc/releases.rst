@@ -78,17 +78,18 @@ under the title of its release.
 Release 1.7
 -----------
 
-Release 1.7 is commit ``26276b5``. It mends the register port's come-up after a core reset. The core
-comes up when it sees the front end's confirmation on two samples in a row,
-and a confirmation left from before a short core reset could still be on
-its way at both samples if the crossing wires were slow. The core then took
-a request meant for before the reset, and a write pending across two core
-resets close together was executed twice. The guard holds if the delay of
-``up`` into the front end, added to that of ``confirm`` or ``request`` into
-the core, stays under five core periods less two fabric periods, 1,000 ps at
-1.0 GHz and 500 MHz (Batten-MRC specification, Crossings). The functional
-constraints now bound each of the three paths to 400 ps, and sign-off times
-them; synthesis leaves the bounds out.
+Release 1.7 is commit ``26276b5``. It mends the register port's come-up
+after a core reset. The core comes up when it sees the front end's
+confirmation on two samples in a row, and a confirmation left from before a
+short core reset could still be on its way at both samples if the crossing
+wires were slow. The core then took a request meant for before the reset,
+and a write pending across two core resets close together was executed
+twice. The guard holds if the delay of ``up`` into the front end, added to
+that of ``confirm`` or ``request`` into the core, stays under five core
+periods less two fabric periods, 1,000 ps at 1.0 GHz and 500 MHz (Batten-MRC
+specification, Crossings). The functional constraints now bound each of the
+three paths to 400 ps, and sign-off times them; synthesis leaves the bounds
+out.
 
 A new test, ``make crossing-test``, runs the register port with transport
 delays on every crossing wire at the bounds that the functional constraints
