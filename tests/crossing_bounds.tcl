@@ -66,7 +66,7 @@ foreach command {set_clock_uncertainty set_case_analysis set_driving_cell set_lo
 }
 rename source tcl_source
 proc source {file} {
-    # the sign-off's helper for port budgets needs a timer; at_mean_arrival above stands in
+    # the sign-off's port budget procedures need a timer; at_mean_arrival above stands in
     if {[file tail $file] eq "sdc.tcl" && [string match /opt/signoff/* $file]} return
     uplevel #0 [list tcl_source $file]
 }
