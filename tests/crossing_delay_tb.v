@@ -5,25 +5,38 @@
 // The register port's front end and core, with the reset synchronizers of both domains, are wired as
 // in mrc_register_port, but every wire that crosses between the domains passes through a transport
 // delay. Each trial holds a write pending while the core is in reset, ends that reset, and resets the
-// core again for four core cycles, the interface's minimum, starting 3 to 9 ns after the first reset
-// ended. The write must be executed exactly once after the second reset, and acknowledged once.
+// core again for the interface's minimum of core_rst_n (CORE_RESET_CYCLES core cycles), starting 3 to
+// 9 ns after the first reset ended. The write must be executed exactly once after the second reset,
+// and acknowledged once.
+//
+// Every start of the second reset is tried twice. In the first trial the reset lasts the minimum at
+// the phase at which it starts, so the synchronizer sees it on CORE_RESET_CYCLES edges. In the second
+// both of its edges are resolved to the short side, as a synchronizer's first flop may resolve edges
+// inside its sampling window: the reset falls 1 ps after a core_clk edge and rises 1 ps before the
+// edge that ends the minimum, so it is seen on one edge fewer.
 //
 // Plusargs, all in ps and all required: core_period_ps, fabric_period_ps, and the longest delay that
 // the constraints allow on each crossing: up_ps and ack_ps (core to front end), rdata_ps (core read
 // data to front end), request_ps, confirm_ps and held_ps (front end to core). trials_per_set gives the
-// number of trials for each set of delays (default 100).
+// number of starts for each set of delays (default 100), and core_reset_cycles, for a run by hand,
+// replaces CORE_RESET_CYCLES.
 //
 // Delay sets: every combination of 0, half the bound and the bound on up, request and confirm, with 0
 // or the bound on ack, read data and held fields. Within a set, the start of the second reset steps
-// from 3.000 ns after the first reset ended by 6 ns / trials, and the fabric clock's phase against
-// the core clock moves by 0.2371 ns a trial (one stretched fabric cycle while both domains are in
-// reset), so the crossings meet many phases.
+// from 3.000 ns after the first reset ended by 6 ns / trials_per_set, and the fabric clock's phase
+// against the core clock moves by 0.2371 ns a trial (one stretched fabric cycle while both domains are
+// in reset), so the crossings meet many phases.
 //
 // Result: one line 'CROSSING MISS ...' for each failed trial, a line per delay set with misses, and
 // 'CROSSING PASS' or 'CROSSING FAIL' at the end. A missing plusarg stops the run with $fatal.
 
 module crossing_delay_tb;
 
+  // the shortest core_rst_n that the interface allows, in core_clk cycles (Batten-MRC interface,
+  // Ports)
+  localparam integer CORE_RESET_CYCLES = 4;
+
+  integer core_reset_cycles;
   integer core_period_ps;
   integer fabric_period_ps;
   integer up_ps;
@@ -188,10 +201,11 @@ module crossing_delay_tb;
   // one trial
   integer trial_id = 0;
   integer misses = 0;
+  integer short_misses = 0;
   integer set_misses = 0;
   reg     timed_out;
 
-  task run_trial(input real offset);
+  task run_trial(input real offset, input short_edges);
     real core_period;
     begin
       core_period = core_period_ps / 1000.0;
@@ -220,11 +234,20 @@ module crossing_delay_tb;
       // first core reset ends between core edges, the second starts 'offset' later
       @(posedge core_clk);
       #0.371 core_rst_n = 1'b1;
-      #(offset) begin
+      #(offset);
+      if (short_edges) begin
+        // falls just after a core edge and rises just before the edge that ends the minimum
+        @(posedge core_clk);
+        #0.001 begin
+          core_rst_n = 1'b0;
+          second_reset = 1'b1;
+        end
+        #(core_reset_cycles * core_period - 0.002) core_rst_n = 1'b1;
+      end else begin
         core_rst_n = 1'b0;
         second_reset = 1'b1;
+        #(core_reset_cycles * core_period) core_rst_n = 1'b1;
       end
-      #(4.0 * core_period) core_rst_n = 1'b1;
       // acknowledge, then the end of the access
       timed_out = 1'b0;
       fork : wait_ack
@@ -246,8 +269,10 @@ module crossing_delay_tb;
           || cfg_ack !== 1'b0) begin
         misses = misses + 1;
         set_misses = set_misses + 1;
-        $display("CROSSING MISS trial %0d: delays up %0d ack %0d rdata %0d request %0d confirm %0d held %0d ps, second reset %.3f ns after the first ended: executions before %0d after %0d wrong %0d, acknowledges %0d%s",
-                 trial_id, $rtoi(d_up * 1000.0 + 0.5), $rtoi(d_ack * 1000.0 + 0.5), $rtoi(d_rdata * 1000.0 + 0.5),
+        if (short_edges) short_misses = short_misses + 1;
+        $display("CROSSING MISS trial %0d, second reset of %0d cycles %0s: delays up %0d ack %0d rdata %0d request %0d confirm %0d held %0d ps, second reset %.3f ns after the first ended: executions before %0d after %0d wrong %0d, acknowledges %0d%s",
+                 trial_id, core_reset_cycles, short_edges ? "with both edges resolved short" : "at its own phase",
+                 $rtoi(d_up * 1000.0 + 0.5), $rtoi(d_ack * 1000.0 + 0.5), $rtoi(d_rdata * 1000.0 + 0.5),
                  $rtoi(d_request * 1000.0 + 0.5), $rtoi(d_confirm * 1000.0 + 0.5), $rtoi(d_held * 1000.0 + 0.5),
                  offset, exec_before, exec_after, exec_wrong, acks, timed_out ? ", no acknowledge in 2 us" : "");
       end
@@ -274,12 +299,14 @@ module crossing_delay_tb;
     need("confirm_ps", $value$plusargs("confirm_ps=%d", confirm_ps));
     need("held_ps", $value$plusargs("held_ps=%d", held_ps));
     if (!$value$plusargs("trials_per_set=%d", trials_per_set)) trials_per_set = 100;
-    if (core_period_ps <= 0 || fabric_period_ps <= 0 || trials_per_set <= 0)
-      $fatal(1, "crossing_delay_tb: periods and trials_per_set must be positive");
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = CORE_RESET_CYCLES;
+    if (core_period_ps <= 0 || fabric_period_ps <= 0 || trials_per_set <= 0 || core_reset_cycles < 2)
+      $fatal(1, "crossing_delay_tb: periods and trials_per_set must be positive, core_reset_cycles at least 2");
     core_half = core_period_ps / 2000.0;
     fabric_half = fabric_period_ps / 2000.0;
-    $display("crossing_delay_tb: core %0d ps, fabric %0d ps; bounds up %0d ack %0d rdata %0d request %0d confirm %0d held %0d ps; %0d trials a set",
-             core_period_ps, fabric_period_ps, up_ps, ack_ps, rdata_ps, request_ps, confirm_ps, held_ps, trials_per_set);
+    $display("crossing_delay_tb: core %0d ps, fabric %0d ps; bounds up %0d ack %0d rdata %0d request %0d confirm %0d held %0d ps; second reset %0d core cycles; %0d trials a set",
+             core_period_ps, fabric_period_ps, up_ps, ack_ps, rdata_ps, request_ps, confirm_ps, held_ps,
+             core_reset_cycles, 2 * trials_per_set);
     clocks_on = 1'b1;
 
     for (i_up = 0; i_up < 3; i_up = i_up + 1)
@@ -301,22 +328,24 @@ module crossing_delay_tb;
                 d_held = held_ps * i_held / 1000.0;
                 #50;
                 set_misses = 0;
-                for (k = 0; k < trials_per_set; k = k + 1)
-                  run_trial(3.0 + 6.0 * k / trials_per_set);
+                for (k = 0; k < trials_per_set; k = k + 1) begin
+                  run_trial(3.0 + 6.0 * k / trials_per_set, 1'b0);
+                  run_trial(3.0 + 6.0 * k / trials_per_set, 1'b1);
+                end
                 sets = sets + 1;
-                trials = trials + trials_per_set;
+                trials = trials + 2 * trials_per_set;
                 if (set_misses)
                   $display("CROSSING SET up %0d ack %0d rdata %0d request %0d confirm %0d held %0d ps: write executed other than once in %0d of %0d trials",
                            up_ps * i_up / 2, ack_ps * i_ack, rdata_ps * i_rdata, request_ps * i_request / 2,
-                           confirm_ps * i_confirm / 2, held_ps * i_held, set_misses, trials_per_set);
+                           confirm_ps * i_confirm / 2, held_ps * i_held, set_misses, 2 * trials_per_set);
               end
 
     if (misses)
-      $display("CROSSING FAIL: %0d of %0d trials in %0d delay sets executed the write other than once after the second reset",
-               misses, trials, sets);
+      $display("CROSSING FAIL: %0d of %0d trials in %0d delay sets executed the write other than once after a second reset of %0d core cycles (%0d of the %0d with its edges resolved short)",
+               misses, trials, sets, core_reset_cycles, short_misses, trials / 2);
     else
-      $display("CROSSING PASS: %0d trials in %0d delay sets, each write executed once after the second reset and acknowledged once",
-               trials, sets);
+      $display("CROSSING PASS: %0d trials in %0d delay sets, each write executed once after a second reset of %0d core cycles (half of them with its edges resolved short) and acknowledged once",
+               trials, sets, core_reset_cycles);
     $finish;
   end
 
