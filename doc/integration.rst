@@ -360,7 +360,7 @@ Clocks and resets
    * - ``core_rst_n``
      - active low
      - active low
-     - at least four ``core_clk`` cycles, with ``core_clk`` running
+     - at least five ``core_clk`` cycles, with ``core_clk`` running
    * - ``fabric_rst_n``
      - active low
      - active low
@@ -944,12 +944,7 @@ Known weaknesses
 * At 1.000 ns the fabric clock is exactly half the core clock, so the
   testbench of release 1.4 sees the crossings of the register port and the
   resets at one phase only (Batten-MRC specification, Crossings).
-* The register port's come-up after a core reset counts on the reset being
-  seen on four ``core_clk`` edges. A ``core_rst_n`` held low for exactly four
-  core cycles, with both of its edges inside a flop's sampling window, can
-  be seen on three, and a write pending across two such resets close
-  together can then be executed twice; a reset held a little longer than
-  four cycles is seen on four. The guard also needs ``fabric_clk`` at
+* The register port's come-up after a core reset needs ``fabric_clk`` at
   500 MHz while an access is pending (Clocks and resets).
 * The exceptions that name the register port's registers by their
   synthesized names (the come-up guard's bounds) match only a netlist with

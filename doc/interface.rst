@@ -27,7 +27,7 @@ Ports
      - 1
      - async
      - south
-     - core reset, active low, at least four core cycles
+     - core reset, active low, at least five core cycles
    * - ``fabric_clk``
      - in
      - 1

@@ -624,8 +624,9 @@ register port's front end. The two clocks are asynchronous.
 
 Each reset pin passes through a two-flop synchronizer in its own domain, and
 every flip-flop has a synchronous reset, because ASAP7's scan flip-flops have
-no asynchronous reset. A reset must be held for at least four cycles of its
-clock. Every clock gate's enable is its functional enable ORed with its
+no asynchronous reset. ``core_rst_n`` must be held for at least five
+``core_clk`` cycles (Crossings) and ``fabric_rst_n`` for at least four
+``fabric_clk`` cycles. Every clock gate's enable is its functional enable ORed with its
 domain's synchronized reset and with any synchronous clear (start, abort), so
 that a reset reaches every gated flip-flop. The pass-through stages and the
 held fields of the register port have no reset.
@@ -651,7 +652,11 @@ like every other status register.
   must have fallen by the second sample. The guard needs three things:
 
   - the core reset seen on at least four ``core_clk`` edges, so that the two
-    samples come four and five core periods after ``up`` fell;
+    samples come four and five core periods after ``up`` fell. A reset pin
+    may change inside the sampling window of its synchronizer's first flop,
+    which can then see the fall one edge late and the rise one edge early, so
+    a ``core_rst_n`` of four cycles may be seen on three edges. The minimum
+    of five cycles is seen on four at any phase;
   - ``fabric_clk`` at 500 MHz: the front end drops ``confirm`` and raises
     ``request`` two fabric periods after it last takes ``up`` high;
   - the delay of ``up`` into the front end's synchronizer, added to that of

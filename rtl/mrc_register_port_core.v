@@ -48,8 +48,10 @@ module mrc_register_port_core (
   );
 
   // coming up after reset
-  // The confirmation must be seen on two samples in a row. After a reset seen on four core edges,
-  // the two samples are taken four and five core periods after the edge at which up fell. A
+  // The confirmation must be seen on two samples in a row. A core_rst_n of the minimum five core
+  // cycles is seen on at least four core edges at any phase, since the reset synchronizer's first
+  // flop may see its fall one edge late and its rise one edge early. After a reset seen on four
+  // edges, the two samples are taken four and five core periods after the edge at which up fell. A
   // confirmation left over from before this reset falls, and the request rises, two fabric periods
   // after the front end last took up high, and reach the core after the delay of up into the front
   // end and their own into the core. The guard therefore needs

@@ -90,6 +90,15 @@ A missing input, tool or report section fails each of them too.
        write other than once after the second reset``, exit 1; the first
        miss has 1,000 ps on ``up`` and 500 ps on ``request`` and ``confirm``
        and executes the write twice
+   * - register port crossing test (``make crossing-test``)
+     - the second core reset at four core cycles, one less than the
+       interface's minimum, with both edges resolved short (commit 55abec9,
+       and by hand with ``+core_reset_cycles=4`` after the minimum became
+       five)
+     - ``CROSSING FAIL: 875 of 43200 trials in 216 delay sets executed the
+       write other than once after a second reset of 4 core cycles (875 of
+       the 21600 with its edges resolved short)``, exit 1; every miss
+       executes the write twice
    * - bounds of the crossing test (``tests/crossing_bounds.tcl``)
      - the functional constraints without the ``fabric_clk`` to ``core_clk``
        bound; a bounds file holding a word that is no plusarg

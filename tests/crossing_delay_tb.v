@@ -34,7 +34,7 @@ module crossing_delay_tb;
 
   // the shortest core_rst_n that the interface allows, in core_clk cycles (Batten-MRC interface,
   // Ports)
-  localparam integer CORE_RESET_CYCLES = 4;
+  localparam integer CORE_RESET_CYCLES = 5;
 
   integer core_reset_cycles;
   integer core_period_ps;

@@ -59,11 +59,8 @@ Release 1.5.
 - `power_ratios` and `batten_mrc_r5.power_ratios`, open in `signoff/pending`:
   the detector and combiner work on every sample whatever the number of
   reads. `make signoff` fails on them alone.
-- The register port's come-up after a core reset counts on the reset being
-  seen on four `core_clk` edges and on `fabric_clk` at 500 MHz while an
-  access is pending. A `core_rst_n` held low for exactly four cycles with
-  both edges inside a flop's sampling window can be seen on three, and a
-  write pending across two such resets can then be executed twice.
+- The register port's come-up after a core reset needs `fabric_clk` at
+  500 MHz while an access is pending.
 - The come-up guard's bounds name the register port's registers by their
   synthesized names, and synthesis leaves them out. The crossing test wires
   the front end and core itself, with one delay for each bus at 0, half or
