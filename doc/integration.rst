@@ -211,7 +211,7 @@ Release 1.3
 
 Release 1.3 adds one bit, ERR_ADDR in STATUS bit 21: a register write to an
 address that holds no writable register sets it, writing 1 to it clears it,
-and a core reset clears it (doc/interface.rst, Registers). Every other
+and a core reset clears it (Batten-MRC interface, Registers). Every other
 behaviour is that of release 1.2. The change is made in metal alone on the
 routed layout of release 1.2, with 15 of its spare cells: no cell is added,
 removed, moved or resized, and the outline, every pin shape, the

@@ -83,7 +83,7 @@ specification and the reference model first, compared with the model of
 b3e8976 by ``python3 model/compare_decisions.py --reference b3e8976``
 (decisions on the workload, two-read, erased and boundary sectors and a
 noisier one), reviewed against the requirements and the changed plan
-(doc/design_review.rst, attempts PA to PC), then built and measured.
+(Design review, attempts PA to PC), then built and measured.
 
 Attempt a: survivors merged at a fixed depth
 --------------------------------------------
