@@ -14,6 +14,17 @@ derivative that combines five reads, ``batten_mrc_r5``, is delivered as a
 block of its own with ten SRAMs, at 1.0 GHz from release 1.6 on (Release 1.6,
 and Five-read derivative at the end of these notes).
 
+Release 1.8
+-----------
+
+Release 1.8 changes one requirement on the chip and nothing in either block:
+``core_rst_n`` must be held low for at least five ``core_clk`` cycles, one
+more than before, so that the reset synchronizer sees it on four edges
+whatever its phase, which the register port's come-up guard needs (Clocks
+and resets; Batten-MRC specification, Crossings). ``fabric_rst_n`` keeps its
+four ``fabric_clk`` cycles. The RTL logic, constraints, layouts, views,
+insertion delays and power of both blocks are those of release 1.7.
+
 Release 1.7
 -----------
 

@@ -23,6 +23,12 @@ stands in ``signoff/pending``.
      - Core clock
      - Change
      - Build from a clean checkout
+   * - 1.8
+     - the release commit of Release 1.8 below
+     - 1.000 ns, both blocks
+     - ``core_rst_n`` at least five core cycles; RTL logic, constraints and
+       layouts of release 1.7
+     - not yet built
    * - 1.7
      - ``26276b5``
      - 1.000 ns, both blocks
@@ -74,6 +80,27 @@ stands in ``signoff/pending``.
 Every build passed the sign-off command and failed on the project's checks
 alone, as each release expected. Each one is recorded in Batten-MRC runs,
 under the title of its release.
+
+Release 1.8
+-----------
+
+Release 1.8 is the commit that adds this section. It raises the shortest
+``core_rst_n`` that the documents allow from four to five ``core_clk``
+cycles (Batten-MRC interface, Ports). The register port's come-up guard of
+release 1.7 needs the core reset seen on at least four core edges, and a
+reset of exactly four cycles whose edges fall inside its synchronizer's
+sampling window may be seen on three; a write pending across two such resets
+close together could then be executed twice at any delay on the crossing
+wires. Five cycles are seen on four edges at any phase (Batten-MRC
+specification, Crossings). ``fabric_rst_n`` keeps its four fabric cycles.
+
+The crossing test now also resolves both edges of the second reset to the
+short side. At four cycles it failed (875 of 43,200 trials executed the
+write twice, every one with the edges resolved short); at five it passes all
+43,200 trials in both blocks (Batten-MRC runs, Release 1.8).
+
+No RTL logic, constraint or layout changed; the RTL changed in one comment.
+Both blocks' netlists, layouts, views and figures are those of release 1.7.
 
 Release 1.7
 -----------

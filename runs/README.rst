@@ -589,7 +589,8 @@ release build of release 1.5 are in Release 1.5. The derivative's synthesis at 1
 its first report by class (run R6-1), its build with the record (run R6-2)
 and the release build of release 1.6 are in Release 1.6. The register port's
 crossing test, the builds under the come-up guard bounds (runs R7-1 and R7-2)
-and the release build of release 1.7 are in Release 1.7.
+and the release build of release 1.7 are in Release 1.7. The crossing test
+at the core reset minimum is in Release 1.8.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows

@@ -15,16 +15,18 @@ The derivative's layout is `doc/images/batten_mrc_r5.png`.
 ## Targets and results
 
 Neither block is signed off while a row is open, and the two-read power row
-is open in both. The figures are those of release 1.7, commit `26276b5`,
-from `make signoff` on a clean checkout (run `release17`, Batten-MRC runs,
-Release 1.7), which gave `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF
-PASS batten_mrc_r5: 30 passed`; every project check passed but the two power
-ratios. The same figures came first from run R7-2 on commit `6f48382`, with
-the same build inputs. Release 1.7 bounds the crossings that the register port's come-up
-after a core reset rests on, and lays both blocks out again from their
-unchanged synthesized netlists (the four-read block's is release 1.4's, the
-derivative's release 1.6's). SRAM power and IR drop rest on a typical-only
-model.
+is open in both. Release 1.8 raises the shortest `core_rst_n` to five
+`core_clk` cycles, so that the register port's come-up guard sees every
+allowed core reset on four edges, and changes no RTL logic, constraint or
+layout. The layout figures are therefore those of release 1.7, commit
+`26276b5`, from `make signoff` on a clean checkout (run `release17`,
+Batten-MRC runs, Release 1.7), which gave `SIGNOFF PASS batten_mrc: 31
+passed` and `SIGNOFF PASS batten_mrc_r5: 30 passed`; every project check
+passed but the two power ratios. The crossing test's figures are those of
+commit `9d02eef` (Batten-MRC runs, Release 1.8). Release 1.7 laid both blocks
+out from unchanged synthesized netlists (the four-read block's is release
+1.4's, the derivative's release 1.6's). SRAM power and IR drop rest on a
+typical-only model.
 
 | Target | Goal | Four-read, 1.000 ns | Five-read, 1.000 ns | Source |
 |---|---|---|---|---|
@@ -32,7 +34,7 @@ model.
 | Hold at FF, both modes | at least +3 ps | +7.4 ps | +3.3 ps | sign-off goals |
 | Scan shift, setup at SS | met | +831.3 ps | +772.6 ps | sign-off |
 | Come-up guard paths: `up`, `confirm`, `request` | at most 400 ps each | 85 to 100 ps | 89 to 94 ps | sign-off |
-| Write pending across two close core resets | executed once at the constraints' bounds | 21,600 of 21,600 trials | 21,600 of 21,600 trials | `make crossing-test`, `make r5-crossing-test` |
+| Write pending across two close core resets | executed once at the constraints' bounds, second reset of five core cycles | 43,200 of 43,200 trials, half with the reset's edges resolved short | 43,200 of 43,200 trials | `make crossing-test`, `make r5-crossing-test` |
 | Sector, stream, adaptation loop | at most 37,888, 36,900, 20 cycles | 37,658, 36,856, 15 | 37,802, 36,856, 15 | testbench |
 | Die | fixed; five-read at most 33,020 um² | 26,886 um² | 33,002 um² | sign-off |
 | Cells, synthesized and placed | about 50,000 at four reads | 49,930; 54,519 | 56,826; 62,847 | sign-off |
@@ -91,6 +93,7 @@ Release 1.5.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
+| 1.8 | this commit | `make signoff` (both blocks) |
 | 1.7 | `26276b5` | `git checkout 26276b5 && make signoff` (both blocks) |
 | 1.6 | `06d79c4` | `git checkout 06d79c4 && make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
