@@ -24,11 +24,12 @@ stands in ``signoff/pending``.
      - Change
      - Build from a clean checkout
    * - 1.8
-     - the release commit of Release 1.8 below
+     - ``1caf69e``
      - 1.000 ns, both blocks
      - ``core_rst_n`` at least five core cycles; RTL logic, constraints and
        layouts of release 1.7
-     - not yet built
+     - 80 minutes 7 seconds, SIGNOFF PASS with 31 checks (four reads) and
+       30 (derivative)
    * - 1.7
      - ``26276b5``
      - 1.000 ns, both blocks
@@ -84,7 +85,7 @@ under the title of its release.
 Release 1.8
 -----------
 
-Release 1.8 is the commit that adds this section. It raises the shortest
+Release 1.8 is commit ``1caf69e``. It raises the shortest
 ``core_rst_n`` that the documents allow from four to five ``core_clk``
 cycles (Batten-MRC interface, Ports). The register port's come-up guard of
 release 1.7 needs the core reset seen on at least four core edges, and a
@@ -100,7 +101,9 @@ write twice, every one with the edges resolved short); at five it passes all
 43,200 trials in both blocks (Batten-MRC runs, Release 1.8).
 
 No RTL logic, constraint or layout changed; the RTL changed in one comment.
-Both blocks' netlists, layouts, views and figures are those of release 1.7.
+The release build (Batten-MRC runs, Release 1.8, run ``release18``) gave
+SIGNOFF PASS for both blocks with the netlists and routed DEFs of release
+1.7, so its figures are those of release 1.7.
 
 Release 1.7
 -----------

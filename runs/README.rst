@@ -559,6 +559,19 @@ and 22,691 um² from run C on. Synthesis counts the SRAMs by their Liberty area
      - not recorded
      - 0 markers outside the stock classes
      - as run R7-2
+   * - ``make signoff`` of both blocks from a clean checkout of commit
+       1caf69e, release 1.8
+     - ``release18``
+     - both blocks to GDS and views in 80 minutes 7 seconds; SIGNOFF PASS
+       with 31 checks (four reads) and 30 (derivative); every project check
+       but the two power ratios passed; netlists and routed DEFs those of
+       release 1.7
+     - +37.8 ps and +42.3 ps
+     - 0
+     - +7.4 ps and +3.3 ps, 442 and 230 hold buffers
+     - not recorded
+     - 0 markers outside the stock classes
+     - as run R7-2
 
 The records of the runs that decided something stand beside this table. First
 synthesis set ``N_READS`` and the core size, and Placement gave the first
@@ -590,7 +603,8 @@ its first report by class (run R6-1), its build with the record (run R6-2)
 and the release build of release 1.6 are in Release 1.6. The register port's
 crossing test, the builds under the come-up guard bounds (runs R7-1 and R7-2)
 and the release build of release 1.7 are in Release 1.7. The crossing test
-at the core reset minimum is in Release 1.8.
+at the core reset minimum and the release build of release 1.8 are in
+Release 1.8.
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it when it runs
 with ``--record``, and its record check compares later runs with it. Its rows

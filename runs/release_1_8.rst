@@ -94,3 +94,37 @@ The four-state reset check (``tests/reset_xcheck_tb.v``) still holds the core
 reset for four cycles, from just after one ``core_clk`` edge to just after the
 fourth, which its synchronizer sees on four edges; the testbench holds it for
 eight cycles or more.
+
+Release build, run release18
+----------------------------
+
+``make signoff`` on a clean checkout of the release commit 1caf69e, with an
+empty ``build/`` (a link to a new folder under ``/var/cache``), built both
+blocks one after the other in 80 minutes 7 seconds on 15 cores, the first 5
+of them beside the CI run below. It ended ``signoff: failed: batten_mrc,
+batten_mrc_r5``, each block on its project checks alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS batten_mrc: 31 passed; not applicable: frozen, antenna, levels
+   power_ratios: FAIL, tworead at 87.7% of full load, above 65%
+   SIGNOFF PASS batten_mrc_r5: 30 passed; not applicable: frozen, antenna, levels, faults
+   power_ratios: FAIL, tworead at 81.0% of full load, above 65%
+
+Both blocks came out as in release 1.7: the synthesized netlists are
+757aefdc (four reads, release 1.4's) and d8268c7b (derivative, release
+1.6's), the routed DEFs e88b6538 and 0ae07dff. The record, the goals, the
+rebuilt power tables, pin tables and pin orders passed, and so did the
+release targets, gated share (99.6% and 99.7%), Vt mix (10.9% and 14.9%
+SLVT), four-state reset check on RTL and netlist, scan chains and shift, and
+hand-off (17 files each). The layout figures of the README are therefore
+those of this run as well as of release 1.7's.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 1caf69e, with ``HOME`` unset, passed in 4
+minutes 48 seconds on 15 cores, beside the start of the release build, with
+both crossing tests at five cycles (``CROSSING PASS: 43200 trials``) and
+``netlist-check`` finding the four-read netlist equal to release 1.4's. On
+d00bf64, the commit before, it had passed in 5 minutes 6 seconds.

@@ -18,15 +18,16 @@ Neither block is signed off while a row is open, and the two-read power row
 is open in both. Release 1.8 raises the shortest `core_rst_n` to five
 `core_clk` cycles, so that the register port's come-up guard sees every
 allowed core reset on four edges, and changes no RTL logic, constraint or
-layout. The layout figures are therefore those of release 1.7, commit
-`26276b5`, from `make signoff` on a clean checkout (run `release17`,
-Batten-MRC runs, Release 1.7), which gave `SIGNOFF PASS batten_mrc: 31
-passed` and `SIGNOFF PASS batten_mrc_r5: 30 passed`; every project check
-passed but the two power ratios. The crossing test's figures are those of
-commit `9d02eef` (Batten-MRC runs, Release 1.8). Release 1.7 laid both blocks
-out from unchanged synthesized netlists (the four-read block's is release
-1.4's, the derivative's release 1.6's). SRAM power and IR drop rest on a
-typical-only model.
+layout. The figures are those of release 1.8, commit `1caf69e`, from `make
+signoff` on a clean checkout (run `release18`, Batten-MRC runs, Release
+1.8), which gave `SIGNOFF PASS batten_mrc: 31 passed` and `SIGNOFF PASS
+batten_mrc_r5: 30 passed`; every project check passed but the two power
+ratios. The crossing test's figures are from continuous integration on the
+same commit. Its netlists and routed DEFs are those of release 1.7, commit
+`26276b5` (run `release17`), which gave the same figures; release 1.7 laid
+both blocks out from unchanged synthesized netlists (the four-read block's
+is release 1.4's, the derivative's release 1.6's). SRAM power and IR drop
+rest on a typical-only model.
 
 | Target | Goal | Four-read, 1.000 ns | Five-read, 1.000 ns | Source |
 |---|---|---|---|---|
@@ -93,7 +94,7 @@ Release 1.5.
 
 | Release | Commit | Command on a clean checkout with an empty `build/` |
 |---|---|---|
-| 1.8 | this commit | `make signoff` (both blocks) |
+| 1.8 | `1caf69e` | `git checkout 1caf69e && make signoff` (both blocks) |
 | 1.7 | `26276b5` | `git checkout 26276b5 && make signoff` (both blocks) |
 | 1.6 | `06d79c4` | `git checkout 06d79c4 && make signoff` (both blocks) |
 | 1.5 | `1f1e498` | `git checkout 1f1e498 && make signoff` (both blocks) |
@@ -119,10 +120,10 @@ design, bench, coverage and mutant checks, every bench run at drifting
 phase, the flow through global placement with its
 constraint, macro, supply and equivalence checks, the floorplan and scan
 check, the early sign-off and the comparison of the four-read synthesized
-netlist with release 1.4's. It took 5 minutes 10 seconds on 15 cores at
-release 1.7.
+netlist with release 1.4's. It took 4 minutes 48 seconds on 15 cores at
+release 1.8.
 
-`make signoff` (76 minutes at release 1.7) builds both blocks to GDS and their hand-off views (in
+`make signoff` (80 minutes at release 1.8) builds both blocks to GDS and their hand-off views (in
 `build/handoff` and `build/r5/handoff`), runs the whole sign-off command on
 each configuration and the project's checks, and fails while any of them
 fails. `make signoff-block` and `make r5-signoff` build one block, and any
